@@ -34,3 +34,13 @@ ir_drop_pct = 0.8
 [routing]
 top_layer        = "M6"
 top_supply_layer = "M6"
+
+# ---------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# The 2:1 minimum outline of 168.48 x 84.24 um that the capture SRAM sets
+# (312 rows); 48% utilization at the first synthesis would be smaller.
+[[goal]]
+figure = "die_area_um2"
+max    = 14193

@@ -86,3 +86,13 @@ max    = 12
 [[goal]]
 figure = "bench_corr_cycles"
 max    = 4200
+
+# ---------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 771.12 x 114.48 um: the west block, four minimum partitions with 10.8 um
+# channels, the south strip and the north and east margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 88278
