@@ -51,3 +51,4 @@ flat-01,flat,signoff,13.2,,12.0,,,,flat timing both modes SS FF pass; flat IR 1.
 top-eco-01,dpd_top,eco,5.6,0.0,5.0,,0,,smp_valid_pin[3] on its own BUFx2 leaf off clknet_9_7__f; port_skew SS 44.4 to 32.8 ps; clocks fails only on its stale pending row; scan hold into rb_wdata[119] 5.0 ps at FF
 ch-signoff-05,dpd_channel,signoff,16.5,0.0,11.8,0,0,6902,SIGNOFF PASS again on the recopied GDS (same DEF); 28 checks incl. record
 top-signoff-03,dpd_top,signoff,5.6,0.0,5.0,0,0,3276,whole run on the ECO views; 29 pass; record failed on its own pending row only; IR 0.867%
+top-signoff-04,dpd_top,signoff,5.6,0.0,5.0,,0,3276,SIGNOFF PASS on the ECO views of pass J (30 checks incl. record and die-area goal)
