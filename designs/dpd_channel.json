@@ -53,6 +53,7 @@
       "+test=corr_align",
       "+test=corr_access",
       "+test=bist",
+      "+test=bist_fault +fakeram7_64x256_fault=63:255:0 +fakeram_256x128_fault=0:127:0 +fakeram_256x64_fault=128:0:0 +fakeram7_128x64_fault=77:40:0",
       "+test=reset_dsp",
       "+test=reset_commit",
       "+test=reset_cfg",

@@ -6,11 +6,14 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. They worked concrete cases through it and reported only faults that they
 could show with a failing case, and each finding was fixed in the plan.
 Findings R2-1 to R2-3 come from a second review of the same kind.
+Findings M-1 to M-5 come from the mutants that survived the sign-off
+command's mutant check. Each names logic that no port of the subsystem
+reaches, and the RTL is left as frozen.
 
 The findings are listed below. A testbench run is named by its ``+test``
 name, and "pending" marks a run that has not been made yet. The bench runs
 were made on the RTL with the sign-off command's bench check, where all
-eleven pass.
+twelve pass.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +201,58 @@ eleven pass.
      - top-ir-01: each partition loaded with 24 mW (macro_mw.dpd_channel), top
        drop 0.867% against 1.6%; without it the top read 0.73% with the
        partitions at zero
+   * - M-1
+     - The dsp reset of S0 can be removed from a lane with no change at any
+       port. A sample taken into S0 during the reset gives a code that
+       ``dac_valid`` masks, and it reaches a neighbour only through as1,
+       ac1, h1 and h2, which the same reset sets to 0 until a CF_SWITCH
+       long after the flush.
+     - low
+     - None. The specification asks for S0 to be cleared so that S1 to S11
+       are flushed (Design Specification, section Resets), and no case is
+       missing. The flush has no effect at the pins.
+     - none possible, partition mutant 9 survives
+   * - M-2
+     - The partition decodes all eight bits of ``rb_addr``, but the top
+       answers the unmapped offsets of a channel window itself and forwards
+       only words 0 to 11, so bits [7:4] are never 1 at a partition pin.
+     - low
+     - None. No case is missing. The full decode would matter only under a
+       top that forwards the whole window.
+     - ``+test=coefficients`` (unmapped sweep at the top), partition mutant
+       13 survives
+   * - M-3
+     - A LOAD that meets a switch marker waits in the partition, but through
+       the register port a LOAD comes at least 39 dsp_clk cycles after a
+       CF_SWITCH, whose marker lasts 10. The top also holds the row on
+       ``rb_wdata`` for the whole access, so the stored row is never needed.
+     - low
+     - None. The Interface Specification defines the wait at the partition
+       and states that the register port cannot bring it about (section
+       Requests that meet), so no case is missing.
+     - none possible, partition mutants 93 and 103 survive
+   * - M-4
+     - The coefficient SRAM's engine (64 words) starts in the same cycle as
+       the capture SRAM's (256 words) and ends about 1,900 cycles earlier,
+       so the coefficient term of the channel's BIST busy bit never decides
+       it.
+     - low
+     - None. The engines start together by specification (section Memory
+       BIST) and a start is ignored while either runs, so no case is
+       missing. The term serves no function while the SRAM sizes stand.
+     - none possible, top mutant 100 survives
+   * - M-5
+     - A STATUS write of 1 to bit 0 with ``reg_req`` held through a reset of
+       both domains is performed again after the release. It leaves
+       DSP_RESET_SEEN set, or clears it when the dsp domain sees its own
+       release within about one cfg_clk cycle after that of the cfg reset.
+       The cfg domain's copy of the dsp reset, in the clear of the request
+       pin register, only moves that boundary.
+     - low
+     - A case is missing from the specification. It expects the master to
+       drop ``reg_req`` during a reset of both domains, which clears the pin
+       register whatever the copy, and it does not say whether a held write
+       that is taken as new clears the bit. To be stated there. No run can
+       pin the outcome, because both occur on the RTL.
+     - sweep of release times on the RTL outside the bench runs, top mutant
+       14 survives

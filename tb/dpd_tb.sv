@@ -1760,6 +1760,10 @@ module dpd_tb;
         commit_row(c, 5);
       end
       check_statuses_clean("commit after completing staging");
+
+      // No LOAD since the reset, so a switch brings in the identity set
+      switch_sets();
+      wait_dsp(100);
       for (int c = 0; c < CHANNELS; c++)
         load_row(c, 3);
       switch_sets();
@@ -1774,6 +1778,15 @@ module dpd_tb;
         write_staging_word(c, 2 * c + 1, rand32());
         commit_row(c, 3);
         load_row(c, 3);
+      end
+      switch_sets();
+      wait_dsp(100);
+
+      // A COMMIT over the row just loaded leaves the shadow as loaded
+      for (int c = 0; c < CHANNELS; c++) begin
+        load_row(c, 5);
+        write_staging_word(c, 2 * c, rand32());
+        commit_row(c, 5);
       end
       switch_sets();
       wait_dsp(100);
@@ -2129,6 +2142,75 @@ module dpd_tb;
       // Engine run times against 10 accesses a word
       time_channel_bist(rand_range(0, CHANNELS - 1));
       time_top_bist();
+
+      check_datapath();
+    endtask
+
+    // ========================================================================
+    // Memory BIST with faulty SRAMs
+    // ========================================================================
+    // The SRAM models take a read fault from +<macro>_fault=WORD:BIT:VALUE.
+    // The run names the same plusargs, and every engine on a faulty macro
+    // must report a fail while the others pass. The runs use VALUE 0 because
+    // only the r1 reads see it, and each is followed by a write of the same
+    // word, so an engine that compares the write cycle's data misses it.
+    function bit sram_faulty(string macro);
+      string setting;
+      return $value$plusargs({macro, "_fault=%s"}, setting) != 0;
+    endfunction
+
+    task test_bist_fault();
+      logic [31:0] value;
+      logic [31:0] channel_expected;
+      logic [31:0] top_expected;
+      bit          coef_fault;
+      bit          capture_fault;
+      bit          feedback_fault;
+      bit          results_fault;
+      int          polls;
+      bit          busy;
+
+      coef_fault     = sram_faulty("fakeram7_64x256");
+      capture_fault  = sram_faulty("fakeram_256x128");
+      feedback_fault = sram_faulty("fakeram_256x64");
+      results_fault  = sram_faulty("fakeram7_128x64");
+      channel_expected = {28'h0, capture_fault, coef_fault, 2'b10};
+      top_expected     = {27'h0, results_fault, feedback_fault, feedback_fault, 2'b10};
+
+      bench_start();
+      check(coef_fault || capture_fault || feedback_fault || results_fault,
+            "bench: no SRAM fault given to a bist_fault run");
+      for (int c = 0; c < CHANNELS; c++)
+        smp_mode[c] = SMP_RANDOM;
+
+      // All eleven engines together
+      for (int c = 0; c < CHANNELS; c++)
+        reg_write(channel_addr(c, CH_BIST), 32'h1);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      polls = 0;
+      do begin
+        wait_dsp(400);
+        busy = 1'b0;
+        reg_read(REG_BIST_STATUS, value);
+        busy |= value[0];
+        for (int c = 0; c < CHANNELS; c++) begin
+          reg_read(channel_addr(c, CH_BIST), value);
+          busy |= value[0];
+        end
+        polls++;
+        if (polls > 20) begin
+          fail("BIST on faulty SRAMs never finishes");
+          finish_bench();
+        end
+      end while (busy);
+
+      // Fail flags of exactly the faulty macros
+      expect_read(REG_BIST_STATUS, top_expected, "BIST_STATUS after BIST on faulty SRAMs");
+      for (int c = 0; c < CHANNELS; c++)
+        expect_read(channel_addr(c, CH_BIST), channel_expected,
+                    $sformatf("channel %0d BIST register after BIST on faulty SRAMs", c));
+      expect_bits(REG_STATUS, 32'h46, 32'h0, "STATUS after BIST on faulty SRAMs");
+      check_statuses_clean("BIST on faulty SRAMs");
 
       check_datapath();
     endtask
@@ -2796,6 +2878,7 @@ module dpd_tb;
         "corr_align":   begin cycle_budget = 120000; test_corr_align();   end
         "corr_access":  begin cycle_budget = 120000; test_corr_access();  end
         "bist":         begin cycle_budget = 80000;  test_bist();         end
+        "bist_fault":   begin cycle_budget = 20000;  test_bist_fault();   end
         "reset_dsp":    begin cycle_budget = 120000; test_reset_dsp();    end
         "reset_commit": begin cycle_budget = 250000; test_reset_commit(); end
         "reset_cfg":    begin cycle_budget = 120000; test_reset_cfg();    end

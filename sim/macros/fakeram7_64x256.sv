@@ -13,10 +13,32 @@ module fakeram7_64x256 (
 
     logic [255:0] mem [64];
 
+    // Read fault, off unless +fakeram7_64x256_fault=WORD:BIT:VALUE is given.
+    // A read of that word in every instance returns that bit at VALUE. The
+    // stored word and the read data of a write cycle are left intact, as a
+    // write senses no cell, so only a true read shows the fault.
+    int fault_word  = -1;
+    int fault_bit   = 0;
+    int fault_value = 0;
+
+    initial begin
+        string setting;
+        if ($value$plusargs("fakeram7_64x256_fault=%s", setting)) begin
+            if ($sscanf(setting, "%d:%d:%d", fault_word, fault_bit, fault_value) != 3
+                || fault_word < 0 || fault_word >= 64 || fault_bit < 0 || fault_bit >= 256) begin
+                $error("fakeram7_64x256: +fakeram7_64x256_fault=%s is not WORD:BIT:VALUE within the macro", setting);
+                fault_word = -1;
+            end
+        end
+    end
+
     // read returns the word held before a write to the same address
     always_ff @(posedge clk) begin
         if (ce_in) begin
             rd_out <= mem[addr_in];
+            if (!we_in && int'(addr_in) == fault_word) begin
+                rd_out[fault_bit] <= fault_value[0];
+            end
             if (we_in) begin
                 mem[addr_in] <= wd_in;
             end

@@ -48,10 +48,12 @@ SRAMs, SRAM power) are estimates.
 
 ### Closed
 
-- RTL, reference model and testbench: all eleven bench runs pass on the RTL
-  and on the synthesized and routed partition netlists from random and
-  all-ones starts. Coverage passes; mutants 27 of 30 and 15 of 20 at the
-  partition.
+- RTL, reference model and testbench: the eleven bench runs of
+  ch-signoff-04 pass on the RTL and on the synthesized and routed partition
+  netlists from random and all-ones starts, and coverage passes. The
+  twelfth run, `bist_fault`, was added after that sign-off (see Open). It
+  passes on the RTL at both levels and, with the other eleven, on the
+  partition netlists in the gate-level check.
 - The partition `dpd_channel`: SIGNOFF PASS, recorded in `runs/signoff.csv`.
 - The top's floorplan, bump-fed grid, placement, clock tree, routing and
   GDS, and the ECO stage; 29 checks of its whole sign-off pass, including
@@ -67,16 +69,37 @@ SRAMs, SRAM power) are estimates.
 - The top's global route left 175 overflow tracks at the mouth of the
   channel between u_ch1 and u_ch2; detailed routing ended with no
   violation, but the congestion there is to be reduced.
-- Weaknesses of the bench: eight partition mutants survive (see
-  runs/ch-signoff-04.rst). Two of them skip BIST reads and one turns BIST
-  reads into writes, which only a faulty SRAM would show; three change a
-  LOAD that waits for a switch marker, which the register port cannot bring
-  about; one decodes an address that the top never forwards. At the top,
-  three survive in CI's draw (28 of 30 and 19 of 20 caught): the cfg
-  domain's copy of the dsp reset stuck low, which the reset runs do not yet
-  expose, an inverted SRAM clock, which a zero-delay simulation cannot show,
-  and the coefficient engine's busy flag, which the longer capture engine
-  hides.
+- Weaknesses of the bench: six mutants survive, four at the partition (28
+  of 30 and 18 of 20 caught) and two at the top (29 of 30 and 19 of 20).
+  Each changes logic that no port of the subsystem reaches, and each is a
+  finding of the design review (M-1 to M-5). They are listed below by the
+  numbers of CI's draw.
+  - Partition 9, the dsp reset of S0 in a lane. A sample taken in during
+    the reset gives a code that `dac_valid` masks, and it reaches a
+    neighbour only through as1, ac1, h1 and h2, which the same reset sets
+    to 0.
+  - Partition 13, the decode of `rb_addr` bits [7:4]. The top forwards
+    only the twelve mapped words of a channel window.
+  - Partition 93 and 103, a LOAD that waits for a switch marker. Through
+    the register port a LOAD comes at least 39 cycles after a CF_SWITCH,
+    whose marker lasts 10, and the top holds the row on `rb_wdata` for the
+    whole access.
+  - Top 14, the cfg domain's copy of the dsp reset where it clears the
+    request pin register. A master that drops `reg_req` in a reset of both
+    domains, as specified, clears that register anyway. With `reg_req` held
+    through the reset, the copy only moves by about one cfg_clk cycle the
+    release order at which a held STATUS write stops clearing
+    DSP_RESET_SEEN, an outcome that the specification leaves open.
+  - Top 100, the coefficient engine's busy flag in the channel's BIST busy
+    bit. That engine starts with the capture engine and ends about 1,900
+    cycles before it, so it is never busy alone.
+
+  The run `bist_fault` gives every SRAM type a read fault through the
+  models' fault option and expects exactly the faulty macros to fail. It
+  catches the engines that skip reads or write where they should read, and
+  the inverted SRAM clock, whose engine then compares the data of the
+  following write cycle. Clean SRAMs cannot show these, because the write
+  that follows each read returns the same word.
 - The scan shift simulation has run on the placed partition's chains, not
   yet on the routed top; the reset X-check has run on the RTL and the
   synthesized partition, not yet on the top's netlist.
