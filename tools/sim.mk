@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
-# sim.mk   Reset, scan shift and threshold-mix checks
+# sim.mk   Reset, scan shift, memory BIST and threshold-mix checks
 # ---------------------------------------------------------------------------
 # make xcheck-rtl | xcheck-netlist-LEVEL | scan-shift-LEVEL | vt-share-LEVEL
+#      | bist-netlist | bist-netlist-fault
 # Netlist paths can be given on the command line, for example
 # SCAN_NETLIST_dpd_channel=path/to/stitched.v.
 
@@ -68,37 +69,112 @@ xcheck-rtl:
 # Netlist checks of each level
 # ---------------------------------------------------------------------------
 # Netlists run from unknown state with the cell copies and no timing. The
-# top's netlists need the partition's netlist beside them.
+# top runs on its netlist after the ECO, with the partition's hand-off
+# netlist beside it for all four instances.
+
+final_netlist   = $(BUILD_ROOT)/$(1)/flow/results/asap7/$(1)/base/6_final.v
+TOP_NETLIST     = $(BUILD_ROOT)/dpd_top/eco/views/dpd_top.v
+CHANNEL_NETLIST = $(BUILD_ROOT)/dpd_channel/views/dpd_channel.v
+
+# The netlists are read where they stand and are no prerequisites, because
+# their own rules would rebuild the layout. A missing netlist fails the check.
+# $(call need_files,files)
+need_files = for file in $(1); do test -s $$file || { echo "error: $$file is missing"; exit 1; }; done
+
+# A bad input: NETLIST_EDIT=tests/cases/NAME.sed runs the top's checks on
+# a copy of its netlist edited by that script, in folders named after it.
+# An edit that changes nothing is an error, so that a script which no longer
+# matches the netlist cannot pass for a check that misses the fault.
+NETLIST_EDIT ?=
+ifneq ($(NETLIST_EDIT),)
+EDIT_NAME            = $(basename $(notdir $(NETLIST_EDIT)))
+EDITED_NETLIST       = $(SIM_DIR)/edited/$(EDIT_NAME)/dpd_top.v
+RUN_TAG_dpd_top      = _$(EDIT_NAME)
+NETLIST_RULE_dpd_top = $(EDITED_NETLIST)
+
+$(EDITED_NETLIST): $(NETLIST_EDIT) FORCE
+	$(call need_files,$(TOP_NETLIST) $(NETLIST_EDIT))
+	mkdir -p $(@D)
+	sed -f $(NETLIST_EDIT) $(TOP_NETLIST) > $@
+	if cmp -s $(TOP_NETLIST) $@; then echo "error: $(NETLIST_EDIT) leaves the netlist unchanged"; rm $@; exit 1; fi
+	{ diff $(TOP_NETLIST) $@ || true; } | head -20
+endif
+TOP_CHECK_NETLISTS = $(or $(EDITED_NETLIST),$(TOP_NETLIST)) $(CHANNEL_NETLIST)
 
 XCHECK_BENCH_dpd_channel    = reset_xcheck_channel_tb
 XCHECK_BENCH_dpd_top        = reset_xcheck_tb
 XCHECK_NETLIST_dpd_channel ?= $(BUILD_ROOT)/dpd_channel/synth/dpd_channel.v
-XCHECK_NETLIST_dpd_top     ?= $(BUILD_ROOT)/dpd_top/synth/dpd_top.v $(XCHECK_NETLIST_dpd_channel)
+XCHECK_NETLIST_dpd_top     ?= $(TOP_CHECK_NETLISTS)
 
-final_netlist = $(BUILD_ROOT)/$(1)/flow/results/asap7/$(1)/base/6_final.v
 SCAN_NETLIST_dpd_channel   ?= $(call final_netlist,dpd_channel)
-SCAN_NETLIST_dpd_top       ?= $(call final_netlist,dpd_top) $(SCAN_NETLIST_dpd_channel)
+SCAN_NETLIST_dpd_top       ?= $(TOP_CHECK_NETLISTS)
 VT_NETLIST_dpd_channel     ?= $(call final_netlist,dpd_channel)
 VT_NETLIST_dpd_top         ?= $(call final_netlist,dpd_top)
 
 define sim_level_rules
 .PHONY: xcheck-netlist-$(1) scan-shift-$(1) vt-share-$(1)
 
-xcheck-netlist-$(1): $$(SIM_CELLS) $$(XCHECK_NETLIST_$(1))
-	$$(call file_list,$(SIM_DIR)/$(1)/xcheck/files.f,$$(SIM_CELLS) $$(XCHECK_NETLIST_$(1)) $$(SIM_MACROS) tb/reset_xcheck_tb.sv)
+XCHECK_DIR_$(1) = $(SIM_DIR)/$(1)/xcheck$$(RUN_TAG_$(1))
+SCAN_DIR_$(1)   = $(SIM_DIR)/$(1)/scan_shift$$(RUN_TAG_$(1))
+
+xcheck-netlist-$(1): $$(SIM_CELLS) $$(NETLIST_RULE_$(1))
+	$$(call need_files,$$(XCHECK_NETLIST_$(1)))
+	$$(call file_list,$$(XCHECK_DIR_$(1))/files.f,$$(SIM_CELLS) $$(XCHECK_NETLIST_$(1)) $$(SIM_MACROS) tb/reset_xcheck_tb.sv)
 	for seed in $$(XCHECK_SEEDS); do \
-	  $$(call sim_run,$(SIM_DIR)/$(1)/xcheck/files.f,$$(XCHECK_BENCH_$(1)),$$$$seed,$(SIM_DIR)/$(1)/xcheck/seed$$$$seed.log,XCHECK PASS,-nospecify) \
+	  $$(call sim_run,$$(XCHECK_DIR_$(1))/files.f,$$(XCHECK_BENCH_$(1)),$$$$seed,$$(XCHECK_DIR_$(1))/seed$$$$seed.log,XCHECK PASS,-nospecify) \
 	  || exit 1; \
 	done
 
 # The chain table and the device instance come from the netlist itself.
-scan-shift-$(1): $$(SIM_CELLS) $$(SCAN_NETLIST_$(1))
-	$(PYTHON) verify/scan_chains.py $$(SCAN_NETLIST_$(1)) --top $(1) --out $(SIM_DIR)/$(1)/scan_shift
-	$$(call file_list,$(SIM_DIR)/$(1)/scan_shift/files.f,$$(SIM_CELLS) $$(SCAN_NETLIST_$(1)) $$(SIM_MACROS) tb/scan_shift_tb.sv)
-	$$(call sim_run,$(SIM_DIR)/$(1)/scan_shift/files.f,scan_shift_tb,$$(SCAN_SEED),$(SIM_DIR)/$(1)/scan_shift/sim.log,SCAN SHIFT PASS,-nospecify +incdir+$$(abspath $(SIM_DIR)/$(1)/scan_shift))
+scan-shift-$(1): $$(SIM_CELLS) $$(NETLIST_RULE_$(1))
+	$$(call need_files,$$(SCAN_NETLIST_$(1)))
+	$(PYTHON) verify/scan_chains.py $$(SCAN_NETLIST_$(1)) --top $(1) --out $$(SCAN_DIR_$(1))
+	$$(call file_list,$$(SCAN_DIR_$(1))/files.f,$$(SIM_CELLS) $$(SCAN_NETLIST_$(1)) $$(SIM_MACROS) tb/scan_shift_tb.sv)
+	$$(call sim_run,$$(SCAN_DIR_$(1))/files.f,scan_shift_tb,$$(SCAN_SEED),$$(SCAN_DIR_$(1))/sim.log,SCAN SHIFT PASS,-nospecify +incdir+$$(abspath $$(SCAN_DIR_$(1))))
 
 vt-share-$(1): $$(VT_NETLIST_$(1))
 	$(PYTHON) verify/vt_share.py --top $(1) $$(VT_NETLIST_$(1))
 endef
 
 $(foreach level,$(SIM_LEVELS),$(eval $(call sim_level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Memory BIST of the top's netlists
+# ---------------------------------------------------------------------------
+# The SRAM models take a read fault from +<macro>_fault=WORD:BIT:VALUE in
+# every instance of that macro. bist-netlist expects every SRAM to pass.
+# bist-netlist-fault runs once for each set of BIST_FAULT_SETS (faults of a
+# set separated by commas) and expects exactly the engines of the faulty
+# macros to report a fail. The sets must fault every macro between them.
+# BIST_FAULTS gives faults to the passing run, which must then fail.
+
+BIST_SEED       ?= 1
+BIST_FAULTS     ?=
+BIST_FAULT_SETS ?= fakeram7_64x256_fault=13:25:0,fakeram_256x64_fault=125:39:0 \
+                   fakeram_256x128_fault=222:6:1,fakeram7_128x64_fault=124:24:1
+BIST_MACROS      = fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64
+BIST_DIR         = $(SIM_DIR)/dpd_top/bist$(RUN_TAG_dpd_top)
+BIST_PASS_DIR    = $(BIST_DIR)/pass$(if $(BIST_FAULTS),_faulty)
+BIST_FILES       = $(SIM_CELLS) $(TOP_CHECK_NETLISTS) $(SIM_MACROS) tb/bist_netlist_tb.sv
+
+# $(call plusargs,faults separated by commas)
+plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
+comma   := ,
+
+.PHONY: bist-netlist bist-netlist-fault
+bist-netlist: $(SIM_CELLS) $(NETLIST_RULE_dpd_top)
+	$(call need_files,$(TOP_CHECK_NETLISTS))
+	$(call file_list,$(BIST_PASS_DIR)/files.f,$(BIST_FILES))
+	$(call sim_run,$(BIST_PASS_DIR)/files.f,bist_netlist_tb,$(BIST_SEED),$(BIST_PASS_DIR)/sim.log,BIST PASS,-nospecify $(call plusargs,$(BIST_FAULTS)))
+
+bist-netlist-fault: $(SIM_CELLS) $(NETLIST_RULE_dpd_top)
+	$(call need_files,$(TOP_CHECK_NETLISTS))
+	for macro in $(BIST_MACROS); do \
+	  case "$(BIST_FAULT_SETS)" in *$${macro}_fault=*) ;; *) echo "error: no fault set faults $$macro"; exit 1;; esac; \
+	done
+	$(call file_list,$(BIST_DIR)/fault/files.f,$(BIST_FILES))
+	run=0; for faults in $(BIST_FAULT_SETS); do \
+	  run=$$((run + 1)); \
+	  $(call sim_run,$(BIST_DIR)/fault/files.f,bist_netlist_tb,$(BIST_SEED),$(BIST_DIR)/fault/set$$run.log,BIST FAULTS REPORTED,-nospecify $$(printf ' +%s' $${faults//$(comma)/ }) +expect=faults) \
+	  || exit 1; \
+	done
