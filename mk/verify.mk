@@ -72,7 +72,8 @@ ci:
 # Every level is built to GDS and its views first, the partition before the
 # top, then the sign-off command runs on each level in turn (one whole run at
 # a time), and the project's own checks follow. A failure stops the chain.
-OWN_CHECKS = xcheck-rtl xcheck-netlist-dpd_channel scan-shift-dpd_channel scan-shift-dpd_top \
+OWN_CHECKS = xcheck-rtl xcheck-netlist-dpd_channel xcheck-netlist-dpd_top \
+             scan-shift-dpd_channel scan-shift-dpd_top bist-netlist bist-netlist-fault \
              vt-share-dpd_channel vt-share-dpd_top flat-timing flat-ir
 
 .PHONY: signoff handoff
