@@ -69,11 +69,11 @@ xcheck-rtl:
 # Netlist checks of each level
 # ---------------------------------------------------------------------------
 # Netlists run from unknown state with the cell copies and no timing. The
-# top runs on its netlist after the ECO, with the partition's hand-off
+# top runs on its final netlist, with the partition's hand-off
 # netlist beside it for all four instances.
 
 final_netlist   = $(BUILD_ROOT)/$(1)/flow/results/asap7/$(1)/base/6_final.v
-TOP_NETLIST     = $(BUILD_ROOT)/dpd_top/eco/views/dpd_top.v
+TOP_NETLIST     = $(BUILD_ROOT)/dpd_top/views/dpd_top.v
 CHANNEL_NETLIST = $(BUILD_ROOT)/dpd_channel/views/dpd_channel.v
 
 # The netlists are read where they stand and are no prerequisites, because
