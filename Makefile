@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/dpd_channel/dpd_channel.mk
 -include flow/dpd_top/dpd_top.mk
 -include mk/verify.mk
+-include mk/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -142,6 +143,7 @@ picture: $(BUILD_ROOT)/$(LEVEL)/stamps/$(CHECK_STAGE).done
 	  OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath flow/$(LEVEL)/picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture DEF_FILE=$(abspath $(PICTURE_DIR))/$(LEVEL).def \
 	  PICTURE=$(abspath $(PICTURE_DIR))/$(LEVEL)_$(CHECK_STAGE).png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  CONGESTION_REPORT=$(if $(CONGESTION_REPORT),$(abspath $(CONGESTION_REPORT))) \
 	  QT_QPA_PLATFORM=offscreen
 
 # Timing at both corners, electrical limits, threshold mix and a trial

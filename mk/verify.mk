@@ -8,6 +8,10 @@ SIGNOFF_OUT   ?= $(BUILD_ROOT)/signoff
 
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES)
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from a whole run, after a
+# change that moves the main figures; the file is then committed.
+SIGNOFF_RECORD ?=
+
 # ---------------------------------------------------------------------------
 # Testbench on the RTL
 # ---------------------------------------------------------------------------
@@ -72,26 +76,16 @@ ci:
 # Every level is built to GDS and its views first, the partition before the
 # top, then the sign-off command runs on each level in turn (one whole run at
 # a time), and the project's own checks follow. A failure stops the chain.
-OWN_CHECKS = xcheck-rtl xcheck-netlist-dpd_channel xcheck-netlist-dpd_top \
+OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_channel xcheck-netlist-dpd_top \
              scan-shift-dpd_channel scan-shift-dpd_top bist-netlist bist-netlist-fault \
              vt-share-dpd_channel vt-share-dpd_top flat-timing flat-ir
 
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
-	$(signoff_run) signoff/dpd_channel.toml --out $(SIGNOFF_OUT)/dpd_channel
-	$(MAKE) --no-print-directory LEVEL=dpd_top final views eco
-	$(signoff_run) signoff/dpd_top.toml --out $(SIGNOFF_OUT)/dpd_top
+	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpd_channel
+	$(MAKE) --no-print-directory LEVEL=dpd_top final views
+	$(signoff_run) signoff/dpd_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
-
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
-handoff:
-	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
-	$(MAKE) --no-print-directory LEVEL=dpd_top final views eco
-	mkdir -p $(BUILD_ROOT)/handoff
-	cp $(BUILD_ROOT)/dpd_top/eco/views/dpd_top.gds $(BUILD_ROOT)/dpd_top/eco/views/dpd_top.v \
-	   $(BUILD_ROOT)/dpd_top/eco/views/dpd_top.spef $(BUILD_ROOT)/dpd_channel/views/dpd_channel.lef \
-	   $(BUILD_ROOT)/dpd_channel/views/dpd_channel_*.lib $(BUILD_ROOT)/dpd_channel/views/dpd_channel.v \
-	   constraints/dpd_top.*.sdc constraints/dpd_channel.*.sdc $(BUILD_ROOT)/handoff/
 
 -include mk/flat.mk

@@ -9,10 +9,10 @@ design  = "designs/dpd_top.json"
 patience = 3
 
 # An early run can take a placed channel's views from elsewhere with
-# -D channel_views=FOLDER. The top is judged on its ECO stage, the last one.
+# -D channel_views=FOLDER.
 [vars]
 channel_views = "build/dpd_channel/views"
-top_views     = "build/dpd_top/eco/views"
+top_views     = "build/dpd_top/views"
 
 # ---------------------------------------------------------------------------
 # Build results

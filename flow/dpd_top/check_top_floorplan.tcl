@@ -141,35 +141,39 @@ foreach macro [concat $partitions $srams] {
 result keepouts [expr { [llength $intruders] == 0 }] \
   "[llength $intruders] cells in macro halos [lrange $intruders 0 4]"
 
-set region [$block findRegion correlator]
-if { $region eq "NULL" || $region eq "" } {
-  result correlator_region 0 "no region named correlator"
-} else {
-  set boundary [lindex [$region getBoundaries] 0]
-  set members [dict create]
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      dict set members $inst 1
+# The correlator stands in the south strip, and the channels between the
+# partitions and the north margin over them hold no cell but the DAC port
+# buffers.
+set strip_top [[[lindex $partitions 0] getBBox] yMin]
+set correlator 0
+set above 0
+foreach inst [$block getInsts] {
+  if { [string match u_correlator/* [plain [$inst getName]]] } {
+    incr correlator
+    if { [[$inst getBBox] yMax] > $strip_top } {
+      incr above
     }
   }
-  set named 0
-  foreach inst [$block getInsts] {
-    if { [string match u_correlator/* [plain [$inst getName]]] } {
-      dict set members $inst 1
-      incr named
-    }
-  }
-  set outside 0
-  dict for { inst unused } $members {
-    set cell [$inst getBBox]
-    if { [$cell xMin] < [$boundary xMin] || [$cell xMax] > [$boundary xMax]
-         || [$cell yMin] < [$boundary yMin] || [$cell yMax] > [$boundary yMax] } {
-      incr outside
-    }
-  }
-  result correlator_region [expr { $named > 0 && $outside == 0 }] \
-    "[dict size $members] cells ($named named), $outside outside ([to_um [$boundary xMin]], [to_um [$boundary yMin]]) to ([to_um [$boundary xMax]], [to_um [$boundary yMax]])"
 }
+result correlator_in_strip [expr { $correlator > 0 && $above == 0 }] \
+  "$correlator correlator registers, $above above the south strip"
+
+set boxes [lsort -integer -index 0 [lmap inst $partitions {
+  set box [$inst getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set in_channels 0
+for { set c 0 } { $c < [llength $boxes] - 1 } { incr c } {
+  set x_low  [lindex $boxes $c 1]
+  set x_high [lindex $boxes [expr { $c + 1 }] 0]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if { [$box yMax] > $strip_top && [$box xMax] > $x_low && [$box xMin] < $x_high } {
+      incr in_channels
+    }
+  }
+}
+result channels_plain [expr { $in_channels == 0 }] "$in_channels cells in the channels between partitions"
 
 # ---------------------------------------------------------------------------
 # Pin sides

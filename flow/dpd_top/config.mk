@@ -81,7 +81,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
-export PLACE_DENSITY        ?= 0.55
+export PLACE_DENSITY        ?= 0.45
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
@@ -93,6 +93,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL          = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # ---------------------------------------------------------------------------
 # Reports

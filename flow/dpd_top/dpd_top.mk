@@ -30,10 +30,10 @@ dpd_top_FINAL_CONFIG  = flow/dpd_top/closure.mk
 TOP_FLOW = flow/dpd_top
 dpd_top_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,dont_use.tcl outline.tcl bumps.tcl floorplan.tcl \
                             pdn.tcl parasitics.tcl) flow/dpd_channel/scan_swap.tcl
-dpd_top_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl place_repair.tcl \
+dpd_top_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,pins.tcl scan_stitch.tcl place_repair.tcl fastroute.tcl \
                             dont_use.tcl parasitics.tcl)
 dpd_top_CTS_HOOKS       = $(addprefix $(TOP_FLOW)/,parasitics.tcl cts_memories.tcl cts_repair.tcl)
-dpd_top_ROUTE_HOOKS     = $(TOP_FLOW)/parasitics.tcl flow/dpd_channel/fill_rows.tcl
+dpd_top_ROUTE_HOOKS     = $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/fastroute.tcl flow/dpd_channel/fill_rows.tcl
 dpd_top_FINAL_HOOKS     = $(addprefix $(TOP_FLOW)/,parasitics.tcl ir_drop.tcl bumps.tcl) \
                           flow/dpd_channel/final_corners.tcl
 
@@ -77,25 +77,3 @@ TOP_CHECK_ODB   ?= $(dpd_top_RESULTS)/$(RESULT_$(TOP_CHECK_STAGE)).odb
 check-top-floorplan: $(BUILD_ROOT)/dpd_top/stamps/$(TOP_CHECK_STAGE).done signoff/dpd_top.bumps.toml
 	$(call flow_script,$(dpd_top_CONFIG),$(BUILD_ROOT)/dpd_top/flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_FLOW)/check_top_floorplan.tcl,check_top_floorplan) \
 	  CHECK_ODB=$(abspath $(TOP_CHECK_ODB)) BUMPS_TOML=$(abspath signoff/dpd_top.bumps.toml)
-
-# ---------------------------------------------------------------------------
-# Port skew ECO
-# ---------------------------------------------------------------------------
-
-# The routed top gets a new leaf buffer for its latest port register and is
-# finished again (report, GDS) in a work folder of its own. It depends on
-# the routed database, not on the final stamp, because a stamp check would
-# rebuild both levels whenever the thread count differs from their build.
-TOP_ECO         = $(BUILD_ROOT)/dpd_top/eco
-TOP_ECO_RESULTS = $(TOP_ECO)/results/asap7/dpd_top/base
-TOP_ECO_VIEWS   = $(TOP_ECO)/views
-top_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
-
-.PHONY: eco
-eco: $(BUILD_ROOT)/dpd_top/flow/results/asap7/dpd_top/base/6_final.odb
-	mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_VIEWS)
-	$(top_eco_flow) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco_port_skew.tcl) RUN_LOG_NAME_STEM=eco_port_skew \
-	  ECO_INPUT_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) ECO_INPUT_SDC=$(abspath $(dpd_top_RESULTS)/6_final.sdc)
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(top_eco_flow) do-6_final.sdc do-6_report do-gds
-	for view in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$view $(TOP_ECO_VIEWS)/dpd_top.$$view; done

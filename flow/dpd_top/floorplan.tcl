@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# floorplan.tcl   Partitions, SRAM column and correlator region
+# floorplan.tcl   Partitions, plain channels and the SRAM column
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] outline.tcl]
@@ -7,6 +7,7 @@ outline_report
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
 
 proc instances_of { block master_name } {
   set found {}
@@ -36,182 +37,132 @@ foreach inst $partitions {
 }
 
 # ---------------------------------------------------------------------------
-# Channels between partitions
+# Channels between partitions and the north margin
 # ---------------------------------------------------------------------------
 
-# The placer filled the channels between partitions with bus registers and
-# repeaters, and global routing then overflowed at their mouths on the
-# south strip. Soft blockages keep global placement out of them and leave
-# them to the wires, the clock tree and legalized repair buffers.
-set to_dbu [expr { $dbu / 1000.0 }]
-set channel_bottom [expr { round($::outline(origin_y) * $to_dbu) }]
-set channel_top [expr { round(($::outline(origin_y) + $::outline(partition_height)) * $to_dbu) }]
-for { set c 0 } { $c < $::outline(partitions) - 1 } { incr c } {
-  set x_low  [expr { $::outline(origin_x,$c) + $::outline(partition_width) }]
-  set x_high $::outline(origin_x,[expr { $c + 1 }])
-  set blockage [odb::dbBlockage_create $block [expr { round($x_low * $to_dbu) }] $channel_bottom \
-    [expr { round($x_high * $to_dbu) }] $channel_top]
-  $blockage setSoft
+# The channels are kept plain. With soft blockages, the detailed placer
+# still moved repair and clock buffers and some register-bus flops into the
+# channel between u_ch1 and u_ch2, right over the correlator, and 483 nets
+# then ran down that channel to its mouth, which overflowed in global
+# routing (top-route-01, pass J). Hard blockages from the partitions' south
+# edge to the die's north edge leave the channels to the wires alone.
+# The rows are cut at the channels as well, so that no tap or edge cell is
+# fixed under a blockage.
+proc cut_rows_at { block x_low x_high y_low y_high } {
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] < $y_low || [$box yMax] > $y_high || [$box xMax] <= $x_low || [$box xMin] >= $x_high } {
+      continue
+    }
+    set site   [$row getSite]
+    set pitch  [$site getWidth]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr { ($x_low - $origin_x) / $pitch }]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr { $origin_x + (($x_high - $origin_x + $pitch - 1) / $pitch) * $pitch }]
+    set east_sites [expr { ($end - $east_x) / $pitch }]
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $pitch
+    }
+    incr cut
+  }
+  return $cut
 }
-puts "Channels: [expr { $::outline(partitions) - 1 }] soft placement blockages between partitions"
+
+set to_dbu [expr { $dbu / 1000.0 }]
+set die_top [$die yMax]
+set channel_bottom [expr { round($::outline(origin_y) * $to_dbu) }]
+set rows_cut 0
+for { set c 0 } { $c < $::outline(partitions) - 1 } { incr c } {
+  set x_low  [expr { round(($::outline(origin_x,$c) + $::outline(partition_width)) * $to_dbu) }]
+  set x_high [expr { round($::outline(origin_x,[expr { $c + 1 }]) * $to_dbu) }]
+  odb::dbBlockage_create $block $x_low $channel_bottom $x_high $die_top
+  incr rows_cut [cut_rows_at $block $x_low $x_high $channel_bottom $die_top]
+}
+puts "Channels: [expr { $::outline(partitions) - 1 }] hard placement blockages between partitions, $rows_cut rows cut"
+
+# The north margin over the partitions is meant for the DAC port buffers.
+# Global placement had put BIST and register-bus logic there, over u_ch0
+# and u_ch1, whose only way back to the south strip is over the partitions
+# or down a channel. A soft blockage keeps global placement out and lets
+# the port buffers in.
+set last [expr { $::outline(partitions) - 1 }]
+set margin_bottom [expr { round(($::outline(origin_y) + $::outline(partition_height)) * $to_dbu) }]
+set blockage [odb::dbBlockage_create $block [expr { round($::outline(west_block) * $to_dbu) }] \
+  $margin_bottom [$die xMax] $die_top]
+$blockage setSoft
+puts "North margin: soft placement blockage east of the west block"
 
 # ---------------------------------------------------------------------------
 # SRAM column
 # ---------------------------------------------------------------------------
 
 # The three top SRAMs stand in one column on the east side of the west
-# block, unrotated so that their pins face the west block's logic. The
-# column hangs from the partitions' north edge: results SRAM first, then the
-# two feedback SRAMs, at least 1.08 um apart on a 2.16 um grid (whole rows
-# and M4 tracks). The column ends less than two row halos from the first
-# partition, so the halos meet and leave no sliver of rows between them.
+# block, unrotated so that their pins face the west block's logic, on a
+# 2.16 um grid (whole rows and M4 tracks). The SRAMs block M1 to M4, so
+# every wire between the west block and the south strip crosses the column
+# on M6 or passes below it. With the column hanging from the partitions'
+# north edge, that crossing at the strip's height overflowed in global
+# routing. The two feedback SRAMs therefore hang from the core's north
+# edge, 1.08 um apart, and the results SRAM stands on the core's south
+# edge, which opens a passage on every layer at the strip's upper rows. The
+# column ends less than two row halos from the first partition, so the
+# halos meet and leave no sliver of rows between them.
 set row_halo_x [nm $::env(MACRO_ROWS_HALO_X)]
 set sram_grid_x $::outline(x_grid)
 set sram_grid_y [expr { 8 * $::outline(row_height) }]
 set sram_gap_y  1080
 
-set column [concat [instances_of $block fakeram7_128x64] \
-  [lreverse [instances_of $block fakeram_256x64]]]
-set top_edge [expr { $::outline(origin_y) + $::outline(partition_height) }]
-foreach inst $column {
+proc column_x { master } {
+  global row_halo_x sram_grid_x dbu
+  set width [expr { round([$master getWidth] * 1000.0 / $dbu) }]
+  set limit [expr { $::outline(west_block) - 2 * $row_halo_x - $width }]
+  return [expr { (($limit + $sram_grid_x - 1) / $sram_grid_x) * $sram_grid_x }]
+}
+
+set top_edge [expr { $::outline(die_height) - $::outline(row_height) }]
+foreach inst [lreverse [instances_of $block fakeram_256x64]] {
   set master [$inst getMaster]
-  set width  [expr { round([$master getWidth] * 1000.0 / $dbu) }]
   set height [expr { round([$master getHeight] * 1000.0 / $dbu) }]
-  set limit  [expr { $::outline(west_block) - 2 * $row_halo_x - $width }]
-  set x [expr { (($limit + $sram_grid_x - 1) / $sram_grid_x) * $sram_grid_x }]
+  set x [column_x $master]
   set y [expr { (($top_edge - $height) / $sram_grid_y) * $sram_grid_y }]
   place_macro -macro_name [$inst getName] -orientation R0 -exact \
     -location [list [um $x] [um $y]]
   puts [format "  %-28s %-16s at (%s, %s)" [$inst getName] [$master getName] [um $x] [um $y]]
   set top_edge [expr { $y - $sram_gap_y }]
 }
-if { $top_edge < 0 } {
+
+set bottom_edge [expr { (($::outline(row_height) + $sram_grid_y - 1) / $sram_grid_y) * $sram_grid_y }]
+foreach inst [instances_of $block fakeram7_128x64] {
+  set master [$inst getMaster]
+  set height [expr { round([$master getHeight] * 1000.0 / $dbu) }]
+  set x [column_x $master]
+  place_macro -macro_name [$inst getName] -orientation R0 -exact \
+    -location [list [um $x] [um $bottom_edge]]
+  puts [format "  %-28s %-16s at (%s, %s)" [$inst getName] [$master getName] [um $x] [um $bottom_edge]]
+  set bottom_edge [expr { $bottom_edge + $height + $sram_gap_y }]
+}
+if { $bottom_edge > $top_edge + $sram_gap_y } {
   error "floorplan: the SRAM column does not fit the die height"
 }
+puts [format "SRAM column: passage from %s to %s um" [um [expr { $bottom_edge - $sram_gap_y }]] \
+  [um [expr { $top_edge + $sram_gap_y }]]]
 
 # ---------------------------------------------------------------------------
-# Correlator region
+# Correlator
 # ---------------------------------------------------------------------------
 
-# The correlator and its capture multiplexer are held in the middle of the
-# south strip, where two capture buses arrive from each side. The region is
-# as tall as the strip below the partitions' row halo and as wide as the
-# correlator's cells need at the region density. It is inclusive: the
-# sample wires of u_ch1 and u_ch2 cross it, and with an exclusive region
-# their hold and repair buffers were pushed into the channel between those
-# partitions, whose mouth then overflowed in global routing.
-#
-# The flat netlist keeps hierarchical names on registers only (as
-# u_correlator\/...). The group therefore takes the correlator's registers and
-# the logic that feeds them alone: every cell in their fan-in cones up to the
-# next register, port or macro, less any cell that also feeds a register,
-# port or macro elsewhere.
-set region_density 0.45
-
-proc sequential { master } {
-  foreach mterm [$master getMTerms] {
-    if { [$mterm getSigType] eq "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc fanin_logic { seeds } {
-  set cone [dict create]
-  set queue $seeds
-  while { [llength $queue] } {
-    set inst [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net eq "NULL" || $net eq "" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" } {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        if { [$driver getIoType] ne "OUTPUT" } {
-          continue
-        }
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if { [$master isBlock] || [sequential $master] || [dict exists $cone $source] } {
-          continue
-        }
-        dict set cone $source 1
-        lappend queue $source
-      }
-    }
-  }
-  return $cone
-}
-
-set correlator_seeds {}
-set other_seeds {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [string match u_correlator/* [string map { \\ {} } [$inst getName]]] } {
-    lappend correlator_seeds $inst
-  } elseif { [$master isBlock] || [sequential $master] } {
-    lappend other_seeds $inst
-  }
-}
-set correlator_logic [fanin_logic $correlator_seeds]
-set shared_logic [fanin_logic $other_seeds]
-
-# Logic that drives an output port is shared too.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [$bterm getIoType] ne "OUTPUT" } {
-    continue
-  }
-  foreach driver [$net getITerms] {
-    if { [$driver getIoType] eq "OUTPUT" } {
-      dict set shared_logic [$driver getInst] 1
-    }
-  }
-}
-
-set correlator_cells $correlator_seeds
-dict for { inst unused } $correlator_logic {
-  if { ![dict exists $shared_logic $inst] } {
-    lappend correlator_cells $inst
-  }
-}
-
-set correlator_area 0
-foreach inst $correlator_cells {
-  set master [$inst getMaster]
-  set correlator_area [expr { $correlator_area + [$master getWidth] * double([$master getHeight]) }]
-}
-
-if { [llength $correlator_seeds] == 0 } {
-  puts "Correlator region: no u_correlator cells in the netlist, none created"
-} else {
-  set strip_top [expr { $::outline(south_strip) - [nm $::env(MACRO_ROWS_HALO_Y)] }]
-  set area_nm2 [expr { $correlator_area * 1.0e6 / ($dbu * $dbu) }]
-  set width [expr { $area_nm2 / ($region_density * $strip_top) }]
-  set step [expr { 2 * $::outline(x_grid) }]
-  set width [expr { int(ceil($width / $step)) * $step }]
-  set last [expr { $::outline(partitions) - 1 }]
-  set centre [expr { ($::outline(west_block) + $::outline(origin_x,$last) \
-    + $::outline(partition_width)) / 2 }]
-  set centre [expr { ($centre / $::outline(x_grid)) * $::outline(x_grid) }]
-  set x_low  [expr { $centre - $width / 2 }]
-  set x_high [expr { $centre + $width / 2 }]
-
-  set to_dbu [expr { $dbu / 1000.0 }]
-  set region [odb::dbRegion_create $block correlator]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr { round($x_low * $to_dbu) }] 0 \
-    [expr { round($x_high * $to_dbu) }] [expr { round($strip_top * $to_dbu) }]
-  set group [odb::dbGroup_create $region correlator]
-  foreach inst $correlator_cells {
-    $group addInst $inst
-  }
-  puts [format "Correlator region: %d registers, %d logic cells (%d shared left out), %.0f um2" \
-    [llength $correlator_seeds] [expr { [llength $correlator_cells] - [llength $correlator_seeds] }] \
-    [expr { [dict size $correlator_logic] - [llength $correlator_cells] + [llength $correlator_seeds] }] \
-    [expr { $area_nm2 / 1.0e6 }]]
-  puts [format "Correlator region: (%s, 0) to (%s, %s) at density %.2f" \
-    [um $x_low] [um $x_high] [um $strip_top] $region_density]
-}
+# The correlator has no region of its own. With one (inclusive, in the
+# middle of the south strip), the detailed placer moved every repair and
+# clock buffer that was not in its group out of the region, and those
+# under the middle went up the channel between u_ch1 and u_ch2, whose mouth
+# then overflowed in global routing (top-route-01). Without it, global
+# placement puts the correlator between the four capture buses, under
+# u_ch1 (top-route-02).

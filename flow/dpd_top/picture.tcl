@@ -52,6 +52,40 @@ proc draw { picture } {
   gui::set_display_controls "Nets/Ground" visible true
   gui::set_display_controls "Instances/StdCells/*" visible false
   save_image -area $area -resolution $grid_resolution [file rootname $picture]_grid.png
+
+  # Global route overflow, where its report is given: the nets through
+  # overflowed gcells are highlighted and each such gcell is crossed out,
+  # in a window of the south strip and the channels around the die's centre.
+  if { [info exists ::env(CONGESTION_REPORT)] && $::env(CONGESTION_REPORT) ne "" } {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Instances/StdCells/*" visible true
+    set file [open $::env(CONGESTION_REPORT)]
+    set cells 0
+    set nets [dict create]
+    while { [gets $file line] >= 0 } {
+      if { [regexp {srcs:(.*)} $line -> sources] } {
+        foreach source $sources {
+          dict set nets [string range $source 4 end] 1
+        }
+      } elseif { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2] } {
+        gui::add_ruler $x1 $y1 $x2 $y2
+        gui::add_ruler $x1 $y2 $x2 $y1
+        incr cells
+      }
+    }
+    close $file
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" } {
+        gui::highlight_net $name 0
+      }
+    }
+    puts "Congestion: $cells overflowed gcells, [dict size $nets] nets through them"
+    set centre [expr { [lindex $area 2] / 2 }]
+    set window [list [expr { $centre - 120 }] 0 [expr { $centre + 120 }] [lindex $area 3]]
+    save_image -area $window -resolution 0.25 [file rootname $picture]_congestion.png
+  }
 }
 
 gui::show "draw $::env(PICTURE)" false

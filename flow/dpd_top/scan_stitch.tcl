@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan_stitch.tcl   Top scan chains by clock domain and placement
+# scan_stitch.tcl   Top scan chains by clock, gate and placement
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -50,29 +50,81 @@ proc clock_port { net } {
 }
 
 # ---------------------------------------------------------------------------
-# Order by placement
+# Order by clock gate and placement
 # ---------------------------------------------------------------------------
 
-# Scan flops of a domain in a serpentine over 5.4 um columns, west to east
+# Clock gate that a flop's clock passes, followed back through buffers and
+# inverters; empty for an ungated flop
+proc clock_gate { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [$driver getName]
+    } elseif { [string match BUF* $master] || [string match INV* $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The flops behind one clock gate follow each other in a chain. Ordered by
+# placement alone, 702 of the correlator's shift paths joined flops behind
+# different gates, up to 75 ps apart on the tree, and took 1,466 hold
+# buffers (top-route-01, pass J). Within a gate's group the flops run in a
+# serpentine over 5.4 um columns, west to east, and the groups follow each
+# other by their mean x.
 set column [expr { round(5.4 * $dbu) }]
 foreach { clock chains } $domains {
   set flops($clock) {}
 }
+set group_x [dict create]
+set group_count [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } {
     continue
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $clock_net]
   if { ![info exists flops($clock)] } {
     utl::error FLW 961 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
   }
+  set group "$clock [clock_gate $clock_net]"
   set box [$inst getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set band [expr { $x / $column }]
   set key [expr { $band % 2 ? -$y : $y }]
-  lappend flops($clock) [list $band $key $inst]
+  lappend flops($clock) [list $group $band $key $inst]
+  dict incr group_count $group
+  if { ![dict exists $group_x $group] } {
+    dict set group_x $group 0
+  }
+  dict set group_x $group [expr { [dict get $group_x $group] + $x }]
 }
+set groups [lsort -real -index 1 [lmap group [dict keys $group_x] {
+  list $group [expr { [dict get $group_x $group] / double([dict get $group_count $group]) }]
+}]]
+set rank [dict create]
+foreach entry $groups {
+  dict set rank [lindex $entry 0] [dict size $rank]
+}
+foreach { clock chains } $domains {
+  set flops($clock) [lmap entry $flops($clock) {
+    lreplace $entry 0 0 [dict get $rank [lindex $entry 0]]
+  }]
+}
+puts "Scan order: [dict size $rank] clock gate groups"
 
 # A chain never ends on a synchronizer's first stage, whose output would
 # then reach a port: the last flop that is none moves to the end.
@@ -170,7 +222,8 @@ proc drive_output { name source } {
 # ---------------------------------------------------------------------------
 
 foreach { clock chains } $domains {
-  set ordered [lsort -integer -index 1 $flops($clock)]
+  set ordered [lsort -integer -index 2 $flops($clock)]
+  set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 0 $ordered]
   set count [llength $ordered]
   set number [llength $chains]
@@ -182,7 +235,7 @@ foreach { clock chains } $domains {
   for { set index 0 } { $index < $number } { incr index } {
     set chain [lindex $chains $index]
     set last [expr { ($index + 1) * $count / $number }]
-    set members [lmap entry [lrange $ordered $first [expr { $last - 1 }]] { lindex $entry 2 }]
+    set members [lmap entry [lrange $ordered $first [expr { $last - 1 }]] { lindex $entry 3 }]
     set tail [llength $members]
     while { $tail > 0 && [first_stage [lindex $members [expr { $tail - 1 }]]] } {
       incr tail -1
