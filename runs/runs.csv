@@ -52,3 +52,7 @@ top-eco-01,dpd_top,eco,5.6,0.0,5.0,,0,,smp_valid_pin[3] on its own BUFx2 leaf of
 ch-signoff-05,dpd_channel,signoff,16.5,0.0,11.8,0,0,6902,SIGNOFF PASS again on the recopied GDS (same DEF); 28 checks incl. record
 top-signoff-03,dpd_top,signoff,5.6,0.0,5.0,0,0,3276,whole run on the ECO views; 29 pass; record failed on its own pending row only; IR 0.867%
 top-signoff-04,dpd_top,signoff,5.6,0.0,5.0,,0,3276,SIGNOFF PASS on the ECO views of pass J (30 checks incl. record and die-area goal)
+top-route-02/K3,dpd_top,grt,,,,62,,,no correlator region and plain channels; placement +28 ps; overflow over the 25% reserve none short of tracks
+top-route-02/K5,dpd_top,grt,,,,81,,,SRAM column split with a passage at the strip
+top-route-02/K,dpd_top,grt,33.8,0.0,15.0,42,,,reserve 15% on M4-M7; 1469 hold buffers (3388 in J); none short of tracks
+top-route-02/K,dpd_top,final,43.1,0.0,6.3,,0,,sign-off timing groups: clock skew 20.6 ps port skew 9.4 ps; no ECO needed
