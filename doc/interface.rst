@@ -247,7 +247,10 @@ partition  ``rb_*``, ``cf_switch``,          dsp_clk  447.6 ps  447.6 ps
            ``cap_*``, ``rst_n``
 =========  ================================  =======  ========  ========
 
-The scan ports are timed in mode ``shift`` only, with both clocks at 10 ns.
+The scan ports are budgeted in both modes. In mode ``func``, where they are
+quiet, the top gives them 100 ps and the partition 447.6 ps. In mode
+``shift``, with both clocks at 10 ns, the top gives them 3.0 ns and the
+partition 5.5 ns.
 
 =================
 Timing references

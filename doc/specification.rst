@@ -29,14 +29,17 @@ memory BIST for all eleven SRAMs, and the reset, clock and scan structure.
 Samples and DAC codes cross the top without a register, so the latency is that
 of the partition.
 
-The two levels are listed below with their planned sizes.
+The two levels are listed below with the logic cells of their final netlists
+at D = 2, as measured in the sign-off runs named. The plan was 26,000 cells
+for the partition and 17,000 of its own for the top.
 
-=========  ===============  =====================  ==========================
-Level      Module           Planned instances      SRAMs
-=========  ===============  =====================  ==========================
-Partition  ``dpd_channel``  26,000                 64x256, 256x128
-Top        ``dpd_top``      17,000 of its own      2 x 256x64, 128x64
-=========  ===============  =====================  ==========================
+=========  ===============  ==========================  ======================
+Level      Module           Logic cells, measured       SRAMs
+=========  ===============  ==========================  ======================
+Partition  ``dpd_channel``  22,893 (ch-signoff-04)      64x256, 256x128
+Top        ``dpd_top``      14,984 of its own           2 x 256x64, 128x64
+                            (top-signoff-03)
+=========  ===============  ==========================  ======================
 
 The kit is ASAP7. The memory depth per branch is D = 2 taps (the sample and its
 preceding sample), sized in section `Memory depth`_.
@@ -84,7 +87,7 @@ measured figures are recorded with the runs that produce them.
      - 48% at the start
      - floorplan check
    * - Channels between partitions
-     - 12 um or less (10.8 um planned)
+     - 12 um or less (10.8 um as built)
      - floorplan check
 
 =================
@@ -477,7 +480,7 @@ listed below, in clocks after the command.
      - 1,024 from the later of the two
      - wait for feedback when Dc exceeds about 2,560
    * - Fill
-     - planned at a few tens
+     - 17, measured
      - capture read path, multiply and accumulate, four results writes
 
 The time is therefore about 4 + 256 + 2,560 + wait + 1,024 + fill, where the
@@ -489,7 +492,7 @@ specification allows is Dc = 2,800, which keeps 115 clocks for the fill. At Dc
 = 2,800 and Do = 3 the feedback is complete at clock 3,061 and the cross passes
 end at 4,085. FB_DELAY accepts Dc up to 4,095, and a larger delay gives a
 correct but later result. The testbench run ``workload`` measures the time at
-Dc = 2,800 and Do = 3.
+Dc = 2,800 and Do = 3, where it gave 4,102 clocks, a fill of 17.
 
 Command acceptance
 ------------------
@@ -652,7 +655,8 @@ Scan
 ====
 
 The design is full scan. Each partition has four chains, ``scan_in[k]`` to
-``scan_out[k]``, planned at 1,200 to 1,500 flops each. The top has three chains
+``scan_out[k]``, of 1,104 or 1,105 flops each at D = 2 (4,417 in all), as
+traced on the final netlist. The top has three chains
 on dsp_clk and one on cfg_clk, so no chain mixes the two clocks. The 20 top
 scan pins map to the chains as listed below.
 
@@ -684,7 +688,8 @@ is only flipped, never turned, so its pins stay on M4 tracks, and it needs
 ceil(84.00 / 0.27) = 312 rows, 84.24 um. The minimum outline is thus
 168.48 x 84.24 um. With the two SRAMs (2,960.58 um2) and 26,000 cells at
 0.148 um2, it holds 48.0% of its 14,192.76 um2, so the first synthesis shows
-whether the minimum binds. The objects are placed as listed below.
+whether the minimum binds. It filled 43.7%, so the minimum binds (55.5% after
+routing, ch-signoff-04). The objects are placed as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -748,6 +753,9 @@ Instance     x (um)        y (um)
 
 The top pins are placed with samples on the south edge, DAC codes on the north
 edge, and feedback, register port, clocks, resets and scan on the west edge.
+The scan pins of the partitions' chains (bits 0 to 15) stand on the south
+edge under their partition pins instead, because from the west edge they
+missed their port budget on the wire (top-route-01).
 The top routes signals on M1 to M7. M8 and M9 carry power only.
 
 =========================
@@ -762,8 +770,9 @@ minimum-width M6 lines beside the reserved tracks, which are its supply pins. A
 wider M6 strap would cover a reserved track. The top's M7 straps therefore lie
 directly over the partition's M5 straps, at the same pitch and offset, with a
 via stack at each crossing, so the current flows down the stacks and not along
-the thin M6 pins. The strap pitches and widths are set at the first placement
-and recorded in the grid note.
+the thin M6 pins. As built, the partition's M5 straps are 0.120 um wide at a
+pitch of 5.184 um (ch-grid-01), and the grid of both levels is tabulated in
+the Integration Datasheet, section Power grid.
 
 The limit is 3% static drop per rail at 1.25 times the peak workload power,
 analysed flat. The drops of the two levels add, so the limit is shared between
@@ -789,8 +798,9 @@ at or above the required figure because the SRAM clocks run in the workload.
 No extra macro power is added, since it would count each SRAM twice. At the
 top, each ``dpd_channel`` instance is loaded with its partition's own workload
 power, not with the Liberty figure of a clocked macro, which would be far below
-the current of its two SRAMs and its logic. This load is to be confirmed on the
-first top-level IR run.
+the current of its two SRAMs and its logic. The top's drop run top-ir-01
+loaded each partition with 24 mW (its 23.67 mW in ch-signoff-04, rounded up)
+and read 0.867% on VDD, against 0.734% with the partitions at zero.
 
 =======================
 Partition port budgets
@@ -847,5 +857,6 @@ D      Basis functions  Terms        Pass clocks           Row bits
 
 D = 3 needs 320 bits, which no longer fit the 256-bit row of the 64x256 SRAM,
 and 6,912 pass clocks alone exceed the 4,200-clock limit. D is therefore 2,
-which fills the row. If the first synthesis misses the planned
-instance counts at D = 2, the counts are corrected rather than D.
+which fills the row. At D = 2 the final netlists hold 22,893 logic cells in
+the partition and 14,984 of the top's own, within the plan of 26,000 and
+17,000, so D stays 2.

@@ -1,0 +1,624 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst   Datasheet for integrating the subsystem into a chip
+.. ---------------------------------------------------------------------------
+
+#################################
+Sfax-DPD Integration Datasheet
+#################################
+
+.. sectnum::
+   :depth: 2
+
+========
+Outlines
+========
+
+The subsystem ``dpd_top`` is a hard macro of 771.12 x 114.48 um in ASAP7. It
+holds four copies of the hardened partition ``dpd_channel`` (168.48 x
+84.24 um) in a row, a west block of 60.48 um with the register port, the
+feedback input and three SRAMs, a south strip of 25.92 um with the
+correlator, and north and east margins of 4.32 um. Every partition stands in
+R0, unmirrored, so the four copies share one layout, one abstract and one
+set of timing views. Lengths in this datasheet are in um from the lower left
+corner of the level named, and times are in ps.
+
+The origins of the placed macros are listed below. A partition origin lies
+on a multiple of 8.64 um in y and of 0.432 um in x, which puts the
+partition's reserved M6 tracks on the top's M6 grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_ch0``
+     - ``dpd_channel``
+     - 60.480, 25.920
+     - R0
+   * - ``u_ch1``
+     - ``dpd_channel``
+     - 239.760, 25.920
+     - R0
+   * - ``u_ch2``
+     - ``dpd_channel``
+     - 419.040, 25.920
+     - R0
+   * - ``u_ch3``
+     - ``dpd_channel``
+     - 598.320, 25.920
+     - R0
+   * - ``u_fb_capture/u_sram0/u_macro``
+     - ``fakeram_256x64``
+     - 41.904, 2.160
+     - R0
+   * - ``u_fb_capture/u_sram1/u_macro``
+     - ``fakeram_256x64``
+     - 41.904, 45.360
+     - R0
+   * - ``u_results/u_sram/u_macro``
+     - ``fakeram7_128x64``
+     - 41.904, 88.560
+     - R0
+   * - ``u_coef_bank/u_sram/u_macro`` (a)
+     - ``fakeram7_64x256``
+     - 0.000, 19.440
+     - MY
+   * - ``u_capture/u_sram/u_macro`` (a)
+     - ``fakeram_256x128``
+     - 151.760, 0.000
+     - R0
+
+(a) Inside each partition, from the partition's origin.
+
+The keep-outs of both levels are listed below. The chip needs none beyond
+the subsystem's outline, because its abstract closes M1 to M8 over the whole
+die and opens M9 only under the bump pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Keep-out
+     - Size
+   * - Partition
+     - SRAM, pin side
+     - 2.16 um, no cells
+   * - Partition
+     - SRAM, other sides
+     - 1.08 um, no cells
+   * - Partition
+     - Outermost row at the south and north edges, one site at the west and
+       east edges
+     - no rails or cells
+   * - Top
+     - Halo around each partition and SRAM
+     - 1.08 um in x, 0.54 um in y, no cells
+   * - Top
+     - Channels between the partitions
+     - 10.80 um wide from the partitions' south edge to the die's north
+       edge, wires only
+   * - Top
+     - North margin east of the west block
+     - soft, DAC port buffers only
+
+=====
+Pins
+=====
+
+Subsystem
+---------
+
+The subsystem's signal pins stand on three edges. Each ``smp_*`` pin is on
+the south edge straight under the partition pin that it feeds, and each
+``dac_*`` pin on the north edge straight over the pin that drives it, on
+the same layer, so both cross their strip as one straight wire. The scan
+pins of the partitions' chains stand under their partition pins as well.
+The register port, feedback, clocks, resets, scan controls and the top's
+own chains are on the west edge on M4. The buses of the subsystem are listed
+below, the ``smp_*`` and ``dac_*`` buses by channel. The full order is in
+the pin list ``dpd_top_pins.csv``, which is generated with this table.
+
+.. include:: dpd_top_buses.rst
+
+Partition
+---------
+
+The partition's signal pins are all on M5, on the south and north edges, at
+least three free M5 tracks apart and never within 0.1 um of an M5 supply
+strap. Where a bus crosses a strap, one pitch grows by 0.528 um. The
+samples of lane 3 stand at 0.144 um, because the 139 pins of the capture
+port next to the capture SRAM took most of that lane's edge. The buses are
+listed below by lane. The full order is in ``dpd_channel_pins.csv``.
+
+.. include:: dpd_channel_buses.rst
+
+=======================
+Routing over partitions
+=======================
+
+Inside a partition, M6 runs east to west at a pitch of 0.064 um from an
+offset of 0.016 um, and every third track (y = 0.016 + k x 0.192 um, 439
+tracks) is blocked to the partition's own router and left to the top. The
+two tracks between reserved ones carry the partition's M6 supply lines at
+5.76 um intervals (section `Power grid`_). The abstract closes M1 to M5 over
+the whole partition, and M6 in bands 0.048 um clear of each reserved track,
+except where a supply pad stands.
+
+The top may route over a partition on the layers listed below.
+
+=====  ==========  ==================================================
+Layer  Direction   Use by the top over a partition
+=====  ==========  ==================================================
+M6     horizontal  signal wires of minimum width on the reserved
+                   tracks, with vias to M7 only
+M7     vertical    signal wires between the M7 supply straps, which
+                   stand over the partition's M5 straps (5.184 um pitch)
+M8     horizontal  supply only
+M9     vertical    supply only, bump landing
+=====  ==========  ==================================================
+
+The top's present layout barely uses these layers, because the sample and
+DAC wires reach the partitions from the south strip and the north margin,
+and the register buses come through the channels. Counted in the top's final
+DEF, its use is as follows.
+
+.. include:: power_grid_tables.rst
+   :start-after: .. reservation
+   :end-before: .. bumps
+
+==========
+Power grid
+==========
+
+Both levels use one supply pair, VDD and VSS, at 0.7 V nominal. The
+subsystem is fed by an area array of bumps on M9. The current flows down M9
+and M8 to M7 straps, which over every partition lie directly over the
+partition's M5 straps of the same net. At each crossing with a partition M6
+supply line, a via stack runs from M7 through V6 onto the line and through
+two V5 cuts into the M5 strap, so the current does not run along the thin
+M6 lines. From M5, single-cut stacks reach the M2 rails, and V1 arrays
+along every row join them to the M1 rails.
+
+Supply pins
+-----------
+
+The partition's supply pins are its M6 lines, 0.032 um wide, 15 of each net
+across the whole width (VDD from y = 2.960 um, VSS from 3.024 um, both at a
+pitch of 5.760 um). In the abstract each line is reduced to one pad of
+0.120 x 0.032 um over every M5 strap of its net (478 VDD and 481 VSS pads),
+and the rest of the line is obstruction, so the top's drop analysis feeds
+the partition where the via stacks stand. The subsystem's supply pins are,
+in its abstract, the M9 straps under each bump's 14 um pad (240 pieces under
+48 bumps). Its DEF also carries M8 stubs at the die edge that the grid
+generator made pins, which the chip must not use.
+
+Straps, rails and vias
+----------------------
+
+The tables below are generated from the final DEFs of both levels and from
+the top's bump script.
+
+.. include:: power_grid_tables.rst
+   :end-before: .. reservation
+
+Bumps
+-----
+
+.. include:: power_grid_tables.rst
+   :start-after: .. bumps
+
+Static IR drop
+--------------
+
+The limit is 3% per rail at 1.25 times the peak workload power, analysed
+flat, and it is shared as 1.0% for the partition and 2.0% for the top,
+which at the workload's own power is 0.8% and 1.6%. The worst drop of
+each analysis is listed below with its load and the run that gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Load
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Partition alone, fed at its M6 pins
+     - workload, 23.67 mW, SRAMs from Liberty
+     - 0.503% (3.52 mV)
+     - 0.513% (3.59 mV)
+     - 0.8%
+     - ch-signoff-04, again in ch-signoff-05
+   * - Top, partitions as abstracts, fed at the bumps
+     - workload, 113.41 mW, each partition 24 mW at its pads, SRAMs from
+       Liberty
+     - 0.867% (6.07 mV)
+     - 0.695% (4.86 mV)
+     - 1.6%
+     - top-ir-01, again in top-signoff-04
+   * - Flat, partitions merged into the top
+     - 1.25 x workload, 128.54 mW, SRAMs at 1.25 x 3 or 1.5 mW
+     - 1.37% (9.59 mV)
+     - 1.40% (9.81 mV)
+     - 3.0%
+     - flat-01
+
+The worst point of the partition and of the flat analysis is a clock buffer
+beside the coefficient SRAM (``memory_clock1382``). That of the top is the
+results SRAM in the west block on VDD, and a cell beside it on VSS. The flat run flat-01 was made on the
+top's layout before the port-skew ECO (top-eco-01), which added one buffer
+and changed no supply shape. The partition and top figures take the SRAM
+power from the SRAMs' typical-only Liberty, and the top figure also rests on
+the partitions' abstracts and their rounded workload power, so all three
+are estimates. Package and bump resistance are not included.
+
+======
+Clocks
+======
+
+The subsystem has two clock inputs on the west edge, ``dsp_clk`` (813.8 ps,
+1.2288 GHz) and ``cfg_clk`` (8 ns), asynchronous to each other. Only
+``dsp_clk`` enters the partitions, at each partition's ``dsp_clk`` pin on the
+south edge (M5, x = 91.836 um). No clock is generated or divided inside.
+
+The partition's clock insertion delay, from its ``dsp_clk`` pin to its
+registers' clock pins, is given below from its timing views (the minimum and
+maximum clock tree path), at two input transitions.
+
+.. include:: dpd_channel_clock.rst
+
+The partition's sign-off measured the mean register arrival at 158.3 ps at
+SS, 116.8 ps at TT and 93.0 ps at FF, with 11.9 ps of skew (ch-signoff-04).
+The top's tree builder reads the same minimum and maximum clock tree paths
+from the partition's timing views and starts each partition's branch earlier
+by that much, so that the partition's registers and the top's own are clocked
+together. In the built subsystem the top's registers are clocked at a mean
+of 570 ps at SS and the partitions' at 559 ps, with 180 ps between the
+earliest and the latest clock pin of all levels, SRAM clock pins included
+(flat-01). The 74 port registers of the top lie within 32.8 ps of their mean
+arrival at SS, against a window of 40.7 ps (top-eco-01, top-signoff-04).
+``cfg_clk`` reaches the register port at a mean of 153.7 ps at SS.
+
+The port budgets of section `Port budgets`_ count from the mean register
+arrival, which lies 570.4 ps after the edge at the ``dsp_clk`` pin at SS,
+435.8 ps at TT and 358.0 ps at FF (top-signoff-04). The chip's own timing of
+these ports must therefore add the subsystem's insertion delay, which the
+subsystem's timing views carry as their clock tree paths.
+
+============
+Port budgets
+============
+
+Every budget counts from the clock edge at the mean arrival of the level's
+registers, which the constraints name as a reference register. An input
+budget is the time after that edge at which the input settles, and an
+output budget the time the receiver needs before the next edge. All minimum
+delays are 0. Every port is driven by a ``BUFx4_ASAP7_75t_L`` and loaded
+with 10 fF at both levels. The budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Mode
+     - Input
+     - Output
+   * - top
+     - ``smp_*``
+     - dsp_clk
+     - both
+     - 325 ps
+     -
+   * - top
+     - ``dac_*``
+     - dsp_clk
+     - both
+     -
+     - 405 ps
+   * - top
+     - ``fb_*``
+     - dsp_clk
+     - both
+     - 440 ps
+     -
+   * - top
+     - ``reg_*``
+     - cfg_clk
+     - both
+     - 3.6 ns
+     - 3.6 ns
+   * - top
+     - ``scan_*`` of chains 0 to 18, ``scan_en``, ``scan_mode``
+     - dsp_clk
+     - func / shift
+     - 100 ps / 3.0 ns
+     - 100 ps / 3.0 ns
+   * - top
+     - ``scan_in[19]``, ``scan_out[19]``
+     - cfg_clk
+     - func / shift
+     - 100 ps / 3.0 ns
+     - 100 ps / 3.0 ns
+   * - partition
+     - ``smp_*``
+     - dsp_clk
+     - both
+     - 415 ps
+     -
+   * - partition
+     - ``dac_*``
+     - dsp_clk
+     - both
+     -
+     - 495 ps
+   * - partition
+     - ``rb_*``, ``cf_switch``, ``cap_*``, ``rst_n``
+     - dsp_clk
+     - both
+     - 447.6 ps
+     - 447.6 ps
+   * - partition
+     - ``scan_*``
+     - dsp_clk
+     - func / shift
+     - 447.6 ps / 5.5 ns
+     - 447.6 ps / 5.5 ns
+
+The partition budgets are the top's plus 90 ps for the top's buffers and
+wire on ``smp_*`` and ``dac_*``, and 55% of the period on the buses between
+the top and the partition. The reset pins ``dsp_rst_n`` and ``cfg_rst_n``
+have no budget. Their wire is bounded to one ``dsp_clk`` period without
+clock latency, and their hold check is dropped, because each enters a
+two-flop synchronizer.
+
+======
+Resets
+======
+
+Each clock domain has its own active-low reset, asynchronous at the pin and
+synchronized inside, so both assertion and release are timed. The ASAP7 scan
+flops have no asynchronous reset, so both clocks must run during a reset.
+The minimum lengths are listed below. Their derivation is in the Design
+Specification, section Resets.
+
+================  =====================================================
+Reset             Minimum
+================  =====================================================
+``dsp_rst_n``     40 ``dsp_clk`` cycles low (32.6 ns)
+``cfg_rst_n``     4 ``cfg_clk`` cycles low (32 ns)
+both              each at its minimum, overlapping for 6 ``cfg_clk``
+                  cycles (48 ns)
+================  =====================================================
+
+What each reset clears is listed below. Every reset keeps the SRAM contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``dsp_rst_n`` alone
+     - ``cfg_rst_n`` alone
+     - both
+   * - Datapath, coefficients (to the identity set), capture, correlator,
+       BIST, top registers
+     - cleared
+     - kept
+     - cleared
+   * - STATUS.DSP_RESET_SEEN
+     - set
+     - kept
+     - set
+   * - ``reg_ack``, ``reg_rdata``
+     - kept
+     - cleared
+     - cleared
+   * - Register port handshake on the dsp side
+     - kept
+     - kept
+     - cleared
+
+A dsp reset reaches all four partitions in the same cycle. The first sample
+accepted after it is that of port cycle r + 4, where r is the first cycle in
+which ``dsp_rst_n`` is sampled high, and ``dac_valid`` is low up to cycle
+r + 15. A cfg reset alone only delays an acknowledge, and an access in
+flight completes once.
+
+====
+Scan
+====
+
+The subsystem is full scan with 20 chains. Chain 4c + k runs through
+partition ``u_ch<c>`` from its ``scan_in[k]`` to its ``scan_out[k]``, chains
+16 to 18 through the top's own ``dsp_clk`` registers and chain 19 through
+its ``cfg_clk`` registers, so no chain mixes clocks. Shift needs
+``scan_en`` and ``scan_mode`` at 1, which opens every clock gate, and both
+clocks at 10 ns. The SRAMs are on no chain. The chains are listed below, as
+traced on the final netlists. Where the data at ``scan_out`` is inverted,
+the tester expects the complement of the pattern shifted in.
+
+.. include:: dpd_top_scan.rst
+
+===========
+Memory BIST
+===========
+
+Each of the eleven SRAMs has a March C- engine. The two engines of a
+partition start together from the channel's BIST register, and the three
+top engines from BIST_CTRL. An engine makes ten accesses a word, so a
+256-word SRAM takes about 2,560 ``dsp_clk`` cycles and a 64-word SRAM about
+640. A passing BIST leaves its SRAMs all zeros. The start and result
+registers are listed below. The fields are given in the Interface
+Specification, section Register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Address
+     - Access
+     - Content
+   * - BIST_CTRL
+     - 0x0018
+     - W
+     - [0] = 1 starts the three top engines
+   * - BIST_STATUS
+     - 0x001C
+     - R
+     - [0] busy, [1] done, [2] feedback SRAM 0 fail, [3] feedback SRAM 1
+       fail, [4] results SRAM fail
+   * - STATUS
+     - 0x0004
+     - R
+     - [6] BIST_BUSY, the top engines run
+   * - Channel BIST
+     - 0x1000(c+1) + 0x2C
+     - W, R
+     - write [0] = 1 starts both engines of channel c. Read [0] busy,
+       [1] done, [2] coefficient SRAM fail, [3] capture SRAM fail
+   * - Channel STATUS
+     - 0x1000(c+1) + 0x28
+     - R
+     - [4] BIST_BUSY, [3] CAP_BUSY
+
+A BIST start is refused with CMD_REFUSED while a correlation runs, the top's
+start also while the top BIST runs, and a channel's start in the channel
+while its capture runs. A channel start is ignored while that channel's BIST
+runs. A start clears done and the fail bits, and done is set when the last
+engine ends.
+
+===============
+Hand-off views
+===============
+
+``make handoff`` builds both levels, the partition first, then the top up to
+the views that its sign-off reads (the port-skew ECO included where it reads
+those), and writes the views below into ``build/handoff``, one folder a
+level. ``make handoff-views`` writes them from the views as they stand
+without starting a layout stage. A ``MANIFEST`` lists every file with
+its SHA-256 digest and the digests of the DEF, GDS and SPEF of both levels
+that the files came from, which the sign-off reports also name.
+
+Corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). The
+kit's extraction rules hold one model, so each level has one SPEF
+(``nominal``), which every timing corner reads. The views are listed below
+with the make target that writes them, the layout they come from and the
+sign-off run that judged that layout. Views marked as estimates rest on the
+SRAMs' typical-only timing, which stands in at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Target
+     - Corner
+     - Made from, judged by
+     - Estimate
+   * - Subsystem GDS, the four partitions merged
+     - ``dpd_top/dpd_top.gds``
+     - ``make LEVEL=dpd_top eco``, copied by ``handoff-views``
+     -
+     - ECO layout of pass J (top-eco-01), top-signoff-04
+     - no
+   * - Partition GDS
+     - ``dpd_channel/dpd_channel.gds``
+     - ``make LEVEL=dpd_channel channel-gds``
+     -
+     - partition layout of ch-signoff-04
+     - no
+   * - Top netlist, without and with supply pins
+     - ``dpd_top/dpd_top.v``, ``dpd_top.pg.v``
+     - ``handoff-views``
+     -
+     - ECO DEF (top-eco-01), top-signoff-04
+     - no
+   * - Partition netlist, without and with supply pins
+     - ``dpd_channel/dpd_channel.v``, ``dpd_channel.pg.v``
+     - ``handoff-views``
+     -
+     - final DEF, ch-signoff-04
+     - no
+   * - Partition LEF, supply pads and M6 reservation
+     - ``dpd_channel/dpd_channel.lef``
+     - ``make LEVEL=dpd_channel channel-lef``
+     -
+     - ch-views-01 form, read by top-signoff-04
+     - no
+   * - Top LEF, M9 bump landing as supply pins
+     - ``dpd_top/dpd_top.lef``
+     - ``handoff-views``
+     -
+     - ECO DEF (top-eco-01), no run yet
+     - no
+   * - Partition Liberty
+     - ``dpd_channel/dpd_channel_{slow,typical,fast}.lib``
+     - ``make LEVEL=dpd_channel channel-libs``
+     - SS, TT, FF
+     - final database and the flow's SPEF, read by top-signoff-04
+     - yes
+   * - Top Liberty
+     - ``dpd_top/dpd_top_{slow,typical,fast}.lib``
+     - ``handoff-views``
+     - SS, TT, FF
+     - ECO DEF and its hand-off SPEF, no run yet
+     - yes
+   * - Partition SPEF
+     - ``dpd_channel/dpd_channel_nominal.spef``
+     - ``handoff-views``
+     - nominal RC
+     - final DEF, the same parasitics as ch-signoff-04
+     - no
+   * - Top SPEF, partitions as macros
+     - ``dpd_top/dpd_top_nominal.spef``
+     - ``handoff-views``
+     - nominal RC
+     - ECO DEF, the same parasitics as top-signoff-04
+     - no
+   * - SDC, modes func and shift
+     - ``<level>/<level>.{func,shift}.sdc``
+     - ``handoff-views``
+     - all
+     - ``constraints/`` applied to the final netlist and SPEF
+     - no
+
+The SPEF files are extracted in OpenROAD, as in the sign-off runs, and they
+match the sign-off parasitics net by net. The router's own extraction, from
+which the flow's SPEF and the partition's Liberty come, gives 7% (top) to
+11% (partition) more wire capacitance. The SDC files are the constraints of
+``constraints/`` as the standalone timer applies them to the final netlist
+and SPEF, with the reference register of each budget written out, so they
+need none of the procedures that chose it. Read with the hand-off netlists
+and SPEF, they give the sign-off slacks again within 0.3 ps. The time unit
+is the ps of the cell libraries. The top's timing views leave out the path
+exceptions given with ``-to``, the one-period bounds between the two clocks,
+so they can be tighter than the top's own timing. The top's SPEF and
+Liberty treat each partition as a macro, so a flat analysis reads the
+partition's netlist and SPEF under each ``u_ch<c>``.
+
+Figures that rest on abstracts or on the SRAMs' typical-only views are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+   * - Top setup and hold slack (+5.6 ps, +5.0 ps), port-register skew
+     - the partition's timing views and abstract, and the SRAMs'
+       typical-only views with a 10% derate
+   * - Partition setup and hold slack (+16.5 ps, +11.8 ps)
+     - the SRAMs' typical-only views with a 10% derate
+   * - Flat setup and hold slack (+13.2 ps, +12.0 ps, flat-01)
+     - the SRAMs' typical-only views
+   * - Static drop of the partition and the top
+     - SRAM power from typical-only Liberty, and for the top the
+       partitions' abstracts and rounded workload power
+   * - Liberty of both levels at SS and FF
+     - the SRAMs' typical-only views
+   * - Clock insertion delays of section `Clocks`_
+     - the timing views of the level named

@@ -1,0 +1,402 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# grid_note.py   Supply grid tables of both levels from the DEFs
+# ---------------------------------------------------------------------------
+
+import argparse
+import re
+import subprocess
+import sys
+from collections import Counter, defaultdict
+
+NETS = ("VDD", "VSS")
+
+# Via patches (DRCFILL) are left out of the strap tables.
+SHAPES = {"FOLLOWPIN": "rail", "STRIPE": "strap", "RING": "ring"}
+
+
+class GridError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# DEF reading
+# ---------------------------------------------------------------------------
+
+def read_def(path, masters=(), track_layers=()):
+    """Die, placed instances of the given masters, via layers, supply shapes
+    and the signal wires of the given layers."""
+    design = {"units": None, "die": None, "instances": {}, "vias": {}, "wires": [], "cuts": [], "signals": []}
+    section = None
+    net = None
+    layer = None
+    width = 0
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if head == "UNITS":
+                design["units"] = float(words[3])
+            elif head == "DIEAREA":
+                design["die"] = [int(word) for word in words if re.fullmatch(r"-?\d+", word)][:4]
+            elif head in ("VIAS", "COMPONENTS", "SPECIALNETS", "NETS") and len(words) == 3:
+                section = head
+            elif head == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif section == "VIAS" and head == "-":
+                name = words[1]
+                if "LAYERS" in words:
+                    index = words.index("LAYERS")
+                    design["vias"][name] = (words[index + 1], words[index + 3])
+                else:
+                    metals = sorted({word for word in words if re.fullmatch(r"M\d", word)})
+                    design["vias"][name] = (metals[0], metals[-1])
+            elif section == "COMPONENTS" and head == "-" and words[2] in masters:
+                index = words.index("(")
+                design["instances"][words[1]] = (words[2], int(words[index + 1]), int(words[index + 2]))
+            elif section == "NETS" and track_layers and ("ROUTED" in words or head == "NEW"):
+                layer_index = 2 if head == "+" else 1
+                if len(words) > layer_index and words[layer_index] in track_layers:
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", line)
+                    if len(points) == 2:
+                        (x1, y1), (x2, y2) = points
+                        x2 = x1 if x2 == "*" else x2
+                        y2 = y1 if y2 == "*" else y2
+                        design["signals"].append((words[layer_index], int(x1), int(y1), int(x2), int(y2)))
+            elif section == "SPECIALNETS":
+                if head == "-":
+                    net = words[1]
+                    continue
+                if net not in NETS:
+                    continue
+                if head in ("+", "NEW") and len(words) > 2 and re.fullmatch(r"M\d", words[2 if head == "+" else 1]):
+                    offset = 2 if head == "+" else 1
+                    layer = words[offset]
+                    width = int(words[offset + 1])
+                    points = re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*(-?\d+)?\s*\)", line)
+                    tail = line.rsplit(")", 1)[-1].split()
+                    shape = re.search(r"\+ SHAPE (\w+)", line)
+                    shape = shape.group(1) if shape else "STRIPE"
+                    if width and len(points) == 2 and shape in SHAPES:
+                        (x1, y1, _), (x2, y2, _) = points
+                        x2 = x1 if x2 == "*" else x2
+                        y2 = y1 if y2 == "*" else y2
+                        design["wires"].append((net, layer, width, int(x1), int(y1), int(x2), int(y2), SHAPES[shape]))
+                    elif points and tail:
+                        x, y, _ = points[0]
+                        design["cuts"].append((net, tail[0], int(x), int(y)))
+    if design["units"] is None or design["die"] is None:
+        raise GridError(f"{path}: no UNITS or DIEAREA")
+    if not design["wires"]:
+        raise GridError(f"{path}: no supply wires in SPECIALNETS")
+    return design
+
+
+def via_layers(design, name):
+    if name in design["vias"]:
+        return design["vias"][name]
+    match = re.match(r"VIA(\d)(\d)", name)
+    if not match:
+        raise GridError(f"via {name} has no definition and no layers in its name")
+    return f"M{match.group(1)}", f"M{match.group(2)}"
+
+
+# ---------------------------------------------------------------------------
+# Straps by region
+# ---------------------------------------------------------------------------
+
+def strap_groups(design, regions):
+    """Straps grouped by region, layer, shape, direction, width and net, as
+    centre lines relative to the region's origin, with their lengths. A region
+    takes only the layers of its own grid."""
+    groups = defaultdict(list)
+    for net, layer, width, x1, y1, x2, y2, shape in design["wires"]:
+        vertical = x1 == x2
+        centre = x1 if vertical else y1
+        middle = ((x1 + x2) // 2, (y1 + y2) // 2)
+        name, origin = "top", (0, 0)
+        for region, (boxes, layers) in regions.items():
+            if layer not in layers:
+                continue
+            for box in boxes:
+                if box[0] <= middle[0] <= box[2] and box[1] <= middle[1] <= box[3]:
+                    name, origin = region, box[:2]
+                    break
+            if name != "top":
+                break
+        relative = centre - (origin[0] if vertical else origin[1])
+        length = abs(y2 - y1) if vertical else abs(x2 - x1)
+        groups[(name, layer, shape, "vertical" if vertical else "horizontal", width, net)].append((relative, length))
+    return groups
+
+
+def pitch_of(centres):
+    unique = sorted(set(centres))
+    steps = [b - a for a, b in zip(unique, unique[1:]) if b - a > 0]
+    if not steps:
+        return None
+    return Counter(steps).most_common(1)[0][0]
+
+
+def um(value, units):
+    return f"{value / units:.3f}".rstrip("0").rstrip(".") if value is not None else "-"
+
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+def list_table(intro, header, rows):
+    lines = [intro, "", ".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return lines + [""]
+
+
+def strap_rows(design, groups, region_names):
+    units = design["units"]
+    rows = []
+    keys = sorted(groups, key=lambda key: (region_names.index(key[0]), int(key[1][1:]), key[4], key[5]))
+    merged = defaultdict(dict)
+    for key in keys:
+        region, layer, shape, direction, width, net = key
+        centres = [centre for centre, _ in groups[key]]
+        merged[(region, layer, shape, direction, width)][net] = (pitch_of(centres), min(centres), len(centres))
+    for (region, layer, shape, direction, width), nets in merged.items():
+        pitches = {value[0] for value in nets.values()}
+        pitch = pitches.pop() if len(pitches) == 1 else None
+        rows.append([
+            region, layer, shape, direction, um(width, units),
+            um(pitch, units) if pitch is not None else " / ".join(um(nets[net][0], units) for net in NETS if net in nets),
+            " / ".join(um(nets[net][1], units) if net in nets else "-" for net in NETS),
+            " / ".join(str(nets[net][2]) if net in nets else "0" for net in NETS),
+        ])
+    return rows
+
+
+def cut_rows(design, regions, region_names):
+    counts = Counter()
+    arrays = defaultdict(set)
+    for net, name, x, y in design["cuts"]:
+        region = "top"
+        for candidate, (boxes, _) in regions.items():
+            if any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes):
+                region = candidate
+                break
+        bottom, top = via_layers(design, name)
+        counts[(region, bottom, top, net)] += 1
+        match = re.search(r"_(\d+)_(\d+)_\d+_\d+$", name)
+        if name.startswith("via") and match:
+            arrays[(region, bottom, top)].add(f"{match.group(1)} x {match.group(2)}")
+    rows = []
+    pairs = sorted({key[:3] for key in counts}, key=lambda key: (region_names.index(key[0]), int(key[1][1:])))
+    for region, bottom, top in pairs:
+        sizes = sorted(arrays.get((region, bottom, top), {"1 x 1"}),
+                       key=lambda size: (int(size.split()[0]) * int(size.split()[2]), size))
+        cuts = ", ".join(sizes) if len(sizes) <= 3 else f"{len(sizes)} sizes, {sizes[0]} to {sizes[-1]}"
+        rows.append([region, f"{bottom} to {top}", cuts,
+                     " / ".join(str(counts[(region, bottom, top, net)]) for net in NETS)])
+    return rows
+
+
+def alignment(channel, top, origins):
+    """Partition M5 straps that a top M7 strap of the same net covers."""
+    m5 = [(net, wire[3], wire[2]) for wire in channel["wires"]
+          for net in [wire[0]] if wire[1] == "M5" and wire[3] == wire[5]]
+    m7 = [(wire[0], wire[3] - wire[2] // 2, wire[3] + wire[2] // 2) for wire in top["wires"]
+          if wire[1] == "M7" and wire[3] == wire[5]]
+    covered = 0
+    total = 0
+    for origin_x, _ in origins:
+        for net, x, width in m5:
+            total += 1
+            left, right = origin_x + x - width // 2, origin_x + x + width // 2
+            if any(net == other and low <= left and right <= high for other, low, high in m7):
+                covered += 1
+    return covered, total
+
+
+def reservation_use(top, boxes, offset, pitch):
+    """Top signal wires over the partitions: M6 segments on and off the
+    reserved tracks, and M7 segments."""
+    on_track = off_track = m7 = 0
+    for layer, x1, y1, x2, y2 in top["signals"]:
+        for x_low, y_low, x_high, y_high in boxes:
+            if max(x1, x2) <= x_low or min(x1, x2) >= x_high or max(y1, y2) <= y_low or min(y1, y2) >= y_high:
+                continue
+            if layer == "M7":
+                m7 += 1
+            elif y1 == y2 and (y1 - y_low - offset) % pitch == 0:
+                on_track += 1
+            else:
+                off_track += 1
+            break
+    return on_track, off_track, m7
+
+
+def channel_setting(path, name):
+    match = re.search(r"^export\s+%s\s*=\s*([\d.]+)" % name, open(path).read(), re.M)
+    if not match:
+        raise GridError(f"{path}: no {name}")
+    return float(match.group(1))
+
+
+# ---------------------------------------------------------------------------
+# Bumps
+# ---------------------------------------------------------------------------
+
+def read_bumps(script, channel_lef):
+    # tclsh reads a script from its input and still exits with 0 after an
+    # error, so the script catches its own errors and exits with 1.
+    program = (f"set ::env(CHANNEL_LEF) {{{channel_lef}}}\n"
+               "if {[catch {\n"
+               f"source {{{script}}}\n"
+               "puts \"ARRAY $::bump(columns) $::bump(rows) $::bump(pitch) $::bump(pad) "
+               "$::bump(strap_width) $::bump(strap_space) [llength $::bump(straps)] [llength $::bump(sources)]\"\n"
+               "foreach entry $::bump(list) { puts \"BUMP $entry\" }\n"
+               "} message]} { puts stderr $message; exit 1 }\n")
+    result = subprocess.run(["tclsh"], input=program, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise GridError(f"{script}: {result.stderr.strip()}")
+    array = None
+    bumps = []
+    for line in result.stdout.splitlines():
+        words = line.split()
+        if words[:1] == ["ARRAY"]:
+            array = [float(word) for word in words[1:]]
+        elif words[:1] == ["BUMP"]:
+            bumps.append((words[1], float(words[2]), float(words[3]), int(words[4]), int(words[5])))
+    if array is None or not bumps:
+        raise GridError(f"{script}: no bump array printed")
+    return array, bumps
+
+
+# ---------------------------------------------------------------------------
+# Note
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply grid tables of both levels")
+    parser.add_argument("--channel-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--channel-lef", required=True)
+    parser.add_argument("--bumps", required=True, help="the top's bump script")
+    parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a top SRAM")
+    parser.add_argument("--channel-config", required=True, help="the partition's flow settings")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--target", default="grid-note")
+    parser.add_argument("--source-name", help="names of the inputs as the header gives them")
+    arguments = parser.parse_args()
+
+    try:
+        channel = read_def(arguments.channel_def, ("fakeram7_64x256", "fakeram_256x128"))
+        top = read_def(arguments.top_def, ("dpd_channel", "fakeram_256x64", "fakeram7_128x64"), ("M6", "M7"))
+        reserved_offset = channel_setting(arguments.channel_config, "RESERVED_M6_OFFSET")
+        reserved_pitch = channel_setting(arguments.channel_config, "RESERVED_M6_PITCH")
+        array, bumps = read_bumps(arguments.bumps, arguments.channel_lef)
+    except (OSError, GridError, ValueError, IndexError) as error:
+        print(f"grid_note: {error}", file=sys.stderr)
+        return 1
+
+    units = top["units"]
+    sizes = {}
+    for path in [arguments.channel_lef] + arguments.macro_lef:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n(?:(?!END).*\n)*?\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M):
+            sizes[name] = (round(float(width) * units), round(float(height) * units))
+    boxes = defaultdict(list)
+    for master, x, y in sorted(top["instances"].values(), key=lambda item: item[1:]):
+        if master not in sizes:
+            print(f"grid_note: no LEF size for {master}", file=sys.stderr)
+            return 1
+        boxes[master].append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    partitions = [box[:2] for box in boxes["dpd_channel"]]
+    if len(partitions) != 4:
+        print(f"grid_note: {len(partitions)} dpd_channel instances in {arguments.top_def}, 4 expected", file=sys.stderr)
+        return 1
+    top_regions = {
+        "over partitions": (boxes["dpd_channel"], {"M7"}),
+        "over SRAMs": (boxes["fakeram_256x64"] + boxes["fakeram7_128x64"], {"M5"}),
+    }
+    top_names = ["top", "over partitions", "over SRAMs"]
+    channel_names = ["top"]
+
+    channel_groups = strap_groups(channel, {})
+    top_groups = strap_groups(top, top_regions)
+    covered, total = alignment(channel, top, partitions)
+    on_track, off_track, m7_over = reservation_use(top, boxes["dpd_channel"], round(reserved_offset * units),
+                                                   round(reserved_pitch * units))
+
+    source = arguments.source_name or f"{arguments.channel_def}, {arguments.top_def} and {arguments.bumps}"
+    lines = [
+        ".. " + "-" * 75,
+        f".. {arguments.out.rsplit('/', 1)[-1]}   Supply grid tables of both levels",
+        ".. " + "-" * 75,
+        f".. Generated by verify/grid_note.py from {source} (make {arguments.target}); do not edit.",
+        "",
+    ]
+    header = ["Region", "Layer", "Shape", "Direction", "Width (um)", "Pitch per net (um)",
+              "Offset VDD / VSS (um)", "Shapes VDD / VSS"]
+    rows = [["partition"] + row[1:] for row in strap_rows(channel, channel_groups, channel_names)]
+    lines += list_table(
+        "The partition's supply shapes in its final DEF are listed below. Offsets are the "
+        "centre line of the first shape from the partition's origin.", header, rows)
+    rows = strap_rows(top, top_groups, top_names)
+    lines += list_table(
+        "The top's supply shapes in its final DEF are listed below. Offsets count from the "
+        "die origin for the top grid, and from each partition's or SRAM's origin for the "
+        "straps over them.", header, rows)
+
+    via_header = ["Region", "Layers", "Cut arrays (rows x columns)", "Vias VDD / VSS"]
+    rows = [["partition"] + row[1:] for row in cut_rows(channel, {}, channel_names)]
+    lines += list_table("The partition's vias between supply layers are counted below.", via_header, rows)
+    lines += list_table("The top's vias between supply layers are counted below.", via_header,
+                        cut_rows(top, top_regions, top_names))
+
+    lines += [
+        f"Of the {total} M5 straps of the four placed partitions, {covered} lie wholly under a top "
+        "M7 strap of their own net.",
+        "",
+        ".. reservation",
+        "",
+        f"Over the four partitions the top's signal wires hold {m7_over:,} segments on M7 and "
+        f"{on_track + off_track:,} on M6, of which {on_track:,} lie on the reserved tracks "
+        f"(y = {reserved_offset:g} + k x {reserved_pitch:g} um from each partition's origin) and "
+        f"{off_track:,} off them.",
+        "",
+    ]
+
+    columns, rows_count, pitch, pad, strap_width, strap_space, straps, sources = array
+    xs = sorted({bump[1] for bump in bumps})
+    ys = sorted({bump[2] for bump in bumps})
+    lines += [
+        ".. bumps",
+        "",
+        f"The bump array holds {int(columns)} columns by {int(rows_count)} rows at {pitch:g} um pitch "
+        f"with {pad:g} um pads, {sum(b[0] == 'VDD' for b in bumps)} VDD and "
+        f"{sum(b[0] == 'VSS' for b in bumps)} VSS. Under each bump, M9 straps {strap_width:g} um wide "
+        f"at {strap_width + strap_space:g} um pitch fill the bump's cell of the array ({int(straps)} "
+        f"straps, {int(sources)} feed points). The map is given below, north row first, with "
+        f"column centres from x = {xs[0]:.2f} to {xs[-1]:.2f} um and row centres at "
+        + ", ".join(f"{y:.2f}" for y in ys) + " um.",
+        "",
+        ".. code-block:: text",
+        "",
+    ]
+    for row in reversed(range(int(rows_count))):
+        cells = sorted((bump for bump in bumps if bump[4] == row), key=lambda bump: bump[3])
+        lines.append(f"   y = {cells[0][2]:7.2f}  " + " ".join(bump[0] for bump in cells))
+    lines.append("")
+
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"grid_note: {len(channel['wires'])} partition and {len(top['wires'])} top supply wires, "
+          f"{covered} of {total} partition M5 straps under M7, {len(bumps)} bumps; wrote {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -115,14 +115,14 @@ report, a review or a failing test.
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface datasheet, design review table |
+| `doc/` | specification, interface datasheet, integration datasheet with its generated pin, grid, clock and scan tables, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model used by the bench |
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level |
-| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR |
+| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR; generators of the datasheet tables |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table (`runs.csv`), recorded sign-off figures and run records |
@@ -143,6 +143,8 @@ command.
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
 | `make signoff` | every level from a clean checkout, the sign-off command on each, then the project's own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC in `build/handoff/` |
+| `make handoff` | both levels built, then `make handoff-views` |
+| `make handoff-views` | GDS, LEF, Liberty, netlists with and without supply pins, SPEF and SDC of both levels in `build/handoff/`, from the views as they stand |
+| `make integration-tables` | the generated tables of the integration datasheet in `doc/` (`pin-order`, `grid-note`, `clock-insertion`, `scan-table`) |
 
 `build/` holds every generated file and is never committed.
