@@ -140,8 +140,9 @@ twelve pass.
      - high
      - Partition origins lie on multiples of 8.64 um in y and 0.432 um in x.
        The die is restated as 771.12 x 114.48 um.
-     - top floorplan check of the origins (passes, top-route-01); use of the
-       reserved tracks by the top router not yet checked, pending
+     - top floorplan check of the origins (passes, signoff-clean-01); the
+       routed top has no M6 wire over any partition, on or off a reserved
+       track, because its buses stay in the south strip (top-route-02)
    * - R-B2
      - The minimum outline was 91.8 um tall, 7.8 um more than the capture
        SRAM needs, which alone pushed utilization down to 39%.

@@ -51,15 +51,15 @@ partition's reserved M6 tracks on the top's M6 grid.
      - R0
    * - ``u_fb_capture/u_sram0/u_macro``
      - ``fakeram_256x64``
-     - 41.904, 2.160
+     - 41.904, 28.080
      - R0
    * - ``u_fb_capture/u_sram1/u_macro``
      - ``fakeram_256x64``
-     - 41.904, 45.360
+     - 41.904, 71.280
      - R0
    * - ``u_results/u_sram/u_macro``
      - ``fakeram7_128x64``
-     - 41.904, 88.560
+     - 41.904, 2.160
      - R0
    * - ``u_coef_bank/u_sram/u_macro`` (a)
      - ``fakeram7_64x256``

@@ -721,13 +721,17 @@ Top
 The four partitions stand in a row from west to east with 10.8 um channels. A
 west block of 60.48 um runs the full height. It holds the register port, the
 feedback input, the BIST sequencer, the reset synchronizers and scan control
-near the west edge, and the two 256x64 SRAMs and the 128x64 SRAM in columns on
+near the west edge, and the two 256x64 SRAMs and the 128x64 SRAM in a column on
 its east side with their pins facing west, so that no SRAM blocks the west
-pins. A south strip of 25.92 um under the partitions holds the correlator and
-its capture multiplexer in the middle, so that two capture buses arrive from
-each side, and carries the sample wires north to the partitions. A north margin
-of 4.32 um holds the DAC port buffers, and an east margin of 4.32 um closes the
-outline. With minimum partitions the die measures
+pins. The SRAMs block M1 to M4, so the 256x64 SRAMs hang from the core's north
+edge and the 128x64 SRAM stands on its south edge, which leaves a 4.3 um
+passage on every layer at the height of the south strip. A south strip of
+25.92 um under the partitions holds the correlator and its capture
+multiplexer between the four capture buses, under u_ch1, and carries the
+sample wires north to the partitions. The correlator has no placement region:
+global placement puts it there. The channels between the partitions carry
+wires only and hold no rows. A north margin of 4.32 um holds the DAC port
+buffers, and an east margin of 4.32 um closes the outline. With minimum partitions the die measures
 
 .. code-block:: text
 

@@ -8,9 +8,10 @@ SIGNOFF_OUT   ?= $(BUILD_ROOT)/signoff
 
 signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES)
 
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from a whole run, after a
-# change that moves the main figures; the file is then committed.
-SIGNOFF_RECORD ?=
+# Arguments of the whole runs: --record renews runs/signoff.csv after a
+# change that moves the main figures (the file is then committed), and
+# --release applies the release bars.
+SIGNOFF_ARGS ?=
 
 # ---------------------------------------------------------------------------
 # Testbench on the RTL
@@ -83,9 +84,9 @@ OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_c
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
-	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpd_channel
+	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
-	$(signoff_run) signoff/dpd_top.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpd_top
+	$(signoff_run) signoff/dpd_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 
 -include mk/flat.mk

@@ -14,66 +14,74 @@ solve, the results memory, and memory BIST for all eleven SRAMs.
 ![Routed dpd_top with its four partitions](doc/images/dpd_top_route.png)
 
 The routed subsystem is 771.12 x 114.48 um: the west block with the top
-SRAMs, the four partitions in a row, and the south strip with the
-correlator in its middle.
+SRAMs, the four partitions in a row with plain channels between them, and
+the south strip with the correlator under u_ch1.
 
 ## Status
 
-The figures below come from commit `03705a3` and the runs after it and the runs named in
-the last column, whose records are in `runs/`. The partition is signed off
-(SIGNOFF PASS, ch-signoff-05). The top is **not signed off**: its last
-whole run passed 29 checks and failed only `record`, on the pending row that
-the run's own recording made obsolete (top-signoff-03); a clean whole run
-has not been made since.
+Both levels are signed off. One `make signoff` from a clean checkout of
+commit `ea74ec1`, on 8 threads, rebuilt both levels to GDS and gave
+SIGNOFF PASS at `dpd_channel` and at `dpd_top`, and every check of the
+project's own passed in the same run (runs/signoff-clean-01, 31.6 min).
+The figures below come from that run unless the last column names
+another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 4 samples per clock per channel | 4 | bench `workload` |
 | Latency | 12 cycles or fewer, equal on all channels | 12 on every channel | bench `workload`, `datapath` |
 | Correlation time | 4,200 clocks or fewer | 4,102 at the largest delay (2,800 clocks) | bench `workload` |
-| Partition setup, SS 0.63 V 100 C, 5% OCV | slack 0 or more | +16.5 ps | ch-signoff-04 |
-| Partition hold, SS, TT and FF | slack 0 or more | +11.8 ps (FF) | ch-signoff-04 |
-| Partition static IR drop, workload power | 0.8% | 0.513% (23.67 mW) | ch-signoff-04 |
-| Partition DRC and router violations | none | 0 and 0 | ch-signoff-04 |
-| Top setup and hold, both modes | slack 0 or more | +5.6 ps setup (SS), +5.0 ps hold | top-signoff-03 |
-| Top port-register skew | 40.7 ps (5% of the period) | 32.8 ps after the ECO (44.4 ps before) | top-eco-01, top-signoff-03 |
-| Top static IR drop, workload power with partitions | 1.6% | 0.867% (113.4 mW) | top-ir-01 |
-| Flat timing across the hierarchy, func | slack 0 or more | +13.2 ps setup (SS), +12.0 ps hold (FF) | flat-01 |
-| Flat IR drop at 1.25 x workload, required SRAM loads | 3% per rail | 1.40% (VSS), 1.37% (VDD) | flat-01 |
-| SLVT share | 35% of cells or less | 12.0% (partition), 10.9% (top) | vt-share on the final netlists |
-| Size | partition 26,000, top 17,000 of its own | 22,893 a partition, 14,984 of the top's own (128,128 instances placed in all) | ch-signoff-04, top-signoff-02 |
+| Partition setup, SS 0.63 V 100 C, 5% OCV | slack 0 or more | +16.5 ps | signoff-clean-01 |
+| Partition hold, SS, TT and FF | slack 0 or more | +11.8 ps (FF) | signoff-clean-01 |
+| Partition static IR drop, workload power | 0.8% | 0.513% (23.67 mW) | signoff-clean-01 |
+| Top setup and hold, both modes | slack 0 or more | +43.1 ps setup (SS), +6.3 ps hold (FF) | signoff-clean-01 |
+| Top clock and port-register skew | port skew 40.7 ps (5% of the period) | 20.6 ps clock, 9.4 ps port | signoff-clean-01 |
+| Top static IR drop, workload power with partitions | 1.6% | 0.920% (113.4 mW) | signoff-clean-01 |
+| DRC and router violations, both levels | none | 0 and 0 | signoff-clean-01 |
+| Flat timing across the hierarchy, both modes | slack 0 or more | +16.5 ps setup (func, SS), +6.3 ps hold (FF) | signoff-clean-01 |
+| Flat IR drop at 1.25 x workload, required SRAM loads | 3% per rail | 1.40% (VSS), 1.37% (VDD) | signoff-clean-01 |
+| SLVT share | 35% of cells or less | 6.4% (partition), 18.6% (top) | signoff-clean-01 |
+| Outline | fixed at RTL freeze | 168.48 x 84.24 um and 771.12 x 114.48 um | signoff-clean-01 |
+| Size | partition 26,000, top 17,000 of its own (estimates) | 22,893 logic cells a partition, 14,984 of the top's own, 106,556 in all | signoff-clean-01 |
 
 Figures that rest on the SRAMs' typical-only views (timing paths through the
 SRAMs, SRAM power) are estimates.
 
 ### Closed
 
-- RTL, reference model and testbench: the eleven bench runs of
-  ch-signoff-04 pass on the RTL and on the synthesized and routed partition
-  netlists from random and all-ones starts, and coverage passes. The
-  twelfth run, `bist_fault`, was added after that sign-off (see Open). It
-  passes on the RTL at both levels and, with the other eleven, on the
-  partition netlists in the gate-level check.
-- The partition `dpd_channel`: SIGNOFF PASS, recorded in `runs/signoff.csv`.
-- The top's floorplan, bump-fed grid, placement, clock tree, routing and
-  GDS, and the ECO stage; 29 checks of its whole sign-off pass, including
-  timing in both modes, clocks, IR drop with the partitions' current, DRC,
-  LVS, gate-level runs, mutants and levels.
-- The flat timing and the flat IR drop across the hierarchy (flat-01).
+- RTL, reference model and testbench: the twelve bench runs pass on the
+  RTL and on the final netlists of both levels (gate-level, 24 of 24 at
+  each level), and coverage passes.
+- Both levels: SIGNOFF PASS from a clean checkout, figures recorded in
+  `runs/signoff.csv` (signoff-clean-01).
+- The project's own checks in the same run: floorplan and scan checks of
+  both levels, the four-state reset check on the RTL and on both levels'
+  netlists, the scan shift simulation through the partition's 4 chains and
+  the top's 20 chains on the routed netlists, memory BIST of all eleven
+  SRAMs on the final netlists and with faulty SRAM models, the SLVT share,
+  flat timing in both modes at SS and FF, and the flat IR drop.
+- The top's channel congestion, clock tree and hold, worked at their
+  causes in top pass K (runs/top-route-02): plain channels, no correlator
+  region, an SRAM column with a passage at the strip, and scan chains
+  stitched by clock gate. Hold buffers fell from 3,388 to 1,469 and clock
+  skew from 101.1 to 20.6 ps, and the port-register ECO of pass J is no
+  longer needed.
 
 ### Open
 
-- The top's sign-off needs one more whole run to give SIGNOFF PASS with
-  its recorded figures (top-signoff-03). The port-register skew was fixed
-  by an ECO on the routed database (top-eco-01).
-- The top's global route left 175 overflow tracks at the mouth of the
-  channel between u_ch1 and u_ch2; detailed routing ended with no
-  violation, but the congestion there is to be reduced.
+- The top's global route ends 42 tracks over the router's reserve on 41
+  scattered edges (15% of M4 to M7 and 25% of M2 and M3 held back), with
+  no edge short of tracks and nothing in the channels; detailed routing is
+  clean. Three passes moved it between 42 and 133 tracks
+  (runs/top-route-02).
+- The top does not use the reserved M6 tracks over the partitions: every
+  partition pin is on the south edge, and the south strip gives every top
+  net a shorter way (runs/top-route-02).
 - Weaknesses of the bench: six mutants survive, four at the partition (28
   of 30 and 18 of 20 caught) and two at the top (29 of 30 and 19 of 20).
   Each changes logic that no port of the subsystem reaches, and each is a
   finding of the design review (M-1 to M-5). They are listed below by the
-  numbers of CI's draw.
+  numbers of the sign-off command's draw.
   - Partition 9, the dsp reset of S0 in a lane. A sample taken in during
     the reset gives a code that `dac_valid` masks, and it reaches a
     neighbour only through as1, ac1, h1 and h2, which the same reset sets
@@ -100,9 +108,11 @@ SRAMs, SRAM power) are estimates.
   the inverted SRAM clock, whose engine then compares the data of the
   following write cycle. Clean SRAMs cannot show these, because the write
   that follows each read returns the same word.
-- The scan shift simulation has run on the placed partition's chains, not
-  yet on the routed top; the reset X-check has run on the RTL and the
-  synthesized partition, not yet on the top's netlist.
+- Weaknesses of the own checks: the scan shift bench drives every chain
+  from one shift clock, so a chain that mixed dsp_clk and cfg_clk flops
+  would pass it; the reset X-check watches the control outputs
+  (`dac_valid`, `dac_code`, `reg_ack`, `rb_ack`, `cap_busy`) and not
+  `reg_rdata`; the netlist BIST runs take one seed and read faults only.
 
 RTL freeze is declared at commit `f8c8895`. The partition outline is
 168.48 x 84.24 um (312 rows), the minimum that the 84.0 um capture SRAM
