@@ -19,12 +19,15 @@ the south strip with the correlator under u_ch1.
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit `ea74ec1`, on 8 threads, rebuilt both levels to GDS and gave
-SIGNOFF PASS at `dpd_channel` and at `dpd_top`, and every check of the
-project's own passed in the same run (runs/signoff-clean-01, 31.6 min).
-The figures below come from that run unless the last column names
-another.
+Both levels are signed off. Release 1.0 is commit `0a0018f`, tagged
+`v1.0`: `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it,
+on 8 threads, rebuilt both levels to GDS and gave SIGNOFF PASS with the
+release bars at `dpd_channel` and at `dpd_top`, its figures within 2% of
+those recorded, and every check of the project's own passed in the same
+run (runs/release-1.0, 37.9 min). The layout is that of commit `ea74ec1`,
+whose clean `make signoff` recorded the figures (runs/signoff-clean-01).
+The figures below come from those two runs, which agree, unless the last
+column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
