@@ -342,3 +342,50 @@ twelve pass.
      - The Interface Specification bounds the channel access between the
        cycle in which the dsp side samples ``reg_req`` and the acknowledge.
      - stated; the channel-level figures are exact
+
+Own-check corrections of release 1.2
+====================================
+
+Findings A-1 to A-3 are the weaknesses of the project's own checks that
+runs/checks-02 left open. Each check was corrected and seen to fail on a bad
+input of ``tests/cases/``. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A-1
+     - The scan shift bench took each chain's clock from a declared map
+       (chain 19 on cfg_clk). A cfg_clk flop of chain 19 moved onto dsp_clk
+       still shifted every bit right, and showed only as a chain one flop
+       short of the netlist's count.
+     - medium
+     - Each chain flop's clock pin is traced through buffers, inverters,
+       clock gates and the partition ports to a clock input of the top. A
+       chain whose flops reach two clocks fails as a clock mismatch, and a
+       clock pin that reaches no clock input fails the trace.
+     - ``scan-shift-*``, seen to fail on five netlist edits; runs/checks-03
+   * - A-2
+     - The reset X-check proved ``reg_rdata`` and ``rb_rdata`` known after
+       reset, not 0. A read data register loaded with 1 on every edge
+       passed.
+     - medium
+     - Both must be 0 at every checked edge, because the bench makes no
+       access and the acknowledges stay low.
+     - ``xcheck-*`` on the RTL and both levels' netlists of 1.1 and ECO 1,
+       seen to fail on two netlist edits; runs/checks-03
+   * - A-3
+     - The netlist edits of ``tests/cases/`` reached the top netlist only,
+       so a partition bad input was applied by hand and make could not run
+       it again.
+     - low
+     - ``CHANNEL_NETLIST_EDIT`` edits every partition netlist that a check
+       reads, for the partition's checks and the top's alike. An edit that
+       changes nothing is an error.
+     - ``xcheck-netlist-*`` and ``scan-shift-*``, three partition edits
+       through make; runs/checks-03

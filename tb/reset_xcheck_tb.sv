@@ -173,6 +173,8 @@ module reset_xcheck_tb;
   // -------------------------------------------------------------------------
   // Outputs are sampled on the falling edge of their own clock, from a few
   // cycles after the release of their domain's reset to the end of the run.
+  // The bench makes no access, so the acknowledges stay low and the read
+  // data must be 0, not only known.
 
   int unsigned dsp_cycle;
   int unsigned cfg_cycle;
@@ -181,13 +183,14 @@ module reset_xcheck_tb;
   int unsigned failures;
   string       first_failure [string];
 
-  function automatic void report_unknown(string name, string value, string clock_name, int unsigned cycle);
+  function automatic void report_wrong(string name, string value, string expected, string clock_name,
+                                       int unsigned cycle);
     failures++;
     if (!first_failure.exists(name)) begin
       first_failure[name] = $sformatf("%s cycle %0d after release", clock_name, cycle);
     end
     if (failures <= ERROR_LIMIT) begin
-      $error("%s = %s in %s cycle %0d after release", name, value, clock_name, cycle);
+      $error("%s = %s in %s cycle %0d after release, expected %s", name, value, clock_name, cycle, expected);
     end
   endfunction
 
@@ -207,22 +210,22 @@ module reset_xcheck_tb;
     if (dsp_released && dsp_cycle >= DSP_SETTLE_CYCLES) begin
       dsp_checks++;
       if ($isunknown(dac_valid)) begin
-        report_unknown("dac_valid", $sformatf("%b", dac_valid), "dsp_clk", dsp_cycle);
+        report_wrong("dac_valid", $sformatf("%b", dac_valid), "known", "dsp_clk", dsp_cycle);
       end
       for (int channel = 0; channel < 4; channel++) begin
         if (dac_valid[channel] === 1'b0 && $isunknown(dac_code[56*channel +: 56])) begin
-          report_unknown($sformatf("dac_code[%0d +: 56]", 56 * channel),
-                         $sformatf("%h", dac_code[56*channel +: 56]), "dsp_clk", dsp_cycle);
+          report_wrong($sformatf("dac_code[%0d +: 56]", 56 * channel),
+                       $sformatf("%h", dac_code[56*channel +: 56]), "known", "dsp_clk", dsp_cycle);
         end
       end
       if ($isunknown(rb_ack)) begin
-        report_unknown("u_ch3..u_ch0 rb_ack", $sformatf("%b", rb_ack), "dsp_clk", dsp_cycle);
+        report_wrong("u_ch3..u_ch0 rb_ack", $sformatf("%b", rb_ack), "known", "dsp_clk", dsp_cycle);
       end
       if ($isunknown(cap_busy)) begin
-        report_unknown("u_ch3..u_ch0 cap_busy", $sformatf("%b", cap_busy), "dsp_clk", dsp_cycle);
+        report_wrong("u_ch3..u_ch0 cap_busy", $sformatf("%b", cap_busy), "known", "dsp_clk", dsp_cycle);
       end
-      if ($isunknown(rb_rdata)) begin
-        report_unknown("u_ch3..u_ch0 rb_rdata", $sformatf("%h", rb_rdata), "dsp_clk", dsp_cycle);
+      if (rb_rdata !== '0) begin
+        report_wrong("u_ch3..u_ch0 rb_rdata", $sformatf("%h", rb_rdata), "0", "dsp_clk", dsp_cycle);
       end
     end
   end
@@ -231,10 +234,10 @@ module reset_xcheck_tb;
     if (cfg_released && cfg_cycle >= CFG_SETTLE_CYCLES) begin
       cfg_checks++;
       if ($isunknown(reg_ack)) begin
-        report_unknown("reg_ack", $sformatf("%b", reg_ack), "cfg_clk", cfg_cycle);
+        report_wrong("reg_ack", $sformatf("%b", reg_ack), "known", "cfg_clk", cfg_cycle);
       end
-      if ($isunknown(reg_rdata)) begin
-        report_unknown("reg_rdata", $sformatf("%h", reg_rdata), "cfg_clk", cfg_cycle);
+      if (reg_rdata !== '0) begin
+        report_wrong("reg_rdata", $sformatf("%h", reg_rdata), "0", "cfg_clk", cfg_cycle);
       end
     end
   end
@@ -250,12 +253,12 @@ module reset_xcheck_tb;
 
     $display("checked %0d dsp_clk and %0d cfg_clk cycles after release", dsp_checks, cfg_checks);
     foreach (first_failure[name]) begin
-      $display("  %s first unknown in %s", name, first_failure[name]);
+      $display("  %s first wrong in %s", name, first_failure[name]);
     end
     if (dsp_checks == 0 || cfg_checks == 0) begin
       $error("XCHECK FAIL: no cycle was checked");
     end else if (failures != 0) begin
-      $error("XCHECK FAIL: %0d unknown samples", failures);
+      $error("XCHECK FAIL: %0d wrong samples", failures);
     end else begin
       $display("XCHECK PASS");
     end
@@ -343,19 +346,20 @@ module reset_xcheck_channel_tb;
   // -------------------------------------------------------------------------
   // Checks
   // -------------------------------------------------------------------------
+  // rb_req stays low, so rb_rdata must be 0, not only known.
 
   int unsigned cycle;
   int unsigned checks;
   int unsigned failures;
   string       first_failure [string];
 
-  function automatic void report_unknown(string name, string value);
+  function automatic void report_wrong(string name, string value, string expected);
     failures++;
     if (!first_failure.exists(name)) begin
       first_failure[name] = $sformatf("dsp_clk cycle %0d after release", cycle);
     end
     if (failures <= ERROR_LIMIT) begin
-      $error("%s = %s in dsp_clk cycle %0d after release", name, value, cycle);
+      $error("%s = %s in dsp_clk cycle %0d after release, expected %s", name, value, cycle, expected);
     end
   endfunction
 
@@ -369,19 +373,19 @@ module reset_xcheck_channel_tb;
     if (released && cycle >= SETTLE_CYCLES) begin
       checks++;
       if ($isunknown(dac_valid)) begin
-        report_unknown("dac_valid", $sformatf("%b", dac_valid));
+        report_wrong("dac_valid", $sformatf("%b", dac_valid), "known");
       end
       if (dac_valid === 1'b0 && $isunknown(dac_code)) begin
-        report_unknown("dac_code", $sformatf("%h", dac_code));
+        report_wrong("dac_code", $sformatf("%h", dac_code), "known");
       end
       if ($isunknown(rb_ack)) begin
-        report_unknown("rb_ack", $sformatf("%b", rb_ack));
+        report_wrong("rb_ack", $sformatf("%b", rb_ack), "known");
       end
-      if ($isunknown(rb_rdata)) begin
-        report_unknown("rb_rdata", $sformatf("%h", rb_rdata));
+      if (rb_rdata !== '0) begin
+        report_wrong("rb_rdata", $sformatf("%h", rb_rdata), "0");
       end
       if ($isunknown(cap_busy)) begin
-        report_unknown("cap_busy", $sformatf("%b", cap_busy));
+        report_wrong("cap_busy", $sformatf("%b", cap_busy), "known");
       end
     end
   end
@@ -396,12 +400,12 @@ module reset_xcheck_channel_tb;
 
     $display("checked %0d dsp_clk cycles after release", checks);
     foreach (first_failure[name]) begin
-      $display("  %s first unknown in %s", name, first_failure[name]);
+      $display("  %s first wrong in %s", name, first_failure[name]);
     end
     if (checks == 0) begin
       $error("XCHECK FAIL: no cycle was checked");
     end else if (failures != 0) begin
-      $error("XCHECK FAIL: %0d unknown samples", failures);
+      $error("XCHECK FAIL: %0d wrong samples", failures);
     end else begin
       $display("XCHECK PASS");
     end

@@ -5,12 +5,15 @@
 """Traces the scan chains of a stitched netlist for the shift testbench.
 
 A chain may pass through buffers, inverters, lockup latches and module
-ports, and nothing else.
+ports, and nothing else. The clock of a chain is traced from its flops'
+clock pins through buffers, inverters, clock gates and module ports to a
+clock input of the top, and every flop of a chain must reach the same one.
 """
 
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 from gate_netlist import NetlistError, is_constant, read_netlists
@@ -94,28 +97,23 @@ def join(path, name):
 
 
 # ===========================================================================
-# Backward trace of one chain
+# Driver of a net bit
 # ===========================================================================
 
-def trace_chain(netlist, connections, top, scan_in, scan_out, index):
-    """Scan flops of chain index from scan_in to scan_out, and inverting stages."""
-    scan_in_bits = chain_bits(top, scan_in)
-    start = chain_bits(top, scan_out)[index]
+def find_driver(netlist, connections, scope, bit, visited, prefix=""):
+    """Follows a net bit through module ports to what drives it.
 
-    # modules entered so far, with their path and the instance entered
-    scope = [(top, "", None)]
-    bit = start
-    flops = []
-    inversions = 0
-    visited = set()
-    where = f"{scan_out}[{index}]"
-
+    scope, the modules entered with their path and the instance entered, is
+    updated in place. Returns (kind, item, label): "constant" with the
+    constant, "port" with an input bit of the top, "cell" with the instance,
+    its output pin and its path, or "none".
+    """
     while True:
         module, path, _ = scope[-1]
         net = module.alias(bit)
         label = join(path, bit)
         if is_constant(net):
-            raise ChainError(f"chain {index}: {where} is tied to {net}")
+            return "constant", net, label
         touching, ports = connections.table(module)
 
         # Module input ports on this net
@@ -133,18 +131,12 @@ def trace_chain(netlist, connections, top, scan_in, scan_out, index):
 
         if len(drivers) + len(inputs) > 1:
             names = [join(path, f"{i.name}/{p}") for i, _, p, _, _ in drivers] + [join(path, p) for p in inputs]
-            raise ChainError(f"chain {index}: {label} has several drivers: {', '.join(names)}")
+            raise ChainError(f"{prefix}{label} has several drivers: {', '.join(names)}")
 
         if inputs:
             port_bit = inputs[0]
             if len(scope) == 1:
-                if port_bit in scan_in_bits:
-                    source = scan_in_bits.index(port_bit)
-                    if source != index:
-                        raise ChainError(f"chain {index}: {scan_out}[{index}] leads back to "
-                                         f"{scan_in}[{source}], not to {scan_in}[{index}]")
-                    break
-                raise ChainError(f"chain {index}: {where} leads back to input port {port_bit}")
+                return "port", port_bit, label
 
             # leave the module through its port
             _, _, instance = scope.pop()
@@ -152,46 +144,160 @@ def trace_chain(netlist, connections, top, scan_in, scan_out, index):
             connected = instance.pins.get(port_name, [])
             position = module.bits(port_name).index(port_bit)
             if position >= len(connected):
-                raise ChainError(f"chain {index}: {join(path, port_bit)} is not connected outside")
+                raise ChainError(f"{prefix}{join(path, port_bit)} is not connected outside")
             bit = connected[position]
             continue
 
         if not drivers:
-            raise ChainError(f"chain {index}: {label} has no driver (chain cut after {where})")
+            return "none", None, label
 
         instance, pin, pin_bit, position, child = drivers[0]
         instance_path = join(path, instance.name)
         if instance_path in visited:
-            raise ChainError(f"chain {index}: loop through {instance_path}")
+            raise ChainError(f"{prefix}loop through {instance_path}")
         visited.add(instance_path)
 
-        if child is not None:
-            # enter the module through its output port
-            width = len(instance.pins[pin])
-            inner = port_bit_of(child, pin, position, width)
-            scope.append((child, instance_path, instance))
-            bit = inner
-            continue
+        if child is None:
+            return "cell", (instance, pin, instance_path), label
 
+        # enter the module through its output port
+        width = len(instance.pins[pin])
+        scope.append((child, instance_path, instance))
+        bit = port_bit_of(child, pin, position, width)
+
+
+# ===========================================================================
+# Backward trace of one chain
+# ===========================================================================
+
+def trace_chain(netlist, connections, top, scan_in, scan_out, index, flop_scopes=None):
+    """Scan flops of chain index from scan_in to scan_out, and inverting stages.
+
+    flop_scopes, where given, takes each flop's modules and instance.
+    """
+    scan_in_bits = chain_bits(top, scan_in)
+    prefix = f"chain {index}: "
+
+    # modules entered so far, with their path and the instance entered
+    scope = [(top, "", None)]
+    bit = chain_bits(top, scan_out)[index]
+    flops = []
+    inversions = 0
+    visited = set()
+    where = f"{scan_out}[{index}]"
+
+    while True:
+        kind, item, label = find_driver(netlist, connections, scope, bit, visited, prefix)
+        if kind == "constant":
+            raise ChainError(f"{prefix}{where} is tied to {item}")
+        if kind == "none":
+            raise ChainError(f"{prefix}{label} has no driver (chain cut after {where})")
+        if kind == "port":
+            if item in scan_in_bits:
+                source = scan_in_bits.index(item)
+                if source != index:
+                    raise ChainError(f"{prefix}{scan_out}[{index}] leads back to "
+                                     f"{scan_in}[{source}], not to {scan_in}[{index}]")
+                break
+            raise ChainError(f"{prefix}{where} leads back to input port {item}")
+
+        instance, pin, instance_path = item
         stage = chain_stage(instance.cell)
         if instance.cell.startswith("TIE"):
-            raise ChainError(f"chain {index}: {where} is tied by {instance.cell} {instance_path}")
+            raise ChainError(f"{prefix}{where} is tied by {instance.cell} {instance_path}")
         if stage is None or pin not in stage[1]:
-            raise ChainError(f"chain {index}: {label} is driven by {instance.cell} {instance_path} "
+            raise ChainError(f"{prefix}{label} is driven by {instance.cell} {instance_path} "
                              f"pin {pin}, which is no chain element")
         input_pin, _, inverting = stage
         if SCAN_FLOP.match(instance.cell):
             flops.append(instance_path)
+            if flop_scopes is not None:
+                flop_scopes[instance_path] = (list(scope), instance)
         if inverting:
             inversions += 1
         connected = instance.pins.get(input_pin, [])
         if len(connected) != 1:
-            raise ChainError(f"chain {index}: {instance_path} pin {input_pin} is not connected")
+            raise ChainError(f"{prefix}{instance_path} pin {input_pin} is not connected")
         bit = connected[0]
         where = f"{instance_path}/{input_pin}"
 
     flops.reverse()
     return flops, inversions
+
+
+# ===========================================================================
+# Clock of a scan flop
+# ===========================================================================
+# A clock path may pass through buffers, inverters, clock gates (GCLK back
+# to CLK) and module ports, and ends at a clock input of the top.
+
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+
+
+def clock_stage(cell):
+    """(input pin, output pin, inverting) of a clock path cell, else None."""
+    if BUFFER.match(cell):
+        return "A", "Y", False
+    if INVERTER.match(cell):
+        return "A", "Y", True
+    if CLOCK_GATE.match(cell):
+        return "CLK", "GCLK", False
+    return None
+
+
+class ClockTracer:
+    """Clock input of the top behind a flop's clock pin."""
+
+    def __init__(self, netlist, connections, clocks):
+        self.netlist = netlist
+        self.connections = connections
+        self.clocks = clocks
+        self.known = {}
+
+    def trace(self, scope, instance, pin="CLK"):
+        """(clock input, inverters on the way) of a pin; ChainError if none."""
+        connected = instance.pins.get(pin, [])
+        if len(connected) != 1:
+            raise ChainError(f"pin {pin} is not connected")
+        module, path, _ = scope[-1]
+        key = (path, module.alias(connected[0]))
+        if key not in self.known:
+            try:
+                self.known[key] = self.walk(list(scope), connected[0])
+            except ChainError as error:
+                self.known[key] = error
+        result = self.known[key]
+        if isinstance(result, ChainError):
+            raise result
+        return result
+
+    def walk(self, scope, bit):
+        inversions = 0
+        visited = set()
+        where = join(scope[-1][1], bit)
+        while True:
+            kind, item, label = find_driver(self.netlist, self.connections, scope, bit, visited)
+            if kind == "constant":
+                raise ChainError(f"{where} is tied to {item}")
+            if kind == "none":
+                raise ChainError(f"{label} has no driver")
+            if kind == "port":
+                if item not in self.clocks:
+                    raise ChainError(f"{label} comes from input {item}, which is no clock input "
+                                     f"({', '.join(self.clocks) or 'none'})")
+                return item, inversions
+            instance, pin, instance_path = item
+            stage = clock_stage(instance.cell)
+            if stage is None or pin != stage[1]:
+                raise ChainError(f"{label} is driven by {instance.cell} {instance_path} pin {pin}, "
+                                 f"which is no buffer, inverter or clock gate")
+            input_pin, _, inverting = stage
+            inversions += inverting
+            connected = instance.pins.get(input_pin, [])
+            if len(connected) != 1:
+                raise ChainError(f"{instance_path} pin {input_pin} is not connected")
+            bit = connected[0]
+            where = f"{instance_path}/{input_pin}"
 
 
 # ===========================================================================
@@ -275,10 +381,6 @@ def main():
                         help="inputs held at 1 during shift, comma separated")
     parser.add_argument("--clocks", default=r"(^|_)(clk|clock)$",
                         help="regular expression of the clock inputs")
-    parser.add_argument("--default-clock", default="dsp_clk",
-                        help="clock input of the chains that --clock does not name")
-    parser.add_argument("--clock", action="append", default=[], metavar="CHAIN=CLOCK",
-                        help="clock input of a chain where it is not the default")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -307,12 +409,50 @@ def main():
     connections = Connections(netlist)
     chains = []
     faults = []
+    flop_scopes = {}
     for index in range(count):
         try:
-            chains.append(trace_chain(netlist, connections, top, args.scan_in, args.scan_out, index))
+            chains.append(trace_chain(netlist, connections, top, args.scan_in, args.scan_out, index, flop_scopes))
         except ChainError as error:
             faults.append(str(error))
             chains.append(None)
+
+    # Clock of each chain, from its flops' clock pins
+    clock_pattern = re.compile(args.clocks)
+    clocks = [port for port in top.ports
+              if top.directions.get(port) == "input" and clock_pattern.search(port)]
+    tracer = ClockTracer(netlist, connections, clocks)
+    chain_clocks = []
+    falling = {}
+    for index, chain in enumerate(chains):
+        if chain is None:
+            chain_clocks.append(None)
+            continue
+        flop_clocks = {}
+        untraced = []
+        for flop in chain[0]:
+            try:
+                clock, inversions = tracer.trace(*flop_scopes[flop])
+            except ChainError as error:
+                untraced.append(f"chain {index}: clock of {flop} not traced: {error}")
+                continue
+            flop_clocks[flop] = clock
+            falling[index] = falling.get(index, 0) + inversions % 2
+        faults.extend(untraced[:4])
+        if len(untraced) > 4:
+            faults.append(f"chain {index}: clocks of {len(untraced) - 4} more flops not traced")
+        tally = Counter(flop_clocks.values())
+        if not tally:
+            chain_clocks.append(None)
+            continue
+        chain_clock, held = tally.most_common(1)[0]
+        chain_clocks.append(chain_clock)
+        strays = [(flop, clock) for flop, clock in flop_clocks.items() if clock != chain_clock]
+        for flop, clock in strays[:4]:
+            faults.append(f"chain {index}: clock mismatch, {flop} is on {clock}, "
+                          f"{held} other flops of the chain on {chain_clock}")
+        if len(strays) > 4:
+            faults.append(f"chain {index}: clock mismatch, {len(strays) - 4} more flops not on {chain_clock}")
 
     # Every scan flop on exactly one chain
     scan_flops, plain_flops = all_flops(netlist, top)
@@ -331,17 +471,20 @@ def main():
 
     # Report
     print(f"{top.name}: {len(scan_flops)} scan flops, {len(plain_flops)} flops without scan, {count} chains")
-    print(f"{'chain':>5}  {'flops':>6}  {'inverting':>9}  {'output':>8}  first / last flop")
+    print(f"{'chain':>5}  {'flops':>6}  {'inverting':>9}  {'output':>8}  {'clock':>8}  first / last flop")
     for index, chain in enumerate(chains):
         if chain is None:
-            print(f"{index:>5}  {'-':>6}  {'-':>9}  {'-':>8}  not traced")
+            print(f"{index:>5}  {'-':>6}  {'-':>9}  {'-':>8}  {'-':>8}  not traced")
             continue
         flops, inversions = chain
         polarity = "inverted" if inversions % 2 else "true"
         ends = f"{flops[0]} / {flops[-1]}" if flops else "no flops"
-        print(f"{index:>5}  {len(flops):>6}  {inversions:>9}  {polarity:>8}  {ends}")
+        print(f"{index:>5}  {len(flops):>6}  {inversions:>9}  {polarity:>8}  {chain_clocks[index] or '-':>8}  {ends}")
     for name in plain_flops[:8]:
         print(f"note: flop without scan: {name}")
+    for index, count_falling in falling.items():
+        if count_falling:
+            print(f"note: chain {index}: {count_falling} flops on the inverted {chain_clocks[index]}")
 
     empty = [index for index, chain in enumerate(chains) if chain is not None and not chain[0]]
     for index in empty:
@@ -359,25 +502,8 @@ def main():
             print(f"error: {top.name} has no input {name}", file=sys.stderr)
             return 1
 
-    # Shift clock of each chain
-    clock_pattern = re.compile(args.clocks)
-    clocks = [port for port in top.ports
-              if top.directions.get(port) == "input" and clock_pattern.search(port)]
-    if args.default_clock in clocks:
-        clocks.remove(args.default_clock)
-        clocks.insert(0, args.default_clock)
-    chain_clocks = [args.default_clock] * count
-    for item in args.clock:
-        chain, _, clock = item.partition("=")
-        if not chain.isdigit() or int(chain) >= count:
-            print(f"error: --clock {item} names no chain of {top.name}", file=sys.stderr)
-            return 1
-        chain_clocks[int(chain)] = clock
-    for clock in sorted(set(chain_clocks)):
-        if clock not in clocks:
-            print(f"error: {clock} is no clock input of {top.name} ({', '.join(clocks) or 'none'})",
-                  file=sys.stderr)
-            return 1
+    # Clocks with the most chains first, at the shortest period
+    clocks.sort(key=lambda clock: -chain_clocks.count(clock))
     for clock in clocks:
         print(f"clock {clock}: chains {', '.join(str(index) for index in range(count) if chain_clocks[index] == clock) or 'none'}")
 

@@ -3,6 +3,6 @@
 # ---------------------------------------------------------------------------
 
 # The scan shift of the top must fail on this case: one flop of a top
-# dsp_clk chain is clocked by cfg_clk, so its chain mixes the two clocks.
-# The chain still traces, so only the two-clock simulation sees it.
+# dsp_clk chain is clocked by cfg_clk, so its chain mixes the two clocks,
+# which the clock trace reports as a clock mismatch.
 /\\u_top_regs\/cmd_stamp\[20\]\$_SDFFE_PP0P_ /,/;/s/\.CLK([^)]*)/.CLK(cfg_clk)/

@@ -3,7 +3,6 @@
 # ---------------------------------------------------------------------------
 
 # The reset check of the partition must fail on this case: the register
-# behind rb_rdata[9] takes X on every edge, reset or not. The edit applies
-# to the partition's synthesized netlist, which the check then reads through
-# XCHECK_NETLIST_dpd_channel, because NETLIST_EDIT edits the top only.
+# behind rb_rdata[9] takes X on every edge, reset or not. It is a partition
+# netlist edit (CHANNEL_NETLIST_EDIT).
 /\\u_regs\/rb_rdata\[9\]\$_SDFF_PP0_ /,/;/s/\.D([^)]*)/.D(1'bx)/
