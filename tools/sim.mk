@@ -81,25 +81,50 @@ CHANNEL_NETLIST = $(BUILD_ROOT)/dpd_channel/views/dpd_channel.v
 # $(call need_files,files)
 need_files = for file in $(1); do test -s $$file || { echo "error: $$file is missing"; exit 1; }; done
 
-# A bad input: NETLIST_EDIT=tests/cases/NAME.sed runs the top's checks on
-# a copy of its netlist edited by that script, in folders named after it.
+# Bad inputs: NETLIST_EDIT=tests/cases/NAME.sed runs the top's checks on a
+# copy of its netlist edited by that script, and CHANNEL_NETLIST_EDIT does the
+# same to every partition netlist that a check reads, the partition's own
+# checks and the top's alike. Results go to folders named after the script.
 # An edit that changes nothing is an error, so that a script which no longer
 # matches the netlist cannot pass for a check that misses the fault.
+
+# $(call edit_netlist,netlist,script,copy)
+define edit_netlist
+$(call need_files,$(1) $(2))
+mkdir -p $(dir $(3))
+sed -f $(2) $(1) > $(3)
+if cmp -s $(1) $(3); then echo "error: $(2) leaves $(1) unchanged"; rm $(3); exit 1; fi
+{ diff $(1) $(3) || true; } | head -20
+endef
+
 NETLIST_EDIT ?=
 ifneq ($(NETLIST_EDIT),)
-EDIT_NAME            = $(basename $(notdir $(NETLIST_EDIT)))
-EDITED_NETLIST       = $(SIM_DIR)/edited/$(EDIT_NAME)/dpd_top.v
-RUN_TAG_dpd_top      = _$(EDIT_NAME)
-NETLIST_RULE_dpd_top = $(EDITED_NETLIST)
+EDIT_NAME       = $(basename $(notdir $(NETLIST_EDIT)))
+EDITED_NETLIST  = $(SIM_DIR)/edited/$(EDIT_NAME)/dpd_top.v
+RUN_TAG_dpd_top = _$(EDIT_NAME)
 
 $(EDITED_NETLIST): $(NETLIST_EDIT) FORCE
-	$(call need_files,$(TOP_NETLIST) $(NETLIST_EDIT))
-	mkdir -p $(@D)
-	sed -f $(NETLIST_EDIT) $(TOP_NETLIST) > $@
-	if cmp -s $(TOP_NETLIST) $@; then echo "error: $(NETLIST_EDIT) leaves the netlist unchanged"; rm $@; exit 1; fi
-	{ diff $(TOP_NETLIST) $@ || true; } | head -20
+	$(call edit_netlist,$(TOP_NETLIST),$(NETLIST_EDIT),$@)
 endif
-TOP_CHECK_NETLISTS = $(or $(EDITED_NETLIST),$(TOP_NETLIST)) $(CHANNEL_NETLIST)
+
+CHANNEL_NETLIST_EDIT ?=
+ifneq ($(CHANNEL_NETLIST_EDIT),)
+CHANNEL_EDIT_NAME    = $(basename $(notdir $(CHANNEL_NETLIST_EDIT)))
+RUN_TAG_dpd_channel  = _$(CHANNEL_EDIT_NAME)
+RUN_TAG_dpd_top     := $(RUN_TAG_dpd_top)_$(CHANNEL_EDIT_NAME)
+endif
+
+# $(call channel_copy,netlist): a partition netlist as the checks read it.
+# The copy is named after the whole path, because the partition's checks
+# read its synthesized and final netlists and the top's read its views.
+channel_copy = $(if $(CHANNEL_NETLIST_EDIT),$(SIM_DIR)/edited/$(CHANNEL_EDIT_NAME)/$(subst /,-,$(patsubst /%,%,$(1))),$(1))
+checked_dpd_channel = $(call channel_copy,$(1))
+checked_dpd_top     = $(1)
+
+# $(call edited,netlists): those that are edited copies, which are rebuilt
+edited = $(filter $(SIM_DIR)/edited/%,$(1))
+
+TOP_CHECK_NETLISTS = $(or $(EDITED_NETLIST),$(TOP_NETLIST)) $(call channel_copy,$(CHANNEL_NETLIST))
 
 XCHECK_BENCH_dpd_channel    = reset_xcheck_channel_tb
 XCHECK_BENCH_dpd_top        = reset_xcheck_tb
@@ -108,32 +133,41 @@ XCHECK_NETLIST_dpd_top     ?= $(TOP_CHECK_NETLISTS)
 
 SCAN_NETLIST_dpd_channel   ?= $(call final_netlist,dpd_channel)
 SCAN_NETLIST_dpd_top       ?= $(TOP_CHECK_NETLISTS)
-SCAN_CLOCKS_dpd_top        ?= 19=cfg_clk
 VT_NETLIST_dpd_channel     ?= $(call final_netlist,dpd_channel)
 VT_NETLIST_dpd_top         ?= $(call final_netlist,dpd_top)
+
+# Edited partition copies
+ifneq ($(CHANNEL_NETLIST_EDIT),)
+define channel_edit_rule
+$(call channel_copy,$(1)): $(CHANNEL_NETLIST_EDIT) FORCE
+	$$(call edit_netlist,$(1),$(CHANNEL_NETLIST_EDIT),$$@)
+endef
+
+$(foreach netlist,$(sort $(XCHECK_NETLIST_dpd_channel) $(SCAN_NETLIST_dpd_channel) $(CHANNEL_NETLIST)),$(eval $(call channel_edit_rule,$(netlist))))
+endif
 
 define sim_level_rules
 .PHONY: xcheck-netlist-$(1) scan-shift-$(1) vt-share-$(1)
 
-XCHECK_DIR_$(1) = $(SIM_DIR)/$(1)/xcheck$$(RUN_TAG_$(1))
-SCAN_DIR_$(1)   = $(SIM_DIR)/$(1)/scan_shift$$(RUN_TAG_$(1))
+XCHECK_DIR_$(1)   = $(SIM_DIR)/$(1)/xcheck$$(RUN_TAG_$(1))
+SCAN_DIR_$(1)     = $(SIM_DIR)/$(1)/scan_shift$$(RUN_TAG_$(1))
+XCHECK_FILES_$(1) = $$(call checked_$(1),$$(XCHECK_NETLIST_$(1)))
+SCAN_FILES_$(1)   = $$(call checked_$(1),$$(SCAN_NETLIST_$(1)))
 
-xcheck-netlist-$(1): $$(SIM_CELLS) $$(NETLIST_RULE_$(1))
-	$$(call need_files,$$(XCHECK_NETLIST_$(1)))
-	$$(call file_list,$$(XCHECK_DIR_$(1))/files.f,$$(SIM_CELLS) $$(XCHECK_NETLIST_$(1)) $$(SIM_MACROS) tb/reset_xcheck_tb.sv)
+xcheck-netlist-$(1): $$(SIM_CELLS) $$(call edited,$$(XCHECK_FILES_$(1)))
+	$$(call need_files,$$(XCHECK_FILES_$(1)))
+	$$(call file_list,$$(XCHECK_DIR_$(1))/files.f,$$(SIM_CELLS) $$(XCHECK_FILES_$(1)) $$(SIM_MACROS) tb/reset_xcheck_tb.sv)
 	for seed in $$(XCHECK_SEEDS); do \
 	  $$(call sim_run,$$(XCHECK_DIR_$(1))/files.f,$$(XCHECK_BENCH_$(1)),$$$$seed,$$(XCHECK_DIR_$(1))/seed$$$$seed.log,XCHECK PASS,-nospecify) \
 	  || exit 1; \
 	done
 
-# The chain table and the device instance come from the netlist itself.
-# Chains shift on dsp_clk unless SCAN_CLOCKS_LEVEL names another clock, and
-# each clock input runs at its own period.
-scan-shift-$(1): $$(SIM_CELLS) $$(NETLIST_RULE_$(1))
-	$$(call need_files,$$(SCAN_NETLIST_$(1)))
-	$(PYTHON) verify/scan_chains.py $$(SCAN_NETLIST_$(1)) --top $(1) --out $$(SCAN_DIR_$(1)) \
-	  $$(addprefix --clock ,$$(SCAN_CLOCKS_$(1)))
-	$$(call file_list,$$(SCAN_DIR_$(1))/files.f,$$(SIM_CELLS) $$(SCAN_NETLIST_$(1)) $$(SIM_MACROS) tb/scan_shift_tb.sv)
+# The chain table, each chain's clock and the device instance come from the
+# netlist itself. Each clock input runs at its own period.
+scan-shift-$(1): $$(SIM_CELLS) $$(call edited,$$(SCAN_FILES_$(1)))
+	$$(call need_files,$$(SCAN_FILES_$(1)))
+	$(PYTHON) verify/scan_chains.py $$(SCAN_FILES_$(1)) --top $(1) --out $$(SCAN_DIR_$(1))
+	$$(call file_list,$$(SCAN_DIR_$(1))/files.f,$$(SIM_CELLS) $$(SCAN_FILES_$(1)) $$(SIM_MACROS) tb/scan_shift_tb.sv)
 	$$(call sim_run,$$(SCAN_DIR_$(1))/files.f,scan_shift_tb,$$(SCAN_SEED),$$(SCAN_DIR_$(1))/sim.log,SCAN SHIFT PASS,-nospecify +incdir+$$(abspath $$(SCAN_DIR_$(1))))
 
 vt-share-$(1): $$(VT_NETLIST_$(1))
@@ -170,7 +204,7 @@ plusargs = $(addprefix +,$(subst $(comma), ,$(1)))
 comma   := ,
 
 .PHONY: bist-netlist bist-netlist-fault
-bist-netlist: $(SIM_CELLS) $(NETLIST_RULE_dpd_top)
+bist-netlist: $(SIM_CELLS) $(call edited,$(TOP_CHECK_NETLISTS))
 	$(call need_files,$(TOP_CHECK_NETLISTS))
 	$(call file_list,$(BIST_PASS_DIR)/files.f,$(BIST_FILES))
 	for seed in $(BIST_SEEDS); do \
@@ -178,7 +212,7 @@ bist-netlist: $(SIM_CELLS) $(NETLIST_RULE_dpd_top)
 	  || exit 1; \
 	done
 
-bist-netlist-fault: $(SIM_CELLS) $(NETLIST_RULE_dpd_top)
+bist-netlist-fault: $(SIM_CELLS) $(call edited,$(TOP_CHECK_NETLISTS))
 	$(call need_files,$(TOP_CHECK_NETLISTS))
 	for macro in $(BIST_MACROS); do \
 	  case "$(BIST_FAULT_SETS)" in *$${macro}_fault=*) ;; *) echo "error: no fault set faults $$macro"; exit 1;; esac; \
