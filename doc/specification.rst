@@ -894,3 +894,95 @@ and 6,912 pass clocks alone exceed the 4,200-clock limit. D is therefore 2,
 which fills the row. At D = 2 the final netlists hold 22,893 logic cells in
 the partition and 14,984 of the top's own, within the plan of 26,000 and
 17,000, so D stays 2.
+
+==============
+Speed grade 2
+==============
+
+Grade 2 serves an RF DAC that interleaves four sub-DACs at 5.89824 GS/s. With
+four samples per clock, dsp_clk runs at 1.47456 GHz, a period of 678.17 ps,
+which the limits round down to 678.1 ps. Grade 2 has the function of release
+1.1 (the 1.0 design with the saturation flags) and is a drop-in for grade 1:
+the partition and die outlines, the pins and their order and the bump map are
+those of grade 1. It is a new implementation at the faster clock, built from
+the same sources with the patches of release 1.1 applied. Grade 1 stays as
+released.
+
+Limits
+------
+
+The limits of grade 2 are those of grade 1 with the two values below changed.
+Everything else stands, the cfg_clk and shift clocks, hold uncertainty,
+corners, derates, the drop limits, routing layers, outlines and the testbench
+goals included.
+
+===============================  ============  ============================
+Item                             Grade 1       Grade 2
+===============================  ============  ============================
+dsp_clk period, ``func``         813.8 ps      678.1 ps
+dsp_clk setup uncertainty        24.4 ps (3%)  20.4 ps (3%)
+===============================  ============  ============================
+
+The top's port budgets are absolute and do not change: samples in 325 ps, DAC
+codes out 405 ps, feedback in 440 ps and the register port 3.6 ns. The
+upconverter, the DAC and the observation receiver keep their own timing
+whatever dsp_clk runs at.
+
+Budgets and exceptions
+----------------------
+
+The partition budgets are derived again for 678.1 ps. A constant that was a
+share of the period follows the new period, and one that stands for wire or
+for another device stays. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Item
+     - Grade 1
+     - Grade 2
+     - Reason
+   * - Partition ``smp_*`` input
+     - 415 ps
+     - 415 ps
+     - top budget 325 ps plus 90 ps for the top's buffers and wire, neither
+       of which scales with the clock
+   * - Partition ``dac_*`` output
+     - 495 ps
+     - 495 ps
+     - top budget 405 ps plus the same 90 ps
+   * - Partition ``rb_*``, ``cf_switch``, ``cap_*``, ``rst_n``
+     - 447.6 ps
+     - 373.0 ps
+     - 55% of the period to the top, which carries the long wires
+   * - Partition ``scan_*``, mode ``func``
+     - 447.6 ps
+     - 373.0 ps
+     - same share as the other top interface pins
+   * - Top reset pins, maximum delay
+     - 813.8 ps
+     - 678.1 ps
+     - one dsp_clk period to the synchronizers
+   * - Top crossings cfg_clk to dsp_clk and back, maximum delay
+     - 813.8 ps
+     - 678.1 ps
+     - one dsp_clk period, so that the held data settle before the
+       synchronized control selects them
+   * - Top ``scan_*``, mode ``func``
+     - 100 ps
+     - 100 ps
+     - quiet pins, most of the period left to the wire
+
+The partition's internal path from a DAC code register to its pin thus has
+678.1 - 20.4 - 495 = 162.7 ps, against 294.4 ps in grade 1, and the top's
+path from a partition pin to the DAC port keeps its 90 ps.
+
+Power
+-----
+
+The workload runs at 678.1 ps, so the power of each level rises with the
+clock. The top loads each ``dpd_channel`` instance with the grade 2
+partition's own workload power, rounded up, and the flat analysis takes
+1.25 times the grade 2 workload with the SRAM loads of grade 1. The drop
+limits of both levels and the flat 3% per rail stand.

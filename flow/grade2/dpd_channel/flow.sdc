@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# flow.sdc   Grade 2 functional constraints for layout, scan left free
+# ---------------------------------------------------------------------------
+
+# The flow reads a copy of this file, so the path starts from the design's
+# configuration.
+source [file join [file dirname $::env(DESIGN_CONFIG)] .. .. .. constraints dpd_channel.grade2.func.sdc]
+
+# The functional mode holds scan_en and scan_mode low. Layout frees them, so
+# that the scan enable gets a buffer tree and the shift paths get hold
+# repair; sign-off holds each mode by its own case analysis.
+unset_case_analysis [get_ports {scan_en scan_mode}]

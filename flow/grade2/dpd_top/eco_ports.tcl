@@ -1,0 +1,235 @@
+# ---------------------------------------------------------------------------
+# eco_ports.tcl   Port path timing ECO on the routed grade 2 top
+# ---------------------------------------------------------------------------
+# Times the routed top on the parasitics that sign-off's extraction gives,
+# with the port budgets counted from the mean clock arrival as sign-off
+# counts them. Hold buffers that the global-route repair put on the DAC
+# code paths beyond their need come out, missing hold is repaired, and the
+# touched nets are routed again.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_target [expr { $::env(ECO_SETUP_MARGIN) }]
+set hold_target  [expr { $::env(ECO_HOLD_MARGIN) }]
+
+proc slack_summary { stage } {
+  foreach corner $::env(CORNERS) {
+    puts [format "%-10s %-5s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %8.1f" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+slack_summary "start"
+
+# ---------------------------------------------------------------------------
+# Start state
+# ---------------------------------------------------------------------------
+
+proc net_pins { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# DAC code paths
+# ---------------------------------------------------------------------------
+
+# A DAC code leaves its partition a little before the top's mean clock
+# arrival at the fast corner, so it needs some delay for hold, but the
+# global-route repair, timed on estimated clock wires, gave it several
+# buffers. Each one whose fast-corner delay the hold slack can spare comes
+# out, nearest the partition first, until setup has its margin.
+proc point_delays { path } {
+  set delays [dict create]
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set name [get_full_name $pin]
+    if { [regexp {^(.*)/Y$} $name -> inst] && $previous ne "" } {
+      dict set delays $inst [expr { $arrival - $previous }]
+    }
+    if { [regexp {/A$} $name] } {
+      set previous $arrival
+    } elseif { ![regexp {/Y$} $name] } {
+      set previous $arrival
+    }
+  }
+  return $delays
+}
+
+set trimmed {}
+set ports_trimmed 0
+foreach port [get_ports {dac_*}] {
+  set setup_path [find_timing_paths -to $port -path_delay max -corner slow]
+  set hold_path  [find_timing_paths -to $port -path_delay min -corner fast]
+  if { ![llength $setup_path] || ![llength $hold_path] } {
+    continue
+  }
+  set setup_slack [get_property $setup_path slack]
+  set hold_slack  [get_property $hold_path slack]
+  if { $setup_slack >= $setup_target } {
+    continue
+  }
+  set slow_delays [point_delays $setup_path]
+  set fast_delays [point_delays $hold_path]
+  set removed {}
+  dict for { inst fast } $fast_delays {
+    if { ![string match hold* $inst] || ![dict exists $slow_delays $inst] } {
+      continue
+    }
+    if { $hold_slack - $fast < $hold_target } {
+      break
+    }
+    set hold_slack [expr { $hold_slack - $fast }]
+    set setup_slack [expr { $setup_slack + [dict get $slow_delays $inst] }]
+    lappend removed $inst
+    if { $setup_slack >= $setup_target } {
+      break
+    }
+  }
+  if { [llength $removed] } {
+    lappend trimmed {*}$removed
+    incr ports_trimmed
+  }
+}
+set trimmed [lsort -unique $trimmed]
+puts "ECO: [llength $trimmed] hold buffers to come out on $ports_trimmed DAC code paths"
+if { [llength $trimmed] } {
+  remove_buffers {*}$trimmed
+}
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+
+# Extracted wires and the mean clock arrival as sign-off sees them leave
+# some inputs short of hold (the feedback port registers, clocked late on
+# the tree). Setup keeps its margin on the paths that the buffers lengthen.
+repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
+slack_summary "repaired"
+
+# ---------------------------------------------------------------------------
+# Placement of new cells
+# ---------------------------------------------------------------------------
+
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $start_insts [$inst getName]] } {
+    lappend new_cells $inst
+  }
+}
+
+# Fill cells around the new cells make room, and every other cell is locked
+# so that the legalizer moves only the new ones.
+set reach_x [expr { round(2.0 * $dbu) }]
+set reach_y [expr { round(0.6 * $dbu) }]
+set spots {}
+foreach inst $new_cells {
+  lappend spots [$inst getLocation]
+}
+set fillers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach spot $spots {
+    lassign $spot sx sy
+    if { abs($sx - $x) <= $reach_x && abs($sy - $y) <= $reach_y } {
+      odb::dbInst_destroy $inst
+      incr fillers
+      break
+    }
+  }
+}
+
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_cells $inst] < 0 } {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $statuses $name] } {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# A net whose pins changed, or that is new, is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND } } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && $wire ne "" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# Fill and record
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_insts $name] && ![regexp {^(FILLER|DECAP)} [dict get $start_insts $name]]
+       && [[$inst getMaster] getName] ne [dict get $start_insts $name] } {
+    incr resized
+  }
+}
+puts [format "ECO summary: %d hold buffers removed, %d cells added, %d resized, %d nets routed, %d fill cells replaced" \
+  [llength $trimmed] [llength $new_cells] $resized $rerouted $fillers]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

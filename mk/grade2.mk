@@ -1,0 +1,150 @@
+# ---------------------------------------------------------------------------
+# grade2.mk   Speed grade 2: the release 1.1 function at 1.47456 GHz
+# ---------------------------------------------------------------------------
+# make GRADE=2 LEVEL=dpd_channel place | final | channel-views ...
+#
+# Grade 2 is a new implementation of the release 1.1 function at a dsp_clk
+# period of 678.1 ps, with the outlines, pins, pin order and bump map of
+# grade 1. Its sources are the 1.0 sources with the patches of eco/ (and of
+# grade2/, where a path is moved between pipeline stages) applied to a copy;
+# its constraints and flow settings are files of their own, and its builds
+# go to build/grade2. Grade 1's files are read, never changed.
+
+GRADE2_ROOT    ?= $(if $(filter 2,$(GRADE)),$(BUILD_ROOT),$(BUILD_ROOT)/grade2)
+GRADE2_PATCHES  = $(sort $(wildcard eco/saturation_flags_*.patch)) $(sort $(wildcard grade2/*.patch))
+
+# From a grade 1 build: make grade2-TARGET runs TARGET for grade 2.
+grade2-%:
+	$(MAKE) --no-print-directory GRADE=2 BUILD_ROOT=$(GRADE2_ROOT) $*
+
+ifeq ($(GRADE),2)
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+
+GRADE2_SRC = $(BUILD_ROOT)/src
+
+$(BUILD_ROOT)/stamps/source.sum: FORCE
+	$(call content_stamp,$(GRADE2_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv),source)
+
+$(BUILD_ROOT)/stamps/source.done: $(BUILD_ROOT)/stamps/source.sum
+	rm -rf $(GRADE2_SRC)
+	mkdir -p $(GRADE2_SRC)
+	cp -r rtl tb model $(GRADE2_SRC)/
+	for patch in $(GRADE2_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE2_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: source
+source: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+
+GRADE2_FLOW = flow/grade2
+
+dpd_channel_RTL          := $(patsubst rtl/%,$(GRADE2_SRC)/rtl/%,$(dpd_channel_RTL))
+dpd_channel_SDC          := constraints/dpd_channel.grade2.func.sdc
+dpd_channel_SDC_INCLUDES := constraints/dpd_channel.grade2.common.sdc
+dpd_channel_FLOW_SDC     := $(GRADE2_FLOW)/dpd_channel/flow.sdc
+dpd_channel_CONFIG       := $(GRADE2_FLOW)/dpd_channel/config.mk
+dpd_channel_CTS_CONFIG   := $(GRADE2_FLOW)/dpd_channel/closure.mk
+dpd_channel_ROUTE_CONFIG := $(GRADE2_FLOW)/dpd_channel/closure.mk
+dpd_channel_FINAL_CONFIG := $(GRADE2_FLOW)/dpd_channel/closure.mk
+
+# The grade's settings start from grade 1's, which every stage therefore
+# reads too.
+dpd_channel_FLOORPLAN_HOOKS += flow/dpd_channel/config.mk
+dpd_channel_PLACE_HOOKS     += flow/dpd_channel/config.mk
+dpd_channel_CTS_HOOKS       += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk
+dpd_channel_ROUTE_HOOKS     += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk
+dpd_channel_FINAL_HOOKS     += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk
+
+$(BUILD_ROOT)/dpd_channel/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+dpd_top_RTL          := $(patsubst rtl/%,$(GRADE2_SRC)/rtl/%,$(dpd_top_RTL))
+dpd_top_SDC          := constraints/dpd_top.grade2.func.sdc
+dpd_top_SDC_INCLUDES := constraints/dpd_top.grade2.common.sdc
+dpd_top_FLOW_SDC     := $(GRADE2_FLOW)/dpd_top/flow.sdc
+dpd_top_CONFIG       := $(GRADE2_FLOW)/dpd_top/config.mk
+dpd_top_CTS_CONFIG   := $(GRADE2_FLOW)/dpd_top/closure.mk
+dpd_top_ROUTE_CONFIG := $(GRADE2_FLOW)/dpd_top/closure.mk
+dpd_top_FINAL_CONFIG := $(GRADE2_FLOW)/dpd_top/closure.mk
+
+dpd_top_FLOORPLAN_HOOKS += flow/dpd_top/config.mk
+dpd_top_PLACE_HOOKS     += flow/dpd_top/config.mk
+dpd_top_CTS_HOOKS       += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+dpd_top_ROUTE_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+
+$(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Port path ECO of the routed top
+# ---------------------------------------------------------------------------
+
+# The routed top is extracted as sign-off extracts it, its port paths are
+# mended on those parasitics (eco_ports.tcl), and a flow of its own runs the
+# final stage on the result. The top's views then come from that flow.
+TOP_ECO         = $(BUILD_ROOT)/dpd_top_eco
+TOP_ECO_FLOW    = $(TOP_ECO)/flow
+TOP_ECO_RESULTS = $(TOP_ECO_FLOW)/results/asap7/dpd_top/base
+TOP_ECO_SCRIPT  = $(GRADE2_FLOW)/dpd_top/eco_ports.tcl
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+top_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
+
+$(TOP_ECO)/start/dpd_top.def: $(BUILD_ROOT)/dpd_top/stamps/final.done
+	@mkdir -p $(@D)
+	$(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO)/start_flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC)) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$(abspath $(dpd_top_RESULTS)/6_final.odb) DEF_FILE=$(abspath $@)
+
+$(TOP_ECO)/start/dpd_top_nominal.spef: $(TOP_ECO)/start/dpd_top.def flow/write_handoff.tcl
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(TOP_ECO)/start_flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),flow/write_handoff.tcl,eco_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $<) HANDOFF_DIR=$(abspath $(@D)) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
+
+$(TOP_ECO)/stamps/layout.sum: FORCE $(TOP_ECO)/start/dpd_top_nominal.spef
+	$(call content_stamp,$(dpd_top_RESULTS)/6_final.odb $(TOP_ECO)/start/dpd_top_nominal.spef $(TOP_ECO_SCRIPT) \
+	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(top_eco_flow) $(TOP_ECO_MARGINS))
+
+$(TOP_ECO)/stamps/layout.done: $(TOP_ECO)/stamps/layout.sum
+	rm -rf $(TOP_ECO_FLOW)
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(dpd_top_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	cp $(dpd_top_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_ECO_SCRIPT),6_0_eco) \
+	  ECO_START_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO)/start/dpd_top_nominal.spef) \
+	  $(TOP_ECO_MARGINS)
+	$(top_eco_flow) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO)/stamps/layout.done
+
+# The top's views are those of the ECO flow.
+$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(TOP_ECO)/stamps/layout.done
+	@mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.$* $@
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The checks read the grade's netlists and sign-off runs under its build
+# folder by default; the flat timing takes its constraints.
+FLAT_SDC_func  := constraints/dpd_top.grade2.func.sdc
+FLAT_SDC_shift := constraints/dpd_top.grade2.shift.sdc
+
+XCHECK_RTL_FILES = $(wildcard $(GRADE2_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
+                   tb/reset_xcheck_tb.sv
+xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
+
+endif
