@@ -33,6 +33,23 @@ dpd_channel_eco1,setup_slack_ns,0.016035
 dpd_channel_eco1,synth_cells,22842
 dpd_channel_eco1,timed_endpoints,18960
 dpd_channel_eco1,wire_length_um,120396
+dpd_channel_grade2,bench_corr_cycles,4102
+dpd_channel_grade2,bench_latency_cycles,12
+dpd_channel_grade2,bench_peak_from_ns,3474
+dpd_channel_grade2,bench_peak_to_ns,6178
+dpd_channel_grade2,bench_samples_per_clock,4
+dpd_channel_grade2,cell_area_um2,4208.24
+dpd_channel_grade2,core_area_um2,12515.3
+dpd_channel_grade2,die_area_um2,14192.8
+dpd_channel_grade2,excepted_endpoints,0
+dpd_channel_grade2,exceptions,4
+dpd_channel_grade2,hold_slack_ns,0.009984
+dpd_channel_grade2,period_ns,0.6781
+dpd_channel_grade2,power_mw,29.5414
+dpd_channel_grade2,setup_slack_ns,0.018018
+dpd_channel_grade2,synth_cells,25268
+dpd_channel_grade2,timed_endpoints,18960
+dpd_channel_grade2,wire_length_um,125137
 dpd_top,bench_corr_cycles,4102
 dpd_top,bench_latency_cycles,12
 dpd_top,bench_peak_from_ns,3506
