@@ -11,7 +11,16 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 
 # Release 1.1 is handed off: the ECO partition's views, and the top's own
 # 1.0 layout with the ECO partition merged into its GDS. 'make handoff'
-# builds 1.0 and the ECO first.
+# builds 1.0 and the ECO first. Grade 2 hands off its own views of both
+# levels, with its own constraints under the same file names.
+ifeq ($(GRADE),2)
+HANDOFF_TOP_NAME      ?= $(TOP_VIEWS)
+HANDOFF_CHANNEL_NAME  ?= $(CHANNEL_VIEWS)
+HANDOFF_SDC_TAG       ?= .grade2
+HANDOFF_TITLE         ?= grade 2, written by make GRADE=2 handoff-views
+endif
+HANDOFF_SDC_TAG       ?=
+HANDOFF_TITLE         ?= written by make handoff-views
 HANDOFF_TOP_NAME      ?= $(ECO1_TOP)
 HANDOFF_TOP_VIEWS     ?= $(abspath $(HANDOFF_TOP_NAME))
 HANDOFF_CHANNEL_NAME  ?= $(ECO1_VIEWS)
@@ -28,6 +37,20 @@ SCAN_TABLE      = doc/dpd_top_scan.rst
 SRAM_LEFS       = $(foreach sram,fakeram_256x64 fakeram7_128x64,$(ASAP7_DIR)/lef/$(sram).lef)
 
 .PHONY: pin-order grid-note clock-insertion scan-table integration-tables
+
+# Grade 2 keeps grade 1's outlines, pins and bump map, and the datasheet's
+# tables stay those of release 1.1. Only its clock insertion delay gets a
+# table of its own.
+ifeq ($(GRADE),2)
+CLOCK_INSERTION      = doc/dpd_channel_clock_grade2.rst
+CLOCK_INSERTION_ARGS = --target grade2-clock-insertion
+
+clock-insertion:    $(CLOCK_INSERTION)
+integration-tables: $(CLOCK_INSERTION)
+
+pin-order grid-note scan-table:
+	@echo "error: $@ writes the tables of release 1.1 in doc/ and is not run for grade 2" >&2; exit 1
+else
 pin-order:          $(PIN_ORDER)
 grid-note:          $(GRID_NOTE)
 clock-insertion:    $(CLOCK_INSERTION)
@@ -53,18 +76,19 @@ $(GRID_NOTE): $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def $(HANDOFF_TOP_VIEWS)/dpd_
 	  --channel-config flow/dpd_channel/config.mk --out $@ \
 	  --source-name "$(HANDOFF_CHANNEL_NAME)/dpd_channel.def, $(HANDOFF_TOP_NAME)/dpd_top.def and $(TOP_FLOW)/bumps.tcl"
 
+# Each chain's clock is traced from its flops' clock pins.
+$(SCAN_TABLE): $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.v verify/scan_table.py \
+               verify/scan_chains.py verify/gate_netlist.py
+	$(PYTHON) verify/scan_table.py $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.v \
+	  --top dpd_top --out $@ --target scan-table \
+	  --source-name "$(HANDOFF_TOP_NAME)/dpd_top.v and $(HANDOFF_CHANNEL_NAME)/dpd_channel.v"
+endif
+
 $(CLOCK_INSERTION): $(foreach corner,slow typical fast,$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_$(corner).lib) \
                     verify/clock_insertion.py
 	$(PYTHON) verify/clock_insertion.py --lib SS=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_slow.lib \
 	  --lib TT=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_typical.lib --lib FF=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_fast.lib \
-	  --source-name "$(HANDOFF_CHANNEL_NAME)/dpd_channel_{slow,typical,fast}.lib" --out $@
-
-# Chain 19 is the top's own chain on cfg_clk; every other runs on dsp_clk.
-$(SCAN_TABLE): $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.v verify/scan_table.py \
-               verify/scan_chains.py verify/gate_netlist.py
-	$(PYTHON) verify/scan_table.py $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.v \
-	  --top dpd_top --clock 19=cfg_clk --out $@ --target scan-table \
-	  --source-name "$(HANDOFF_TOP_NAME)/dpd_top.v and $(HANDOFF_CHANNEL_NAME)/dpd_channel.v"
+	  --source-name "$(HANDOFF_CHANNEL_NAME)/dpd_channel_{slow,typical,fast}.lib" --out $@$(if $(CLOCK_INSERTION_ARGS), $(CLOCK_INSERTION_ARGS))
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -89,9 +113,15 @@ handoff_spefs = $(foreach model,$(HANDOFF_RC_MODELS),$(HANDOFF_DIR)/$(1)/$(1)_$(
 handoff_run = $(call flow_script,$(2),$(HANDOFF_WORK)/$(1),$($(1)_NETLIST),$($(1)_FLOW_SDC),flow/write_handoff.tcl,$(5)) \
                 HANDOFF_STEP=$(4) HANDOFF_DEF=$(3) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)/$(1))
 
+# The top's settings with every timing corner (views.mk) take grade 1's
+# partition views, so grade 2 names its own.
+ifeq ($(GRADE),2)
+HANDOFF_TOP_SETTINGS = CHANNEL_VIEWS=$(HANDOFF_CHANNEL_VIEWS)
+endif
+
 # Netlists with and without supply pins, parasitics and both modes' SDC of
 # one level. $(1) level, $(2) flow configuration, $(3) final DEF, $(4)
-# configuration with every timing corner
+# configuration with every timing corner, $(5) its further settings
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(3) flow/write_handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1)
@@ -102,16 +132,16 @@ $(call handoff_spefs,$(1)) &: $(3) flow/write_handoff.tcl
 	$$(call handoff_run,$(1),$(2),$(3),parasitics,handoff_parasitics) HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" \
 	  OPENROAD_EXE=$$(HANDOFF_EXTRACTOR)
 
-$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc constraints/$(1).common.sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+$(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1)$(HANDOFF_SDC_TAG).%.sdc constraints/$(1)$(HANDOFF_SDC_TAG).common.sdc $(HANDOFF_DIR)/$(1)/$(1).v \
                                  $(firstword $(call handoff_spefs,$(1))) flow/write_sdc.tcl
 	$$(call flow_script,$(4),$(HANDOFF_WORK)/$(1),$$($(1)_NETLIST),$$($(1)_FLOW_SDC),flow/write_sdc.tcl,handoff_sdc_$$*) \
 	  OPENROAD_EXE=$$$$(command -v sta) CORNERS="$(HANDOFF_CORNERS)" HANDOFF_MODE=$$* \
 	  HANDOFF_SDC=$$(abspath $$<) HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(1)/$(1).v) \
-	  HANDOFF_SPEF=$(abspath $(firstword $(call handoff_spefs,$(1)))) HANDOFF_OUT=$$(abspath $$@)
+	  HANDOFF_SPEF=$(abspath $(firstword $(call handoff_spefs,$(1)))) HANDOFF_OUT=$$(abspath $$@)$(if $(5), $(5))
 endef
 
 $(eval $(call handoff_level,dpd_channel,$(dpd_channel_FINAL_CONFIG),$(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def,$(dpd_channel_FINAL_CONFIG)))
-$(eval $(call handoff_level,dpd_top,$(dpd_top_FINAL_CONFIG),$(HANDOFF_TOP_VIEWS)/dpd_top.def,$(TOP_FLOW)/views.mk))
+$(eval $(call handoff_level,dpd_top,$(dpd_top_FINAL_CONFIG),$(HANDOFF_TOP_VIEWS)/dpd_top.def,$(TOP_FLOW)/views.mk,$(HANDOFF_TOP_SETTINGS)))
 
 # The partition's layout, abstract and timing views as its own views hold
 # them, the abstract with its supply pads and the M6 reservation
@@ -143,7 +173,7 @@ $(TOP_HANDOFF_VIEWS) &: $(HANDOFF_TOP_VIEWS)/dpd_top.def $(firstword $(call hand
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call flow_script,$(TOP_FLOW)/views.mk,$(HANDOFF_WORK)/dpd_top,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_FLOW)/write_views.tcl,views_$$corner) \
 	    CORNERS=$$corner VIEWS_DEF=$(HANDOFF_TOP_VIEWS)/dpd_top.def VIEWS_DIR=$(abspath $(HANDOFF_DIR)/dpd_top) \
-	    VIEWS_SDC=$(abspath $(dpd_top_SDC)) VIEWS_SPEF=$(abspath $(firstword $(call handoff_spefs,dpd_top))) || exit 1; \
+	    VIEWS_SDC=$(abspath $(dpd_top_SDC)) VIEWS_SPEF=$(abspath $(firstword $(call handoff_spefs,dpd_top)))$(if $(HANDOFF_TOP_SETTINGS), $(HANDOFF_TOP_SETTINGS)) || exit 1; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -159,7 +189,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/dpd_channel/dpd_channel,.gds .lef .v 
 # Every file with its digest, and the digests of the views and databases it
 # came from, which tie the hand-off to the sign-off runs that judged them
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
-	{ echo "# Hand-off of dpd_top and dpd_channel, written by make handoff-views"; \
+	{ echo "# Hand-off of dpd_top and dpd_channel, $(HANDOFF_TITLE)"; \
 	  echo "# Files"; ( cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_FILES)) ); \
 	  echo "# Sources"; sha256sum $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.gds \
 	    $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.spef $(HANDOFF_TOP_VIEWS)/dpd_top.def $(HANDOFF_TOP_VIEWS)/dpd_top.gds \
@@ -169,8 +199,11 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 .PHONY: handoff handoff-views
 handoff-views: $(HANDOFF_DIR)/MANIFEST
 
+# Grade 2 has no ECO.
 handoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
+ifneq ($(GRADE),2)
 	$(MAKE) --no-print-directory eco1-views eco1-top
+endif
 	$(MAKE) --no-print-directory handoff-views

@@ -13,6 +13,15 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES)
 # --release applies the release bars.
 SIGNOFF_ARGS ?=
 
+# Configurations of the grade
+ifeq ($(GRADE),2)
+SIGNOFF_CHANNEL = signoff/dpd_channel_grade2.toml
+SIGNOFF_TOP     = signoff/dpd_top_grade2.toml
+else
+SIGNOFF_CHANNEL = signoff/dpd_channel.toml
+SIGNOFF_TOP     = signoff/dpd_top.toml
+endif
+
 # ---------------------------------------------------------------------------
 # Testbench on the RTL
 # ---------------------------------------------------------------------------
@@ -42,19 +51,33 @@ $(EARLY_CHANNEL_DEF): $(BUILD_ROOT)/dpd_channel/stamps/place.done
 
 .PHONY: early-dpd_channel early-dpd_top
 early-dpd_channel: $(EARLY_CHANNEL_DEF)
-	$(signoff_run) signoff/dpd_channel.toml --early $< --out $(SIGNOFF_OUT)/ci_early_channel
+	$(signoff_run) $(SIGNOFF_CHANNEL) --early $< --out $(SIGNOFF_OUT)/ci_early_channel
 
 early-dpd_top: $(BUILD_ROOT)/dpd_top/stamps/synth.done
-	$(signoff_run) signoff/dpd_top.toml --early $(BUILD_ROOT)/dpd_top/synth/dpd_top.v --out $(SIGNOFF_OUT)/ci_early_top
+	$(signoff_run) $(SIGNOFF_TOP) --early $(BUILD_ROOT)/dpd_top/synth/dpd_top.v --out $(SIGNOFF_OUT)/ci_early_top
+
+# ---------------------------------------------------------------------------
+# Equivalence of grade 2
+# ---------------------------------------------------------------------------
+
+# The reference is written from the grade's source copy, which a clean
+# build has yet to make. Its stamp changes only with the sources' content,
+# so the reference follows every patch too.
+ifeq ($(GRADE),2)
+$(foreach level,$(EQUIV_LEVELS),$(foreach stage,$(EQUIV_STAGE) synth,$(BUILD_ROOT)/$(level)/equiv/$(stage)/inputs/reference.v)): \
+    $(BUILD_ROOT)/stamps/source.done
+endif
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 
 # Each step runs even after an earlier one failed, so that one landing shows
-# every failure. The tally is the last line of build/ci/summary.txt.
+# every failure. The tally is the last line of build/ci/summary.txt. Grade
+# 2's steps build under build/grade2 with the same NUM_CORES.
 EQUIV_TARGET ?= equiv
-CI_STEPS      = bench bench-eco1 place $(EQUIV_TARGET) early-dpd_channel early-dpd_top check-floorplan
+CI_STEPS      = bench bench-eco1 place $(EQUIV_TARGET) early-dpd_channel early-dpd_top check-floorplan \
+                grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel
 CI_SUMMARY    = $(BUILD_ROOT)/ci/summary.txt
 
 .PHONY: ci
@@ -69,7 +92,7 @@ ci:
 	  else \
 	    result=failed; failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-18s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_SUMMARY); \
+	  printf '%-24s %-7s %5d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_SUMMARY); \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(CI_SUMMARY); \
 	test $$failed -eq 0
@@ -87,8 +110,9 @@ OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_c
 
 # Release 1.1 follows: the ECO on the routed partition, the sign-off of
 # both ECO configurations, and the own checks again on the ECO's netlists
-# and parasitics.
-.PHONY: signoff handoff
+# and parasitics. Grade 2 comes after grade 1 in the same way, and the
+# hand-off views of both grades close the chain.
+.PHONY: signoff signoff-grade2 handoff
 signoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
 	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
@@ -99,6 +123,26 @@ signoff:
 	$(signoff_run) signoff/dpd_channel_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel_eco1
 	$(signoff_run) signoff/dpd_top_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco1
 	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory signoff-grade2
+	$(MAKE) --no-print-directory handoff-views grade2-handoff-views
+
+# Grade 2 alone, into build/grade2/signoff. Its layout stages take the
+# caller's NUM_CORES. Grade 2 stays open on the locked testbench's run
+# corr_align (signoff/pending), and the release bars admit no open row, so
+# its runs take the other arguments only and end OPEN at best.
+GRADE2_SIGNOFF_ARGS ?= $(filter-out --release,$(SIGNOFF_ARGS))
+
+ifeq ($(GRADE),2)
+signoff-grade2:
+	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
+	$(signoff_run) $(SIGNOFF_CHANNEL) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
+	$(MAKE) --no-print-directory LEVEL=dpd_top final views
+	$(signoff_run) $(SIGNOFF_TOP) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
+	$(MAKE) --no-print-directory $(OWN_CHECKS)
+else
+signoff-grade2:
+	$(MAKE) --no-print-directory grade2-signoff-grade2
+endif
 
 # ---------------------------------------------------------------------------
 # Own checks of the ECO

@@ -4,37 +4,54 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 from gate_netlist import NetlistError, read_netlists
-from scan_chains import ChainError, Connections, chain_bits, trace_chain
+from scan_chains import ChainError, ClockTracer, Connections, chain_bits, trace_chain
 
 
 def main():
     parser = argparse.ArgumentParser(description="Scan chain table of a stitched netlist")
     parser.add_argument("netlists", nargs="+", help="gate-level Verilog files, the top and its partitions")
     parser.add_argument("--top", required=True)
-    parser.add_argument("--clock", action="append", default=[], metavar="CHAIN=CLOCK",
-                        help="clock of a chain where it is not the default")
-    parser.add_argument("--default-clock", default="dsp_clk")
+    parser.add_argument("--clocks", default=r"(^|_)(clk|clock)$",
+                        help="regular expression of the clock inputs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source-name", help="names of the inputs as the header gives them")
     parser.add_argument("--target", default="scan-table")
     arguments = parser.parse_args()
 
-    clocks = {int(chain): clock for chain, clock in (item.split("=", 1) for item in arguments.clock)}
     rows = []
     try:
         netlist = read_netlists(arguments.netlists)
         top = netlist.pick_top(arguments.top)
         connections = Connections(netlist)
+        clock_pattern = re.compile(arguments.clocks)
+        tracer = ClockTracer(netlist, connections,
+                             [port for port in top.ports
+                              if top.directions.get(port) == "input" and clock_pattern.search(port)])
         for index in range(len(chain_bits(top, "scan_out"))):
-            flops, inversions = trace_chain(netlist, connections, top, "scan_in", "scan_out", index)
+            flop_scopes = {}
+            flops, inversions = trace_chain(netlist, connections, top, "scan_in", "scan_out", index, flop_scopes)
             if not flops:
                 raise ChainError(f"chain {index} holds no scan flop")
+
+            # Clock of the chain, which every flop must share
+            chain_clocks = {}
+            for flop in flops:
+                try:
+                    clock, _ = tracer.trace(*flop_scopes[flop])
+                except ChainError as error:
+                    raise ChainError(f"chain {index}: clock of {flop} not traced: {error}")
+                chain_clocks.setdefault(clock, flop)
+            if len(chain_clocks) > 1:
+                raise ChainError(f"chain {index} runs on several clocks: "
+                                 + ", ".join(f"{clock} ({flop})" for clock, flop in sorted(chain_clocks.items())))
+
             where = flops[0].split("/", 1)[0] if "/" in flops[0] and flops[0].startswith("u_ch") else "top"
             rows.append([str(index), f"scan_in[{index}], scan_out[{index}]", where,
-                         clocks.get(index, arguments.default_clock), f"{len(flops):,}",
+                         next(iter(chain_clocks)), f"{len(flops):,}",
                          "inverted" if inversions % 2 else "true"])
     except (OSError, NetlistError, ChainError, ValueError) as error:
         print(f"scan_table: {error}", file=sys.stderr)
