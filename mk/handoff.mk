@@ -67,14 +67,23 @@ $(PIN_ORDER) &: $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def $(HANDOFF_TOP_VIEWS)/dp
 	  --split smp_data:64 --split dac_code:56 --split scan_in:4 --split scan_out:4 \
 	  --split smp_valid:1 --split dac_valid:1 --target pin-order
 
+# The grid tables compare grade 2's final views with those of release 1.1.
+GRID_GRADE2_CHANNEL = $(abspath $(GRADE2_ROOT)/dpd_channel/views)
+GRID_GRADE2_TOP     = $(abspath $(GRADE2_ROOT)/dpd_top/views)
+GRID_SOURCES        = $(HANDOFF_CHANNEL_NAME)/dpd_channel.def, $(HANDOFF_TOP_NAME)/dpd_top.def and $(TOP_FLOW)/bumps.tcl, \
+                      grade 2 from $(GRADE2_ROOT)/dpd_channel/views/dpd_channel.def and $(GRADE2_ROOT)/dpd_top/views/dpd_top.def
+
 $(GRID_NOTE): $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def $(HANDOFF_TOP_VIEWS)/dpd_top.def \
               $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.lef $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/outline.tcl \
-              flow/dpd_channel/config.mk verify/grid_note.py
+              $(GRID_GRADE2_CHANNEL)/dpd_channel.def $(GRID_GRADE2_TOP)/dpd_top.def \
+              $(GRID_GRADE2_CHANNEL)/dpd_channel.lef flow/dpd_channel/config.mk verify/grid_note.py
 	$(PYTHON) verify/grid_note.py --channel-def $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.def \
 	  --top-def $(HANDOFF_TOP_VIEWS)/dpd_top.def --channel-lef $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.lef \
+	  --grade2-channel-def $(GRID_GRADE2_CHANNEL)/dpd_channel.def --grade2-top-def $(GRID_GRADE2_TOP)/dpd_top.def \
+	  --grade2-channel-lef $(GRID_GRADE2_CHANNEL)/dpd_channel.lef \
 	  $(foreach lef,$(SRAM_LEFS),--macro-lef $(lef)) --bumps $(TOP_FLOW)/bumps.tcl \
 	  --channel-config flow/dpd_channel/config.mk --out $@ \
-	  --source-name "$(HANDOFF_CHANNEL_NAME)/dpd_channel.def, $(HANDOFF_TOP_NAME)/dpd_top.def and $(TOP_FLOW)/bumps.tcl"
+	  --source-name "$(GRID_SOURCES)"
 
 # Each chain's clock is traced from its flops' clock pins.
 $(SCAN_TABLE): $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_channel.v verify/scan_table.py \

@@ -244,6 +244,88 @@ def channel_setting(path, name):
     return float(match.group(1))
 
 
+def read_grade(channel_path, top_path, lef_paths):
+    """Both DEFs of one grade, and the outlines of the top's partitions and
+    SRAMs."""
+    channel = read_def(channel_path, ("fakeram7_64x256", "fakeram_256x128"))
+    top = read_def(top_path, ("dpd_channel", "fakeram_256x64", "fakeram7_128x64"), ("M6", "M7"))
+    units = top["units"]
+    sizes = {}
+    for path in lef_paths:
+        text = open(path).read()
+        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n(?:(?!END).*\n)*?\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M):
+            sizes[name] = (round(float(width) * units), round(float(height) * units))
+    boxes = defaultdict(list)
+    for master, x, y in sorted(top["instances"].values(), key=lambda item: item[1:]):
+        if master not in sizes:
+            raise GridError(f"no LEF size for {master}")
+        boxes[master].append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    if len(boxes["dpd_channel"]) != 4:
+        raise GridError(f"{len(boxes['dpd_channel'])} dpd_channel instances in {top_path}, 4 expected")
+    return channel, top, boxes
+
+
+def grid_rows(channel, top, boxes):
+    top_regions = {
+        "over partitions": (boxes["dpd_channel"], {"M7"}),
+        "over SRAMs": (boxes["fakeram_256x64"] + boxes["fakeram7_128x64"], {"M5"}),
+    }
+    top_names = ["top", "over partitions", "over SRAMs"]
+    return {
+        "channel straps": [["partition"] + row[1:] for row in strap_rows(channel, strap_groups(channel, {}), ["top"])],
+        "top straps": strap_rows(top, strap_groups(top, top_regions), top_names),
+        "channel vias": [["partition"] + row[1:] for row in cut_rows(channel, {}, ["top"])],
+        "top vias": cut_rows(top, top_regions, top_names),
+    }
+
+
+# ---------------------------------------------------------------------------
+# Grade 2 column
+# ---------------------------------------------------------------------------
+
+def compare_rows(rows, others, key, group, names):
+    """Grade 1's rows, each with a last cell for grade 2. Rows pair on their
+    first key cells, then on their first group cells, in order."""
+    matched = {}
+    free = list(range(len(others)))
+    exact = {tuple(row[:key]): index for index, row in enumerate(others)}
+    for index, row in enumerate(rows):
+        other = exact.get(tuple(row[:key]))
+        if other is not None and other in free:
+            matched[index] = other
+            free.remove(other)
+    for index, row in enumerate(rows):
+        if index in matched:
+            continue
+        for other in free:
+            if others[other][:group] == row[:group]:
+                matched[index] = other
+                free.remove(other)
+                break
+
+    # grade 2 only rows after the last paired row before them
+    paired = {other: index for index, other in matched.items()}
+    extra = defaultdict(list)
+    last = -1
+    for other, row in enumerate(others):
+        if other in paired:
+            last = paired[other]
+        else:
+            extra[last].append(row[:group] + ["-"] * (len(row) - group) + [
+                "grade 2 only: " + ", ".join(f"{name} {value}" for name, value in zip(names, row[group:]))])
+
+    result = list(extra[-1])
+    for index, row in enumerate(rows):
+        if index in matched:
+            other = others[matched[index]]
+            changes = [f"{name} {value}" for name, mine, value in zip(names, row[group:], other[group:]) if mine != value]
+            result.append(row + [", ".join(changes) or "same"])
+        else:
+            result.append(row + ["not in grade 2"])
+        result.extend(extra[index])
+    return result
+
+
 # ---------------------------------------------------------------------------
 # Bumps
 # ---------------------------------------------------------------------------
@@ -278,11 +360,22 @@ def read_bumps(script, channel_lef):
 # Note
 # ---------------------------------------------------------------------------
 
+def bump_map(rows_count, bumps):
+    lines = [".. code-block:: text", ""]
+    for row in reversed(range(int(rows_count))):
+        cells = sorted((bump for bump in bumps if bump[4] == row), key=lambda bump: bump[3])
+        lines.append(f"   y = {cells[0][2]:7.2f}  " + " ".join(bump[0] for bump in cells))
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Supply grid tables of both levels")
     parser.add_argument("--channel-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--channel-lef", required=True)
+    parser.add_argument("--grade2-channel-def")
+    parser.add_argument("--grade2-top-def")
+    parser.add_argument("--grade2-channel-lef")
     parser.add_argument("--bumps", required=True, help="the top's bump script")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF of a top SRAM")
     parser.add_argument("--channel-config", required=True, help="the partition's flow settings")
@@ -290,47 +383,48 @@ def main():
     parser.add_argument("--target", default="grid-note")
     parser.add_argument("--source-name", help="names of the inputs as the header gives them")
     arguments = parser.parse_args()
+    grade2_inputs = [arguments.grade2_channel_def, arguments.grade2_top_def, arguments.grade2_channel_lef]
+    grade2 = any(grade2_inputs)
+    if grade2 and not all(grade2_inputs):
+        parser.error("grade 2 needs --grade2-channel-def, --grade2-top-def and --grade2-channel-lef together")
 
     try:
-        channel = read_def(arguments.channel_def, ("fakeram7_64x256", "fakeram_256x128"))
-        top = read_def(arguments.top_def, ("dpd_channel", "fakeram_256x64", "fakeram7_128x64"), ("M6", "M7"))
+        channel, top, boxes = read_grade(arguments.channel_def, arguments.top_def,
+                                         [arguments.channel_lef] + arguments.macro_lef)
         reserved_offset = channel_setting(arguments.channel_config, "RESERVED_M6_OFFSET")
         reserved_pitch = channel_setting(arguments.channel_config, "RESERVED_M6_PITCH")
         array, bumps = read_bumps(arguments.bumps, arguments.channel_lef)
+        if grade2:
+            grade2_rows = grid_rows(*read_grade(arguments.grade2_channel_def, arguments.grade2_top_def,
+                                                [arguments.grade2_channel_lef] + arguments.macro_lef))
+            grade2_array, grade2_bumps = read_bumps(arguments.bumps, arguments.grade2_channel_lef)
     except (OSError, GridError, ValueError, IndexError) as error:
         print(f"grid_note: {error}", file=sys.stderr)
         return 1
 
     units = top["units"]
-    sizes = {}
-    for path in [arguments.channel_lef] + arguments.macro_lef:
-        text = open(path).read()
-        for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*\n(?:(?!END).*\n)*?\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M):
-            sizes[name] = (round(float(width) * units), round(float(height) * units))
-    boxes = defaultdict(list)
-    for master, x, y in sorted(top["instances"].values(), key=lambda item: item[1:]):
-        if master not in sizes:
-            print(f"grid_note: no LEF size for {master}", file=sys.stderr)
-            return 1
-        boxes[master].append((x, y, x + sizes[master][0], y + sizes[master][1]))
     partitions = [box[:2] for box in boxes["dpd_channel"]]
-    if len(partitions) != 4:
-        print(f"grid_note: {len(partitions)} dpd_channel instances in {arguments.top_def}, 4 expected", file=sys.stderr)
-        return 1
-    top_regions = {
-        "over partitions": (boxes["dpd_channel"], {"M7"}),
-        "over SRAMs": (boxes["fakeram_256x64"] + boxes["fakeram7_128x64"], {"M5"}),
-    }
-    top_names = ["top", "over partitions", "over SRAMs"]
-    channel_names = ["top"]
-
-    channel_groups = strap_groups(channel, {})
-    top_groups = strap_groups(top, top_regions)
+    rows = grid_rows(channel, top, boxes)
     covered, total = alignment(channel, top, partitions)
     on_track, off_track, m7_over = reservation_use(top, boxes["dpd_channel"], round(reserved_offset * units),
                                                    round(reserved_pitch * units))
 
-    source = arguments.source_name or f"{arguments.channel_def}, {arguments.top_def} and {arguments.bumps}"
+    header = ["Region", "Layer", "Shape", "Direction", "Width (um)", "Pitch per net (um)",
+              "Offset VDD / VSS (um)", "Shapes VDD / VSS"]
+    via_header = ["Region", "Layers", "Cut arrays (rows x columns)", "Vias VDD / VSS"]
+    differing = 0
+    if grade2:
+        for name in ("channel straps", "top straps"):
+            rows[name] = compare_rows(rows[name], grade2_rows[name], 5, 4, ["width", "pitch", "offset", "shapes"])
+        for name in ("channel vias", "top vias"):
+            rows[name] = compare_rows(rows[name], grade2_rows[name], 2, 2, ["cuts", "vias"])
+        differing = sum(row[-1] != "same" for table in rows.values() for row in table)
+        header = header + ["Grade 2"]
+        via_header = via_header + ["Grade 2"]
+
+    source = arguments.source_name or (
+        f"{arguments.channel_def}, {arguments.top_def} and {arguments.bumps}"
+        + (f", grade 2 from {arguments.grade2_channel_def} and {arguments.grade2_top_def}" if grade2 else ""))
     lines = [
         ".. " + "-" * 75,
         f".. {arguments.out.rsplit('/', 1)[-1]}   Supply grid tables of both levels",
@@ -338,23 +432,23 @@ def main():
         f".. Generated by verify/grid_note.py from {source} (make {arguments.target}); do not edit.",
         "",
     ]
-    header = ["Region", "Layer", "Shape", "Direction", "Width (um)", "Pitch per net (um)",
-              "Offset VDD / VSS (um)", "Shapes VDD / VSS"]
-    rows = [["partition"] + row[1:] for row in strap_rows(channel, channel_groups, channel_names)]
+    if grade2:
+        lines += [
+            "The tables give grade 1's values. Their last column compares grade 2's final DEFs "
+            "with them and reads same where grade 2's row is equal, or else gives grade 2's "
+            "differing values.",
+            "",
+        ]
     lines += list_table(
         "The partition's supply shapes in its final DEF are listed below. Offsets are the "
-        "centre line of the first shape from the partition's origin.", header, rows)
-    rows = strap_rows(top, top_groups, top_names)
+        "centre line of the first shape from the partition's origin.", header, rows["channel straps"])
     lines += list_table(
         "The top's supply shapes in its final DEF are listed below. Offsets count from the "
         "die origin for the top grid, and from each partition's or SRAM's origin for the "
-        "straps over them.", header, rows)
-
-    via_header = ["Region", "Layers", "Cut arrays (rows x columns)", "Vias VDD / VSS"]
-    rows = [["partition"] + row[1:] for row in cut_rows(channel, {}, channel_names)]
-    lines += list_table("The partition's vias between supply layers are counted below.", via_header, rows)
-    lines += list_table("The top's vias between supply layers are counted below.", via_header,
-                        cut_rows(top, top_regions, top_names))
+        "straps over them.", header, rows["top straps"])
+    lines += list_table("The partition's vias between supply layers are counted below.", via_header,
+                        rows["channel vias"])
+    lines += list_table("The top's vias between supply layers are counted below.", via_header, rows["top vias"])
 
     lines += [
         f"Of the {total} M5 straps of the four placed partitions, {covered} lie wholly under a top "
@@ -383,18 +477,27 @@ def main():
         f"column centres from x = {xs[0]:.2f} to {xs[-1]:.2f} um and row centres at "
         + ", ".join(f"{y:.2f}" for y in ys) + " um.",
         "",
-        ".. code-block:: text",
-        "",
     ]
-    for row in reversed(range(int(rows_count))):
-        cells = sorted((bump for bump in bumps if bump[4] == row), key=lambda bump: bump[3])
-        lines.append(f"   y = {cells[0][2]:7.2f}  " + " ".join(bump[0] for bump in cells))
-    lines.append("")
+    lines += bump_map(rows_count, bumps)
+
+    # Grade 2 runs the same bump script on its own partition abstract.
+    if grade2 and (grade2_array, grade2_bumps) == (array, bumps):
+        lines += ["Grade 2 takes its bumps from the same script and gets the same array and map.", ""]
+    elif grade2:
+        differing += 1
+        lines += [
+            f"Grade 2 takes its bumps from the same script but gets a different array or map, "
+            f"{int(grade2_array[0])} columns by {int(grade2_array[1])} rows at {grade2_array[2]:g} um pitch "
+            f"with {grade2_array[3]:g} um pads, as given below.",
+            "",
+        ] + bump_map(grade2_array[1], grade2_bumps)
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
     print(f"grid_note: {len(channel['wires'])} partition and {len(top['wires'])} top supply wires, "
-          f"{covered} of {total} partition M5 straps under M7, {len(bumps)} bumps; wrote {arguments.out}")
+          f"{covered} of {total} partition M5 straps under M7, {len(bumps)} bumps"
+          + (f", {differing} grade 2 entries other than same" if grade2 else "")
+          + f"; wrote {arguments.out}")
     return 0
 
 
