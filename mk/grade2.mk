@@ -97,7 +97,9 @@ TOP_ECO         = $(BUILD_ROOT)/dpd_top_eco
 TOP_ECO_FLOW    = $(TOP_ECO)/flow
 TOP_ECO_RESULTS = $(TOP_ECO_FLOW)/results/asap7/dpd_top/base
 TOP_ECO_SCRIPT  = $(GRADE2_FLOW)/dpd_top/eco_ports.tcl
-TOP_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+TOP_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_TRIM_HOLD_MARGIN=10 ECO_HOLD_MARGIN=10 \
+                  ECO_INPUT_PORTS='fb_*' ECO_FLAT_SHIFT=8 ECO_INPUT_HOLD_MARGIN=1 \
+                  ECO_INPUT_SETUP_MARGIN=1.5
 top_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
 
 $(TOP_ECO)/start/dpd_top.def: $(BUILD_ROOT)/dpd_top/stamps/final.done

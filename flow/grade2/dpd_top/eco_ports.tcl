@@ -23,6 +23,7 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
 set setup_target [expr { $::env(ECO_SETUP_MARGIN) }]
+set trim_target  [expr { $::env(ECO_TRIM_HOLD_MARGIN) }]
 set hold_target  [expr { $::env(ECO_HOLD_MARGIN) }]
 
 proc slack_summary { stage } {
@@ -109,7 +110,7 @@ foreach port [get_ports {dac_*}] {
     if { ![string match hold* $inst] || ![dict exists $slow_delays $inst] } {
       continue
     }
-    if { $hold_slack - $fast < $hold_target } {
+    if { $hold_slack - $fast < $trim_target } {
       break
     }
     set hold_slack [expr { $hold_slack - $fast }]
@@ -139,6 +140,109 @@ if { [llength $trimmed] } {
 # the tree). Setup keeps its margin on the paths that the buffers lengthen.
 repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
 slack_summary "repaired"
+
+# The flat timing of both levels takes its mean arrival over the
+# partitions' registers too, which lie some 11 ps earlier than the top's
+# own, so every input budget starts earlier there and the feedback inputs
+# come out that much shorter of hold than the top alone. Their window is
+# narrow (the capture registers hang deep on the tree, far from the
+# reference register), and a buffer of some 30 ps breaks setup. The buffers
+# of such a path therefore move to a slower threshold or a smaller drive one
+# step at a time, which adds a few ps and keeps their place and wires, until
+# hold covers the flat shift or setup would fall under its margin.
+set flat_shift   [expr { $::env(ECO_FLAT_SHIFT) }]
+set input_hold   [expr { $::env(ECO_INPUT_HOLD_MARGIN) }]
+set input_setup  [expr { $::env(ECO_INPUT_SETUP_MARGIN) }]
+set flavors { _SL _L _L _R }
+set sizes   { BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 }
+set db      [ord::get_db]
+
+proc port_slacks { port } {
+  set setup [get_property [find_timing_paths -from $port -path_delay max -corner slow] slack]
+  set hold {}
+  foreach corner $::env(CORNERS) {
+    lappend hold [get_property [find_timing_paths -from $port -path_delay min -corner $corner] slack]
+  }
+  return [list $setup [tcl::mathfunc::min {*}$hold]]
+}
+
+# The next slower master of a buffer: a slower threshold, else the next
+# smaller drive that fits in its place, else none.
+proc slower_master { master } {
+  global flavors sizes db
+  if { [regexp {^(.*_ASAP7_75t)(_SL|_L)$} $master -> stem flavor] } {
+    return $stem[dict get $flavors $flavor]
+  }
+  if { [regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> size tail] } {
+    set index [lsearch -exact $sizes $size]
+    if { $index >= 0 && $index + 1 < [llength $sizes] } {
+      set next [lindex $sizes [expr { $index + 1 }]]$tail
+      set old [$db findMaster $master]
+      set new [$db findMaster $next]
+      if { $new ne "NULL" && $new ne "" && [$new getWidth] <= [$old getWidth] } {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+set swaps 0
+set short_ports {}
+foreach port [get_ports $::env(ECO_INPUT_PORTS)] {
+  if { [get_property $port direction] ne "input" } {
+    continue
+  }
+  lassign [port_slacks $port] setup hold
+  set path [find_timing_paths -from $port -path_delay max -corner slow]
+  set buffers {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if { [regexp {^((input|hold|eco)[^/]*)/Y$} $name -> inst] } {
+      lappend buffers $inst
+    }
+  }
+  set blocked {}
+  while { $hold < $flat_shift + $input_hold && [llength $blocked] < [llength $buffers] } {
+    set moved 0
+    foreach inst $buffers {
+      if { [lsearch -exact $blocked $inst] >= 0 } {
+        continue
+      }
+      set master [[[$block findInst $inst] getMaster] getName]
+      set next [slower_master $master]
+      if { $next eq "" } {
+        lappend blocked $inst
+        continue
+      }
+      replace_cell $inst $next
+      lassign [port_slacks $port] new_setup new_hold
+      if { $new_setup < $input_setup } {
+        replace_cell $inst $master
+        lappend blocked $inst
+        continue
+      }
+      set setup $new_setup
+      set hold $new_hold
+      incr swaps
+      set moved 1
+      if { $hold >= $flat_shift + $input_hold } {
+        break
+      }
+    }
+    if { !$moved } {
+      break
+    }
+  }
+  if { $hold < $flat_shift + $input_hold } {
+    lappend short_ports [format "%s (hold %.1f ps, setup %.1f ps)" [get_full_name $port] $hold $setup]
+  }
+}
+puts "ECO: $swaps input path buffers moved to a slower threshold or a smaller drive"
+foreach entry $short_ports {
+  puts "ECO: input still short of the flat margin: $entry"
+}
+slack_summary "inputs"
 
 # ---------------------------------------------------------------------------
 # Placement of new cells
