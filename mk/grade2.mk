@@ -79,7 +79,8 @@ dpd_top_ROUTE_CONFIG := $(GRADE2_FLOW)/dpd_top/closure.mk
 dpd_top_FINAL_CONFIG := $(GRADE2_FLOW)/dpd_top/closure.mk
 
 dpd_top_FLOORPLAN_HOOKS += flow/dpd_top/config.mk
-dpd_top_PLACE_HOOKS     += flow/dpd_top/config.mk
+dpd_top_PLACE_HOOKS     := $(filter-out $(TOP_FLOW)/pins.tcl,$(dpd_top_PLACE_HOOKS)) flow/dpd_top/config.mk \
+                           $(GRADE2_FLOW)/dpd_top/pins.tcl doc/dpd_top_pins.csv
 dpd_top_CTS_HOOKS       += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 dpd_top_ROUTE_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
@@ -99,7 +100,8 @@ TOP_ECO_RESULTS = $(TOP_ECO_FLOW)/results/asap7/dpd_top/base
 TOP_ECO_SCRIPT  = $(GRADE2_FLOW)/dpd_top/eco_ports.tcl
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_TRIM_HOLD_MARGIN=10 ECO_HOLD_MARGIN=10 \
                   ECO_INPUT_PORTS='fb_*' ECO_FLAT_SHIFT=8 ECO_INPUT_HOLD_MARGIN=1 \
-                  ECO_INPUT_SETUP_MARGIN=1.5
+                  ECO_INPUT_SETUP_MARGIN=1.5 ECO_RECOVER_SETUP_MARGIN=1.5 \
+                  ECO_RECOVER_SLACKS='150 100 60 40'
 top_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
 
 $(TOP_ECO)/start/dpd_top.def: $(BUILD_ROOT)/dpd_top/stamps/final.done
@@ -144,6 +146,9 @@ $(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(TOP_ECO)/stamps/layout.done
 # folder by default; the flat timing takes its constraints.
 FLAT_SDC_func  := constraints/dpd_top.grade2.func.sdc
 FLAT_SDC_shift := constraints/dpd_top.grade2.shift.sdc
+
+# The top's final netlist is that of its port path ECO.
+VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
 
 XCHECK_RTL_FILES = $(wildcard $(GRADE2_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
                    tb/reset_xcheck_tb.sv

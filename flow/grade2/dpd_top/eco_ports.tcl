@@ -141,6 +141,55 @@ if { [llength $trimmed] } {
 repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
 slack_summary "repaired"
 
+# The repairs before the ECO took the top over the SLVT share (40% of
+# cells). Logic cells with setup slack to spare go back to LVT, each in its
+# own place, in passes from the most slack down, and a pass that leaves the
+# top under its setup margin is taken back. Tree buffers stay SLVT.
+proc output_slack { inst } {
+  set slack ""
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] } {
+      set pin [get_pins -quiet [$inst getName]/[[$term getMTerm] getName]]
+      if { [llength $pin] } {
+        set value [get_property $pin slack_max]
+        if { $slack eq "" || $value < $slack } {
+          set slack $value
+        }
+      }
+    }
+  }
+  return $slack
+}
+
+set recovered 0
+foreach floor $::env(ECO_RECOVER_SLACKS) {
+  set batch {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^(.*_ASAP7_75t)_SL$} $master -> stem] || [string match clkbuf* [$inst getName]] } {
+      continue
+    }
+    set slack [output_slack $inst]
+    if { $slack ne "" && $slack > $floor } {
+      lappend batch [list [$inst getName] $master ${stem}_L]
+    }
+  }
+  foreach entry $batch {
+    replace_cell [lindex $entry 0] [lindex $entry 2]
+  }
+  if { [worst_slack -max] < $::env(ECO_RECOVER_SETUP_MARGIN) } {
+    foreach entry $batch {
+      replace_cell [lindex $entry 0] [lindex $entry 1]
+    }
+    puts "ECO: [llength $batch] cells above $floor ps of slack taken back to SLVT"
+    break
+  }
+  incr recovered [llength $batch]
+  puts "ECO: [llength $batch] cells above $floor ps of slack moved from SLVT to LVT"
+}
+puts "ECO: $recovered cells moved from SLVT to LVT"
+slack_summary "recovered"
+
 # The flat timing of both levels takes its mean arrival over the
 # partitions' registers too, which lie some 11 ps earlier than the top's
 # own, so every input budget starts earlier there and the feedback inputs
