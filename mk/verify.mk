@@ -123,11 +123,14 @@ signoff:
 	$(signoff_run) signoff/dpd_channel_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel_eco1
 	$(signoff_run) signoff/dpd_top_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco1
 	$(MAKE) --no-print-directory eco1-checks
-	$(MAKE) --no-print-directory signoff-grade2
-	$(MAKE) --no-print-directory handoff-views grade2-handoff-views
+	status=0; $(MAKE) --no-print-directory signoff-grade2 || status=1; \
+	$(MAKE) --no-print-directory handoff-views grade2-handoff-views || exit 1; \
+	exit $$status
 
 # Grade 2 alone, into build/grade2/signoff. Its layout stages take the
-# caller's NUM_CORES. Grade 2 stays open on the locked testbench's run
+# caller's NUM_CORES. Every own check of the grade runs even after one has
+# failed, and a failure of grade 2 still lets the hand-off views of both
+# grades be written before make signoff reports it. Grade 2 stays open on the locked testbench's run
 # corr_align (signoff/pending), and the release bars admit no open row, so
 # its runs take the other arguments only and end OPEN at best.
 GRADE2_SIGNOFF_ARGS ?= $(filter-out --release,$(SIGNOFF_ARGS))
@@ -138,7 +141,7 @@ signoff-grade2:
 	$(signoff_run) $(SIGNOFF_CHANNEL) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
 	$(signoff_run) $(SIGNOFF_TOP) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
-	$(MAKE) --no-print-directory $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 else
 signoff-grade2:
 	$(MAKE) --no-print-directory grade2-signoff-grade2
