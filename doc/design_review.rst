@@ -347,8 +347,8 @@ Own-check corrections of release 1.2
 ====================================
 
 Findings A-1 to A-3 are the weaknesses of the project's own checks that
-runs/checks-02 left open. Each check was corrected and seen to fail on a bad
-input of ``tests/cases/``. The findings are listed below.
+runs/checks-02 left open, and A-4 a stale record. Each check was corrected
+and seen to fail on a bad input of ``tests/cases/``. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -389,3 +389,10 @@ input of ``tests/cases/``. The findings are listed below.
        changes nothing is an error.
      - ``xcheck-netlist-*`` and ``scan-shift-*``, three partition edits
        through make; runs/checks-03
+   * - A-4
+     - The top's rows of the sign-off record held the figures of the 1.0
+       layout after top-pins-01 had moved them (setup 43.1 ps recorded,
+       36.3 ps measured), which the record's 2% of the period let pass.
+     - low
+     - The top was signed off again with ``--record`` on a rebuilt grade 1.
+     - whole top run, SIGNOFF PASS; runs/top-record-01
