@@ -622,3 +622,104 @@ listed below.
      - the SRAMs' typical-only views
    * - Clock insertion delays of section `Clocks`_
      - the timing views of the level named
+
+==============
+Speed grade 2
+==============
+
+Speed grade 2 runs ``dsp_clk`` at 678.1 ps (1.47456 GHz) for a DAC that
+interleaves four sub-DACs at 5.89824 GS/s. It has the function of release
+1.1, the outlines, pins, pin order and bump map of grade 1, and the same
+supply grid, so the sections above hold for it except where this section
+gives other figures. Its views come from ``make GRADE=2 handoff-views`` into
+``build/grade2/handoff``, with the same file names as grade 1. The figures
+below are from the grade 2 sign-off runs g2-ch-01 and g2-top-01.
+
+Clock
+-----
+
+The partition's clock insertion delay, from its timing views, is listed
+below.
+
+.. include:: dpd_channel_clock_grade2.rst
+
+The partition's registers sit at a mean of 161.1 ps at SS, 118.9 ps at TT
+and 94.6 ps at FF, with 11.2 ps of skew. The top's tree is built of SLVT
+buffers in grade 2. The top's registers are clocked at a mean of 525.3 ps
+after the edge at the ``dsp_clk`` pin at SS, 414.4 ps at TT and 352.7 ps at
+FF, with 22.5 ps of clock skew and 8.5 ps of port-register skew against a
+window of 33.9 ps (5% of the period). The partitions' registers lie 11 to
+16 ps ahead of the top's own (section `Open items of grade 2`_).
+
+Port timing
+-----------
+
+The top's port budgets are those of grade 1, since the upconverter, the DAC
+and the observation receiver keep their timing. The partition's budgets on
+the buses to the top follow the period. Both are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Input
+     - Output
+   * - top
+     - ``smp_*``, ``dac_*``, ``fb_*``, ``reg_*``, ``scan_*``
+     - as grade 1
+     - as grade 1
+   * - partition
+     - ``smp_*``, ``dac_*``
+     - 415 ps
+     - 495 ps
+   * - partition
+     - ``rb_*``, ``cf_switch``, ``cap_*``, ``rst_n``, ``scan_*`` (func)
+     - 373.0 ps
+     - 373.0 ps
+
+The reset pins and the crossings between the two clocks are bounded to one
+``dsp_clk`` period, 678.1 ps.
+
+Power and IR drop
+-----------------
+
+The workload runs at 678.1 ps. Each analysis is listed below with its load.
+The partition and top figures rest on the SRAMs' typical-only Liberty, and
+the top's also on the partitions' abstracts and their rounded power, so
+they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Load
+     - VDD
+     - VSS
+     - Limit
+   * - Partition alone, fed at its M6 pins
+     - workload, 29.54 mW
+     - 0.595%
+     - 0.610%
+     - 0.8%
+   * - Top, partitions as abstracts, fed at the bumps
+     - workload, 140.72 mW, each partition 30 mW at its pads
+     - 1.108%
+     - 0.899%
+     - 1.6%
+   * - Flat, partitions merged into the top
+     - 1.25 x workload, 152.90 mW, SRAMs at 1.25 x 3 or 1.5 mW
+     - 1.59%
+     - 1.63%
+     - 3.0%
+
+Open items of grade 2
+---------------------
+
+Grade 2 is not signed off. The testbench's run ``corr_align`` schedules a
+drop of ``smp_valid`` after two register reads on cfg_clk, which take more
+than its 256-cycle window below a ``dsp_clk`` period of 0.77 ns, so the run
+stops on its own check at 678.1 ps. The feedback inputs (``fb_*``) meet
+their 440 ps budget at the top alone, with under 2 ps to spare, but miss
+hold by 7.3 ps at FF in the flat timing of both levels, whose mean clock
+arrival the partitions' earlier registers pull 11 to 16 ps forward.

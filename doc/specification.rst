@@ -41,7 +41,8 @@ Top        ``dpd_top``      14,984 of its own           2 x 256x64, 128x64
                             (top-signoff-03)
 =========  ===============  ==========================  ======================
 
-The kit is ASAP7. The memory depth per branch is D = 2 taps (the sample and its
+A second speed grade runs dsp_clk at 1.47456 GHz for a DAC of 5.89824 GS/s
+(section `Speed grade 2`_). The kit is ASAP7. The memory depth per branch is D = 2 taps (the sample and its
 preceding sample), sized in section `Memory depth`_.
 
 =======

@@ -62,3 +62,10 @@ top-pins-01,dpd_top,signoff,36.3,0.0,12.4,42,0,3047,make signoff from a clean ch
 eco1-01/partition,dpd_channel_eco1,signoff,16.0,0.0,11.9,,0,3953,ECO 1 on the routed 1.0 partition: 107 cells added 8 removed 0 moved 242 nets routed again; SIGNOFF PASS with [frozen]; figures recorded
 eco1-01/top,dpd_top_eco1,signoff,36.3,0.0,12.4,,0,3047,top with the ECO partition: frozen netlist placement and M1-M9 wiring; SIGNOFF PASS; figures recorded; mutant 2 survived in the new logic
 release-1.1,all,signoff,16.0,0.0,11.9,42,0,3953,make signoff --release from a clean checkout of 00ca397 (8 threads 81.7 min): SIGNOFF PASS dpd_channel dpd_top dpd_channel_eco1 dpd_top_eco1; record within 2%; all own checks pass on 1.0 and on the ECO
+checks-03,both,checks,,,,,,,own checks: scan chain clocks traced from the netlist; reg_rdata and rb_rdata held at 0 after reset; partition bad inputs through make; every bad input fails for its reason
+top-record-01,dpd_top,signoff,36.3,0.0,12.4,,0,3047,grade 1 rebuilt from an empty build; top signed off again with --record (SIGNOFF PASS); top rows of signoff.csv renewed
+g2-ch-01/place,dpd_channel_grade2,place,-41.1,-588.7,4.1,,,,grade 2 partition at 678.1 ps with grade 1 settings; 68 endpoints in lane multiplier and sum stages
+g2-ch-01,dpd_channel_grade2,signoff,18.0,0.0,10.0,,0,4208,grade 2 partition: every layout check passes; OPEN on the locked bench run corr_align (scheduled too late below 0.77 ns); drop 0.610% at 29.54 mW
+g2-top-01/first,dpd_top_grade2,signoff,-15.6,-398.5,-21.3,,,,grade 2 top first pass: DAC outputs over-buffered for hold by the global-route repair; feedback inputs short of hold
+g2-top-01/attempt4,dpd_top_grade2,signoff,0.8,0.0,6.6,,,,ECO on sign-off's extraction: DAC hold buffers trimmed; feedback inputs tuned by threshold and drive; flat +8.7/+4.0 ps; west pins not in grade 1 order
+g2-top-01/attempt6,dpd_top_grade2,signoff,0.9,0.0,2.0,,0,,pins as grade 1; SLVT tree buffers; SLVT recovered to 30.5%; flat hold -7.3 ps at FF on fb inputs (open); OPEN on bench corr_align
