@@ -55,19 +55,19 @@ dpd_top,bench_latency_cycles,12
 dpd_top,bench_peak_from_ns,3506
 dpd_top,bench_peak_to_ns,6738
 dpd_top,bench_samples_per_clock,4
-dpd_top,cell_area_um2,3077.6
+dpd_top,cell_area_um2,3047.07
 dpd_top,core_area_um2,87861.4
 dpd_top,die_area_um2,88277.8
 dpd_top,excepted_endpoints,340
 dpd_top,exceptions,10
-dpd_top,hold_slack_ns,0.006323
+dpd_top,hold_slack_ns,0.012419
 dpd_top,max_delays_ns,0.8138
 dpd_top,period_ns,0.8138
-dpd_top,power_mw,113.361
-dpd_top,setup_slack_ns,0.043111
+dpd_top,power_mw,113.192
+dpd_top,setup_slack_ns,0.036263
 dpd_top,synth_cells,14989
 dpd_top,timed_endpoints,15042
-dpd_top,wire_length_um,343834
+dpd_top,wire_length_um,343203
 dpd_top_eco1,bench_corr_cycles,4102
 dpd_top_eco1,bench_latency_cycles,12
 dpd_top_eco1,bench_peak_from_ns,3506
@@ -86,3 +86,21 @@ dpd_top_eco1,setup_slack_ns,0.036263
 dpd_top_eco1,synth_cells,14989
 dpd_top_eco1,timed_endpoints,15042
 dpd_top_eco1,wire_length_um,343203
+dpd_top_grade2,bench_corr_cycles,4102
+dpd_top_grade2,bench_latency_cycles,12
+dpd_top_grade2,bench_peak_from_ns,3474
+dpd_top_grade2,bench_peak_to_ns,6178
+dpd_top_grade2,bench_samples_per_clock,4
+dpd_top_grade2,cell_area_um2,3255.5
+dpd_top_grade2,core_area_um2,87861.4
+dpd_top_grade2,die_area_um2,88277.8
+dpd_top_grade2,excepted_endpoints,340
+dpd_top_grade2,exceptions,10
+dpd_top_grade2,hold_slack_ns,0.002041
+dpd_top_grade2,max_delays_ns,0.6781
+dpd_top_grade2,period_ns,0.6781
+dpd_top_grade2,power_mw,140.715
+dpd_top_grade2,setup_slack_ns,0.000859
+dpd_top_grade2,synth_cells,16209
+dpd_top_grade2,timed_endpoints,15042
+dpd_top_grade2,wire_length_um,339891
