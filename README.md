@@ -1,7 +1,8 @@
 # Sfax-DPD
 
 Sfax-DPD is a four-channel digital predistorter subsystem for a direct-RF
-transmitter, in ASAP7 at 1.2288 GHz (dsp_clk, 813.8 ps). Each channel is a
+transmitter, in ASAP7 at 1.2288 GHz (dsp_clk, 813.8 ps, speed grade 1) and
+at 1.47456 GHz (678.1 ps, speed grade 2, for a 5.89824 GS/s DAC). Each channel is a
 hardened partition, `dpd_channel`, placed four times in the top level,
 `dpd_top`. A partition takes four 16-bit samples per clock, applies a
 memory-polynomial predistortion (square and cube of each sample and of its
@@ -61,6 +62,38 @@ Each release is named by its commit, as below.
 Figures that rest on the SRAMs' typical-only views (timing paths through the
 SRAMs, SRAM power) are estimates.
 
+### Speed grade 2
+
+Grade 2 is the function of release 1.1 at 678.1 ps (1.47456 GHz), a new
+implementation of both levels with grade 1's outlines, pins, pin order, bump
+map and supply grid (`make GRADE=2 ...`, into `build/grade2`). Its limits are
+grade 1's with the `dsp_clk` period and setup uncertainty changed
+(`signoff/*_grade2.limits.toml`, Design Specification, section Speed grade 2).
+It is **not signed off**: both configurations end SIGNOFF OPEN, every check
+of the layout passing, on the locked testbench's run `corr_align`, which
+stops on its own schedule check below a period of 0.77 ns, and the flat
+timing misses hold on the feedback inputs. The figures below come from the
+sign-off runs g2-ch-01 and g2-top-01 and the own checks run on the same
+layouts, built from the files of commit `aa8f98a`.
+
+| Target | Grade 2 | Measured | Run |
+|---|---|---|---|
+| Setup at SS 0.63 V 100 C with 5% OCV, func and shift | slack 0 or more at 678.1 ps, 20.4 ps uncertainty | partition +18.0 ps, top +0.9 ps, flat +15.6 ps | g2-ch-01, g2-top-01 |
+| Hold at SS, TT and FF, both modes | slack 0 or more | partition +10.0 ps, top +2.0 ps (FF); **flat -7.3 ps (FF), feedback inputs, open** | g2-ch-01, g2-top-01 |
+| Static IR drop at workload power | partition 0.8%, top 1.6% | 0.610% (29.54 mW), 1.108% (140.72 mW, partitions at 30 mW) | g2-ch-01, g2-top-01 |
+| Flat static IR drop at 1.25 x workload, SRAMs 3 / 1.5 mW | 3% per rail | 1.63% (VSS), 1.59% (VDD), 152.90 mW | g2-top-01 |
+| SLVT share | 35% of cells or less | 12.4% (partition), 30.5% (top) | g2-top-01 |
+| Latency, throughput, correlation time | 12 cycles on all channels, 4 samples per clock, 4,200 clocks | 12, 4, 4,102 (workload at 0.6781 ns) | g2-ch-01 |
+| Outline, pins, pin order | those of grade 1 | same outlines, same partition and top pin tables, same grid (grid note column) | g2-top-01 |
+| Sign-off | SIGNOFF PASS of both configurations and every own check | **OPEN** on the testbench run `corr_align`; floorplan checks, scan shift, reset X-check, BIST, flat IR pass; flat timing misses hold | g2-ch-01, g2-top-01 |
+
+The partition closed at 678.1 ps with grade 1's settings: 68 endpoints in
+the lane multiplier and sum stages missed by 41 ps at placement, and the
+repair after the clock tree closed them. The top needed a port-path ECO on
+its routed database (`flow/grade2/dpd_top/eco_ports.tcl`), which times the
+top on sign-off's extraction and trims the DAC codes' hold buffers, repairs
+hold and tunes the feedback inputs, and SLVT buffers in its clock tree.
+
 ### Closed
 
 - RTL, reference model and testbench: the twelve bench runs pass on the
@@ -87,9 +120,31 @@ SRAMs, SRAM power) are estimates.
   share, flat timing in both modes at SS and FF, and the flat IR drop.
 - The top's channel congestion, clock tree and hold, worked at their
   causes in top pass K (runs/top-route-02).
+- The project's own checks were strengthened for release 1.2
+  (runs/checks-03, design review A-1 to A-3): the scan shift bench traces
+  each chain's clock from the flops' clock pins through the tree, clock
+  gates and partition ports, and fails a chain that mixes clocks; the reset
+  X-check holds `reg_rdata` and `rb_rdata` at 0, not only known; the netlist
+  edits of `tests/cases/` reach the partition netlists through make
+  (`CHANNEL_NETLIST_EDIT`). Each was seen to fail on its bad inputs.
+- The top's figures in `runs/signoff.csv` were renewed with `--record`
+  after top-pins-01 moved them (whole run, SIGNOFF PASS, setup +36.3 ps,
+  hold +12.4 ps, runs/top-record-01).
 
 ### Open
 
+- Grade 2 is not signed off (section Speed grade 2). The locked testbench's
+  run `corr_align` schedules a `smp_valid` drop after two register reads on
+  cfg_clk, which take more than its 256-cycle window below 0.77 ns; at
+  0.6781 ns it stops on its own check ("scheduled too late") at both levels,
+  which also stops coverage and mutants and fails that run in gatesim
+  (runs/g2-ch-01, section 4). Every other run passes at 0.6781 ns.
+- Grade 2's flat timing misses hold by 7.3 ps at FF on the feedback inputs:
+  their window at 678.1 ps is some 45 ps, the partitions' registers lie 11
+  to 16 ps ahead of the top's, and seven attempts are recorded
+  (runs/g2-top-01). By estimate, not run, the top closes flat at about
+  693 ps. The grade 2 top alone meets setup and hold with under 2 ps to
+  spare.
 - The top's global route ends 42 tracks over the router's reserve on 41
   scattered edges (15% of M4 to M7 and 25% of M2 and M3 held back), with
   no edge short of tracks and nothing in the channels; detailed routing is
@@ -119,20 +174,14 @@ SRAMs, SRAM power) are estimates.
   The flag logic of release 1.1 has no survivor: top mutant 2, a stuck
   comparator of one lane, survived the first ECO bench and is caught since
   each lane of each channel is saturated alone (runs/eco1-01).
-- Weaknesses of the own checks (runs/checks-02): the chain-to-clock map of
-  the scan shift bench is declared (chain 19 on cfg_clk), not traced from
-  the flops' clock pins; a cfg_clk flop moved onto dsp_clk still shifts
-  every bit right and is seen only as a chain one flop short of the
-  netlist's count; the reset X-check proves `reg_rdata` and `rb_rdata`
-  known after reset, not 0; the BIST fault models change one cell and
-  couple none; the netlist edits of `tests/cases/` reach the top netlist
-  only, so the partition's bad input is applied by hand.
+- Weaknesses of the own checks: the BIST fault models change one cell and
+  couple none. The chain clocks of the scan shift bench are traced from the
+  netlist, the reset X-check holds `reg_rdata` and `rb_rdata` at 0, and the
+  partition's bad inputs run through make since runs/checks-03.
 - ECO 1: the exact boundary of a clear against a saturation is tested at
   the channel's bus after the bench calibrates the top's forwarding delay
   from TIME reads; a change of the top's register engine would show as a
-  calibration mismatch, not as a flag fault. The top's sign-off figures
-  were not renewed with `--record` after top-pins-01 moved them (setup
-  43.1 to 36.3 ps), which lies within the record's 2% of the period.
+  calibration mismatch, not as a flag fault.
 
 RTL freeze is declared at commit `f8c8895`. The partition outline is
 168.48 x 84.24 um (312 rows), the minimum that the 84.0 um capture SRAM
@@ -145,14 +194,14 @@ report, a review or a failing test.
 
 | Folder | Content |
 |---|---|
-| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make |
+| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make (also for grade 2) |
 | `doc/` | specification, interface datasheet, integration datasheet with its generated pin, grid, clock and scan tables, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model used by the bench |
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO |
 | `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR; generators of the datasheet tables |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
 | `designs/` | design descriptions for sign-off |
@@ -170,10 +219,14 @@ command.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the patched bench of release 1.1 with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: bench, coverage and mutants, the patched bench of release 1.1 with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
-| `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations |
+| `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`) and the hand-off views of both grades; it exits non-zero while grade 2 has a failing own check |
+| `make GRADE=2 LEVEL=dpd_channel final channel-views` | grade 2 partition to GDS and its views, in `build/grade2` |
+| `make GRADE=2 LEVEL=dpd_top final views` | grade 2 top to GDS, with its port-path ECO (`top-eco`) |
+| `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each (without the release bars, which admit no open row) and the own checks |
+| `make GRADE=2 handoff-views` | grade 2's hand-off views in `build/grade2/handoff` |
 | `make eco1-source` | the 1.0 sources copied to `build/eco1/src` with the patches of `eco/` applied |
 | `make eco1-views` | ECO 1 on the routed 1.0 partition: synthesis of the patched RTL, cone copy, incremental route, final stage and views |
 | `make eco1-top` | the top's 1.0 layout written again with the ECO partition merged into its GDS |
