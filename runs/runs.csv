@@ -69,3 +69,4 @@ g2-ch-01,dpd_channel_grade2,signoff,18.0,0.0,10.0,,0,4208,grade 2 partition: eve
 g2-top-01/first,dpd_top_grade2,signoff,-15.6,-398.5,-21.3,,,,grade 2 top first pass: DAC outputs over-buffered for hold by the global-route repair; feedback inputs short of hold
 g2-top-01/attempt4,dpd_top_grade2,signoff,0.8,0.0,6.6,,,,ECO on sign-off's extraction: DAC hold buffers trimmed; feedback inputs tuned by threshold and drive; flat +8.7/+4.0 ps; west pins not in grade 1 order
 g2-top-01/attempt6,dpd_top_grade2,signoff,0.9,0.0,2.0,,0,,pins as grade 1; SLVT tree buffers; SLVT recovered to 30.5%; flat hold -7.3 ps at FF on fb inputs (open); OPEN on bench corr_align
+release-1.2,all,signoff,0.9,0.0,2.0,42,0,3255,make signoff --release from a clean checkout of b4c8465 (8 threads 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN both levels (bench corr_align) and flat hold -7.28 ps; hand-off of both grades written

@@ -20,6 +20,13 @@ the south strip with the correlator under u_ch1.
 
 ## Status
 
+Release 1.2 (commit `b4c8465`) holds both speed grades. Grade 1 (1.2288 GHz)
+is signed off again at both levels and in both ECO configurations by
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout, with the same
+figures as release 1.1 (runs/release-1.2). Grade 2 (1.47456 GHz) is built,
+checked and handed off in the same run, but it is not signed off: see
+Speed grade 2 below. `make signoff` therefore exits non-zero.
+
 Release 1.1 is signed off at both levels and in both ECO configurations.
 It is release 1.0 with the corrections of its hand-off and ECO 1, which
 adds the saturation flags Y_CLIP and D_CLIP to each channel's STATUS as a
@@ -38,6 +45,7 @@ Each release is named by its commit, as below.
 |---|---|---|---|
 | 1.0 | `0a0018f` | first release | runs/release-1.0 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 37.9 min) |
 | 1.1 | `00ca397` | supply pins of the top only on M9 under the bumps (runs/top-pins-01); scan shift on two clocks, read data in the reset X-check, stuck-at faults and two seeds in the netlist BIST (runs/checks-02); ECO 1, saturation flags in the channel STATUS (runs/eco1-01) | runs/release-1.1 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 81.7 min) |
+| 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN (see below); own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
