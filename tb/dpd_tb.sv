@@ -65,7 +65,7 @@ module dpd_tb;
   localparam int  DC_LARGEST               = 2800;
   localparam int  TRANSFER_TIMEOUT         = 300;
   localparam int  REPORT_LIMIT             = 40;
-  localparam int  ACK_HOLD_RESET           = 160;
+  localparam real ACK_HOLD_RESET           = 130.0;
   localparam int  ACK_HOLD_CFG             = 8;
   localparam int  IDLE_AFTER_RESET         = CORR_LIMIT;
   localparam int  BIST_RESTART_AFTER       = 2250;
@@ -217,6 +217,10 @@ module dpd_tb;
   longint             fb_delay_samples           = 0;
   logic signed [15:0] fb_gain                    = 16'sh4000;
   bit                 fb_drop    [int];
+
+  // Drops for the next capture, smp_valid counted from u0 and fb_valid from u0 + Dc
+  int                 planned_smp_drops [$];
+  int                 planned_fb_drops  [$];
 
   // Register master
   typedef struct {
@@ -1089,14 +1093,12 @@ module dpd_tb;
       cap.command = last_transfer;
     endtask
 
-    // Acceptance check and u0 from CMD_STAMP
+    // u0 from CMD_STAMP, then the acceptance check. CMD_STAMP is read first and
+    // the planned drops are scheduled before STATUS is read, because the
+    // command's tail and two reads outlast the 256-clock window below a
+    // dsp_clk period of about 0.77 ns.
     task capture_accepted(inout capture_t cap);
       logic [31:0] value;
-      reg_read(REG_STATUS, value);
-      check(value[ST_CMD_REFUSED] === cmd_refused_expected,
-            $sformatf("capture command on channel %0d: CMD_REFUSED is %0b", cap.channel, value[ST_CMD_REFUSED]));
-      check(value[ST_CORR_BUSY] === 1'b1,
-            $sformatf("capture command on channel %0d: CORR_BUSY low after the command", cap.channel));
       reg_read(REG_CMD_STAMP, value);
       cap.cmd_stamp = int'(value);
       if (!in_window(cycle_of_time(cap.cmd_stamp), cap.command))
@@ -1110,6 +1112,13 @@ module dpd_tb;
       cap.index = captures_since_reset;
       cap.half  = captures_since_reset % 2;
       captures_since_reset++;
+      schedule_planned_drops(cap);
+
+      reg_read(REG_STATUS, value);
+      check(value[ST_CMD_REFUSED] === cmd_refused_expected,
+            $sformatf("capture command on channel %0d: CMD_REFUSED is %0b", cap.channel, value[ST_CMD_REFUSED]));
+      check(value[ST_CORR_BUSY] === 1'b1,
+            $sformatf("capture command on channel %0d: CORR_BUSY low after the command", cap.channel));
     endtask
 
     function void schedule_fb_drop(int u);
@@ -1122,6 +1131,24 @@ module dpd_tb;
       if (u <= cycle)
         fail($sformatf("bench: smp_valid drop for cycle %0d scheduled too late", u));
       smp_drop[u * 4 + channel] = 1'b1;
+    endfunction
+
+    function void schedule_planned_drops(capture_t cap);
+      int offset;
+      foreach (planned_smp_drops[i]) begin
+        offset = planned_smp_drops[i];
+        schedule_smp_drop(cap.u0 + offset, cap.channel);
+        note($sformatf("smp_valid drop channel %0d at cycle %0d = u0 + %0d (u0 %0d, dc %0d)", cap.channel,
+                       cap.u0 + offset, offset, cap.u0, cap.dc));
+      end
+      foreach (planned_fb_drops[i]) begin
+        offset = planned_fb_drops[i];
+        schedule_fb_drop(cap.u0 + cap.dc + offset);
+        note($sformatf("feedback drop at cycle %0d = u0 + dc %s %0d (u0 %0d, dc %0d)", cap.u0 + cap.dc + offset,
+                       offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, cap.u0, cap.dc));
+      end
+      planned_smp_drops.delete();
+      planned_fb_drops.delete();
     endfunction
 
     task start_capture(int channel, int dc, int doff, logic [15:0] gain, output capture_t cap);
@@ -1810,10 +1837,10 @@ module dpd_tb;
       fb_gain          = 16'sh3000;
       fb_delay_samples = 4 * 300;
       fb_mode          = FB_LINEAR;
+      planned_smp_drops.push_back(256);
+      planned_fb_drops.push_back(-1);
+      planned_fb_drops.push_back(256);
       start_capture(0, 300, 0, 16'h3000, cap);
-      schedule_fb_drop(cap.u0 + cap.dc - 1);
-      schedule_fb_drop(cap.u0 + cap.dc + 256);
-      schedule_smp_drop(cap.u0 + 256, 0);
       complete_capture(cap, 1'b0);
       for (int w = 40; w < 56; w++)
         check(expected_result[w] == 64'h0, $sformatf("bench: linear loop gave a non-zero cross term in word %0d", w));
@@ -1821,15 +1848,15 @@ module dpd_tb;
       // Do = 1, every sample large, feedback drop on the extra word
       smp_mode[1] = SMP_LARGE;
       fb_mode     = FB_RANDOM;
+      planned_fb_drops.push_back(256);
       start_capture(1, 257, 1, 16'h4000, cap);
-      schedule_fb_drop(cap.u0 + cap.dc + 256);
       complete_capture(cap, 1'b0);
       check(expected_gap, "bench: the drop on the extra feedback word was not seen as a gap");
       smp_mode[1] = SMP_RANDOM;
 
       // Do = 2, one feedback clock dropped in mid-capture, gain -2 to clip the error
+      planned_fb_drops.push_back(100);
       start_capture(2, 511, 2, 16'h8000, cap);
-      schedule_fb_drop(cap.u0 + cap.dc + 100);
       complete_capture(cap, 1'b0);
       check(saturated_errors > 0, "bench: the error never reached its clipping level");
 
@@ -2412,8 +2439,10 @@ module dpd_tb;
       check_time_read("TIME in the first cycle after a dsp reset");
       expect_read(REG_STATUS, 32'h1, "STATUS after the sweep");
 
-      // Acknowledge held into a long reset, then an idle correlator
-      ack_held_through_reset(ACK_HOLD_RESET);
+      // Acknowledge held into a long reset, then an idle correlator. The
+      // reset is set in ns, because reg_req is dropped inside it after
+      // ACK_HOLD_CFG + 4 cfg_clk cycles at any dsp_clk period.
+      ack_held_through_reset(int'($ceil(ACK_HOLD_RESET / dsp_period)));
       expect_read(REG_ID, ID_VALUE, "ID after the held acknowledge");
       wait_dsp(IDLE_AFTER_RESET);
       check_reset_values($sformatf("%0d cycles after a dsp reset with no capture command", IDLE_AFTER_RESET));
