@@ -118,7 +118,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
    } sample_mode_t;
  
    typedef enum int {
-@@ -284,6 +294,21 @@
+@@ -288,6 +298,21 @@
      logic [31:0] value;
    } result_read_t;
  
@@ -140,7 +140,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
    logic [63:0]        expected_result [56];
    bit                 expected_gap;
    int                 saturated_errors           = 0;
-@@ -375,6 +400,10 @@
+@@ -379,6 +404,10 @@
        return 16'(magnitude > 32767 ? 32767 : magnitude);
      endfunction
  
@@ -151,7 +151,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      function logic [255:0] random_row();
        logic [255:0] row;
        for (int i = 0; i < 8; i++)
-@@ -518,6 +547,11 @@
+@@ -522,6 +551,11 @@
              for (int p = 0; p < 4; p++)
                lane_data[16*p +: 16] = large_sample();
            end
@@ -163,7 +163,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
            default: ;
          endcase
          key = cycle * 4 + c;
-@@ -683,6 +717,7 @@
+@@ -687,6 +721,7 @@
            tr.ack_cycle = cycle;
            tr.end_cycle = cycle;
            last_transfer = tr;
@@ -171,7 +171,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
            return;
          end
          waited++;
-@@ -714,6 +749,7 @@
+@@ -718,6 +753,7 @@
        end
        tr.end_cycle  = cycle;
        last_transfer = tr;
@@ -179,7 +179,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      endtask
  
      task reg_write(logic [15:0] addr, logic [31:0] data);
-@@ -735,14 +771,19 @@
+@@ -739,14 +775,19 @@
  
      task expect_read(logic [15:0] addr, logic [31:0] expected, string what);
        logic [31:0] value;
@@ -201,7 +201,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
        if ((value & mask) !== (expected & mask))
          fail($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, value,
                         expected & mask, mask));
-@@ -1066,6 +1107,609 @@
+@@ -1070,6 +1111,609 @@
      endfunction
  
      // ========================================================================
@@ -811,7 +811,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
      // Capture and correlation
      // ========================================================================
      task set_delay(int dc, int doff);
-@@ -1566,6 +2210,9 @@
+@@ -1593,6 +2237,9 @@
          smp_mode[c] = SMP_LARGE;
        wait_dsp(200);
  
@@ -821,7 +821,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
        check_datapath();
        note($sformatf("saturation counts: y high %0d low %0d, d high %0d low %0d", saturated_y_high,
                       saturated_y_low, saturated_d_high, saturated_d_low));
-@@ -2419,6 +3066,8 @@
+@@ -2448,6 +3095,8 @@
        check_reset_values($sformatf("%0d cycles after a dsp reset with no capture command", IDLE_AFTER_RESET));
        check_results_kept("idle correlator after a dsp reset");
  
@@ -830,7 +830,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
        check_datapath();
      endtask
  
-@@ -2820,6 +3469,8 @@
+@@ -2849,6 +3498,8 @@
        switch_sets();
        complete_capture_reading(cap);
  
@@ -839,7 +839,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
        // BIST runs normally once the correlator is idle
        reg_write(REG_BIST_CTRL, 32'h1);
        expect_bits(REG_STATUS, 32'h44, 32'h40, "STATUS after BIST_CTRL with the correlator idle");
-@@ -2859,6 +3510,7 @@
+@@ -2888,6 +3539,7 @@
          results_known[w] = 1'b0;
        end
        build_tones();
@@ -847,7 +847,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
  
        dsp_reset_hold = 64;
        cfg_rst_n      = 1'b0;
-@@ -2873,7 +3525,7 @@
+@@ -2902,7 +3554,7 @@
  
        case (test_name)
          "workload":     begin cycle_budget = 60000;  test_workload();     end
@@ -856,7 +856,7 @@ diff -ru a/tb/dpd_tb.sv b/tb/dpd_tb.sv
          "coefficients": begin cycle_budget = 200000; test_coefficients(); end
          "corr_align":   begin cycle_budget = 120000; test_corr_align();   end
          "corr_access":  begin cycle_budget = 120000; test_corr_access();  end
-@@ -2887,6 +3539,9 @@
+@@ -2916,6 +3568,9 @@
          default:        fail($sformatf("unknown test '%s'", test_name));
        endcase
        wait_dsp(4);
