@@ -2,7 +2,7 @@
 # sim.mk   Reset, scan shift, memory BIST and threshold-mix checks
 # ---------------------------------------------------------------------------
 # make xcheck-rtl | xcheck-netlist-LEVEL | scan-shift-LEVEL | vt-share-LEVEL
-#      | bist-netlist | bist-netlist-fault
+#      | bist-netlist | bist-netlist-fault | bench-case
 # Netlist paths can be given on the command line, for example
 # SCAN_NETLIST_dpd_channel=path/to/stitched.v.
 
@@ -225,3 +225,28 @@ bist-netlist-fault: $(SIM_CELLS) $(call edited,$(TOP_CHECK_NETLISTS))
 	    || exit 1; \
 	  done; \
 	done
+
+# ---------------------------------------------------------------------------
+# Testbench bad inputs
+# ---------------------------------------------------------------------------
+# BENCH_EDIT=tests/cases/NAME.sed runs BENCH_TEST of the RTL testbench at
+# BENCH_PERIOD_NS on a copy of tb/dpd_tb.sv edited by that script. The case
+# passes only when the run fails with BENCH_EXPECT among its errors.
+
+BENCH_EDIT      ?=
+BENCH_TEST      ?= corr_align
+BENCH_PERIOD_NS ?= 0.6781
+BENCH_EXPECT    ?= scheduled too late
+BENCH_CASE_DIR   = $(SIM_DIR)/bench_case/$(basename $(notdir $(BENCH_EDIT)))
+BENCH_CASE_FILES = $(wildcard rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v model/dpd_model_pkg.sv \
+                   $(BENCH_CASE_DIR)/dpd_tb.sv
+
+.PHONY: bench-case
+bench-case:
+	@test -n "$(BENCH_EDIT)" || { echo "error: give BENCH_EDIT=tests/cases/NAME.sed"; exit 1; }
+	$(call edit_netlist,tb/dpd_tb.sv,$(BENCH_EDIT),$(BENCH_CASE_DIR)/dpd_tb.sv)
+	$(call file_list,$(BENCH_CASE_DIR)/files.f,$(BENCH_CASE_FILES))
+	$(SIM_EXE) sim -f $(BENCH_CASE_DIR)/files.f --top dpd_tb --seed 1 $(SIM_COMMON) \
+	  +test=$(BENCH_TEST) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_CASE_DIR)/sim.log 2>&1 || true
+	grep '^ERROR .*$(BENCH_EXPECT)' $(BENCH_CASE_DIR)/sim.log
+	grep -q '^BENCH FAIL$$' $(BENCH_CASE_DIR)/sim.log
