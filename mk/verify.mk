@@ -30,6 +30,13 @@ endif
 bench:
 	$(signoff_run) signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_bench_top
 
+# The testbench's schedule check, seen to fail on drops scheduled after
+# the capture's register reads at grade 2's period
+.PHONY: bench-schedule-case
+bench-schedule-case:
+	$(MAKE) --no-print-directory bench-case BENCH_EDIT=tests/cases/bench_drop_after_status.sed \
+	  BENCH_TEST=corr_align BENCH_PERIOD_NS=0.6781
+
 # The bench of release 1.1 on the patched RTL
 bench-eco1: $(ECO1)/stamps/source.done
 	$(signoff_run) signoff/dpd_top_eco1.toml --only design,bench,coverage --out $(SIGNOFF_OUT)/ci_bench_top_eco1
@@ -76,8 +83,8 @@ endif
 # every failure. The tally is the last line of build/ci/summary.txt. Grade
 # 2's steps build under build/grade2 with the same NUM_CORES.
 EQUIV_TARGET ?= equiv
-CI_STEPS      = bench bench-eco1 place $(EQUIV_TARGET) early-dpd_channel early-dpd_top check-floorplan \
-                grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel
+CI_STEPS      = bench bench-eco1 bench-schedule-case place $(EQUIV_TARGET) early-dpd_channel early-dpd_top \
+                check-floorplan grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel
 CI_SUMMARY    = $(BUILD_ROOT)/ci/summary.txt
 
 .PHONY: ci
