@@ -44,6 +44,8 @@ CHANNEL_ODB          = $(dpd_channel_RESULTS)/$(RESULT_$(CHANNEL_VIEWS_STAGE)).o
 CHANNEL_SPEF         = $(if $(filter final,$(CHANNEL_VIEWS_STAGE)),$(dpd_channel_RESULTS)/6_final.spef)
 CHANNEL_ABSTRACT     = $(CHANNEL_VIEWS)/dpd_channel.lef $(CHANNEL_VIEWS)/dpd_channel_slow.lib \
                        $(CHANNEL_VIEWS)/dpd_channel_fast.lib $(CHANNEL_VIEWS)/dpd_channel_typical.lib
+CHANNEL_CLOCKS       = $(CHANNEL_VIEWS)/dpd_channel_slow.clock $(CHANNEL_VIEWS)/dpd_channel_fast.clock \
+                       $(CHANNEL_VIEWS)/dpd_channel_typical.clock
 CHANNEL_LAYOUT       = $(CHANNEL_VIEWS)/dpd_channel.def $(CHANNEL_VIEWS)/dpd_channel.gds \
                        $(CHANNEL_VIEWS)/dpd_channel.v $(CHANNEL_VIEWS)/dpd_channel.spef
 dpd_channel_VIEWS    = $(CHANNEL_ABSTRACT) $(CHANNEL_LAYOUT)
@@ -70,7 +72,7 @@ $(CHANNEL_BUILD)/stamps/views.sum: FORCE | $(CHANNEL_BUILD)/stamps/$(CHANNEL_VIE
 # the functional SDC with the port drivers left out, since a timing model
 # counts the clock port's driver into every arc, which the top would then
 # count twice.
-$(CHANNEL_ABSTRACT) &: $(CHANNEL_BUILD)/stamps/views.sum
+$(CHANNEL_ABSTRACT) $(CHANNEL_CLOCKS) &: $(CHANNEL_BUILD)/stamps/views.sum
 	@mkdir -p $(CHANNEL_VIEWS)
 	for corner in slow fast typical; do \
 	  $(call flow_script,$(dpd_channel_CONFIG),$(CHANNEL_BUILD)/flow,$(dpd_channel_NETLIST),$(dpd_channel_FLOW_SDC),flow/dpd_channel/write_views.tcl,views_$$corner) \
