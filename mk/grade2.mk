@@ -87,6 +87,13 @@ dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 
 $(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
 
+# TOP_PARTITION_BALANCE=mean balances the partitions on their registers'
+# mean insertion (flow/grade2/dpd_top/closure.mk, runs/g2-top-02).
+TOP_PARTITION_BALANCE ?= view
+ifeq ($(TOP_PARTITION_BALANCE),mean)
+dpd_top_CTS_HOOKS += $(GRADE2_FLOW)/dpd_top/cts_partitions.tcl $(GRADE2_FLOW)/dpd_top/cts_repair.tcl $(CHANNEL_CLOCKS)
+endif
+
 # ---------------------------------------------------------------------------
 # Port path ECO of the routed top
 # ---------------------------------------------------------------------------
@@ -155,3 +162,46 @@ XCHECK_RTL_FILES = $(wildcard $(GRADE2_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/IC
 xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
 
 endif
+
+# ---------------------------------------------------------------------------
+# Closing clock of the flat top
+# ---------------------------------------------------------------------------
+# make GRADE=2 closing-clock CLOSING_PERIOD=693.0 runs the port-path ECO on
+# the routed top at that dsp_clk period, with the setup uncertainty at 3% of
+# it and the one-period crossing bounds at it, and reads the flat timing of
+# both levels at SS and FF there. The partition stays as signed off at
+# 678.1 ps. Nothing of the grade's own build is changed.
+CLOSING_PERIOD ?= 693.0
+CLOSING_DIR     = $(BUILD_ROOT)/closing/$(CLOSING_PERIOD)
+CLOSING_FLOW    = $(CLOSING_DIR)/flow
+CLOSING_RESULTS = $(CLOSING_FLOW)/results/asap7/dpd_top/base
+CLOSING_SDC     = $(CLOSING_DIR)/flow.sdc
+closing_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(CLOSING_FLOW),$(dpd_top_NETLIST),$(CLOSING_SDC))
+
+.PHONY: closing-clock
+closing-clock: $(TOP_ECO)/start/dpd_top_nominal.spef
+	rm -rf $(CLOSING_DIR)
+	mkdir -p $(CLOSING_RESULTS) $(CLOSING_DIR)/top/layout $(CLOSING_DIR)/top/parasitics $(CLOSING_DIR)/flat
+	sed -e 's/-period  678\.1 /-period $(CLOSING_PERIOD) /' \
+	    -e 's/-setup  20\.4 \[get_clocks dsp_clk\]/-setup $(shell echo "scale=1; $(CLOSING_PERIOD) * 3 / 100" | bc) [get_clocks dsp_clk]/' \
+	    constraints/dpd_top.grade2.func.sdc > $(CLOSING_DIR)/dpd_top.grade2.func.sdc
+	sed 's/set_max_delay 678\.1 /set_max_delay $(CLOSING_PERIOD) /' constraints/dpd_top.grade2.common.sdc \
+	  > $(CLOSING_DIR)/dpd_top.grade2.common.sdc
+	sed 's|^source .*dpd_top.grade2.func.sdc\]$$|source $(abspath $(CLOSING_DIR))/dpd_top.grade2.func.sdc|' \
+	  $(dpd_top_FLOW_SDC) > $(CLOSING_SDC)
+	grep -n 'period\|-setup\|set_max_delay\|^source' $(CLOSING_DIR)/*.sdc
+	cp $(dpd_top_RESULTS)/5_route.sdc $(dpd_top_RESULTS)/6_1_fill.sdc $(CLOSING_RESULTS)/
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(CLOSING_FLOW),$(dpd_top_NETLIST),$(CLOSING_SDC),$(TOP_ECO_SCRIPT),6_0_eco) \
+	  ECO_START_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO)/start/dpd_top_nominal.spef) \
+	  TOP_SDC=$(abspath $(CLOSING_SDC)) $(TOP_ECO_MARGINS)
+	$(closing_flow) TOP_SDC=$(abspath $(CLOSING_SDC)) do-6_final.sdc do-6_report
+	$(closing_flow) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$(abspath $(CLOSING_RESULTS)/6_final.odb) DEF_FILE=$(abspath $(CLOSING_DIR)/top/dpd_top.def)
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(CLOSING_FLOW),$(dpd_top_NETLIST),$(CLOSING_SDC),flow/write_handoff.tcl,closing_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $(CLOSING_DIR)/top/dpd_top.def) HANDOFF_DIR=$(abspath $(CLOSING_DIR)/top) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
+	cp $(CLOSING_RESULTS)/6_final.v $(CLOSING_DIR)/top/layout/final.v
+	cp $(CLOSING_DIR)/top/dpd_top_nominal.spef $(CLOSING_DIR)/top/parasitics/SS.spef
+	cp $(CLOSING_DIR)/top/dpd_top_nominal.spef $(CLOSING_DIR)/top/parasitics/FF.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_WORK=$(CLOSING_DIR)/flat \
+	  FLAT_TOP_OUT=$(CLOSING_DIR)/top FLAT_SDC_func=$(CLOSING_DIR)/dpd_top.grade2.func.sdc

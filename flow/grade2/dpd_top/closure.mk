@@ -14,3 +14,17 @@ export TOP_SDC := $(GRADE2_TOP_DIR)/flow.sdc
 # most. SLVT tree buffers shorten that insertion and so widen the window.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
+
+# With TOP_PARTITION_BALANCE = mean, each partition pin is balanced on the
+# mean insertion of the partition's registers rather than the longest path
+# of its view (cts_partitions.tcl). It levels the partitions with the top's
+# registers but lengthened the top's tree by some 20 ps, which closed the
+# feedback inputs' window at the top (runs/g2-top-02), so it stays off.
+TOP_PARTITION_BALANCE ?= view
+ifeq ($(TOP_PARTITION_BALANCE),mean)
+export GRADE1_PRE_CTS_TCL  := $(PRE_CTS_TCL)
+export GRADE1_POST_CTS_TCL := $(POST_CTS_TCL)
+export PRE_CTS_TCL          = $(GRADE2_TOP_CLOSURE_DIR)/cts_partitions.tcl
+export POST_CTS_TCL         = $(GRADE2_TOP_CLOSURE_DIR)/cts_repair.tcl
+export CTS_ARGS            += -latency_as_skew
+endif
