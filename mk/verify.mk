@@ -137,10 +137,9 @@ signoff:
 # Grade 2 alone, into build/grade2/signoff. Its layout stages take the
 # caller's NUM_CORES. Every own check of the grade runs even after one has
 # failed, and a failure of grade 2 still lets the hand-off views of both
-# grades be written before make signoff reports it. Grade 2 stays open on the locked testbench's run
-# corr_align (signoff/pending), and the release bars admit no open row, so
-# its runs take the other arguments only and end OPEN at best.
-GRADE2_SIGNOFF_ARGS ?= $(filter-out --release,$(SIGNOFF_ARGS))
+# grades be written before make signoff reports it. Its sign-off runs take
+# the same arguments as grade 1's, the release bars included.
+GRADE2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 ifeq ($(GRADE),2)
 signoff-grade2:
