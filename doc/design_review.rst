@@ -396,3 +396,42 @@ and seen to fail on a bad input of ``tests/cases/``. The findings are listed bel
      - low
      - The top was signed off again with ``--record`` on a rebuilt grade 1.
      - whole top run, SIGNOFF PASS; runs/top-record-01
+
+Testbench corrections of release 1.3
+====================================
+
+Grade 2 runs the testbench at a dsp_clk period of 0.6781 ns, where two of
+its runs scheduled stimulus from register reads that take longer in dsp_clk
+cycles than the schedule allowed. Both are faults of the testbench, not of
+the design, and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A-5
+     - ``corr_align`` learned u0 only after two cfg_clk reads (STATUS, then
+       CMD_STAMP), which take more than 256 dsp_clk cycles below 0.77 ns.
+       At 0.6781 ns its ``smp_valid`` drop for u0 + 256 was scheduled in
+       cycle 899 for cycle 867, and the bench stopped on its own schedule
+       check before judging the design.
+     - medium
+     - The drops of a capture are planned before its command, CMD_STAMP is
+       read first, the drops are scheduled and printed against u0 and dc,
+       and STATUS is read and checked after. Every check of the run stays.
+     - the twelve runs and the ECO 1 bench at 0.60, 0.6781, 0.8138 and
+       1.0 ns; ``make bench-schedule-case`` (CI); runs/tb-01
+   * - A-6
+     - ``reset_dsp`` held an acknowledge through a dsp reset of 160 cycles
+       and dropped ``reg_req`` after 12 cfg_clk edges. At 0.60 ns that drop
+       fell one cycle after the reset, and the design rightly took the
+       request as a new one.
+     - low
+     - The reset is 130 ns long at every period (160 cycles at 0.8138 ns,
+       as before).
+     - ``reset_dsp`` at 0.60 to 1.0 ns; runs/tb-01
