@@ -50,6 +50,25 @@ CHANNEL_LAYOUT       = $(CHANNEL_VIEWS)/dpd_channel.def $(CHANNEL_VIEWS)/dpd_cha
                        $(CHANNEL_VIEWS)/dpd_channel.v $(CHANNEL_VIEWS)/dpd_channel.spef
 dpd_channel_VIEWS    = $(CHANNEL_ABSTRACT) $(CHANNEL_LAYOUT)
 
+# The registers' clock arrivals behind the clock pin, a table a corner, on
+# the parasitics that OpenROAD extracts as sign-off does. The views give only
+# the shortest and longest clock path, and the router's own extraction put
+# the mean some 4 ps later than sign-off's.
+$(CHANNEL_VIEWS)/dpd_channel_extracted.spef: $(CHANNEL_VIEWS)/dpd_channel.def flow/write_handoff.tcl
+	mkdir -p $(CHANNEL_BUILD)/clock
+	$(call flow_script,$(dpd_channel_CONFIG),$(CHANNEL_BUILD)/flow,$(dpd_channel_NETLIST),$(dpd_channel_FLOW_SDC),flow/write_handoff.tcl,clock_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $<) HANDOFF_DIR=$(abspath $(CHANNEL_BUILD)/clock) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
+	cp $(CHANNEL_BUILD)/clock/dpd_channel_nominal.spef $@
+
+$(CHANNEL_CLOCKS) &: $(CHANNEL_VIEWS)/dpd_channel_extracted.spef flow/dpd_channel/clock_table.tcl \
+                     $(dpd_channel_SDC) $(dpd_channel_SDC_INCLUDES)
+	for corner in slow fast typical; do \
+	  $(call flow_script,$(dpd_channel_CONFIG),$(CHANNEL_BUILD)/flow,$(dpd_channel_NETLIST),$(dpd_channel_FLOW_SDC),flow/dpd_channel/clock_table.tcl,clock_$$corner) \
+	    CORNERS=$$corner CLOCK_ODB=$(abspath $(CHANNEL_ODB)) CLOCK_SPEF=$(abspath $<) CLOCK_SDC=$(abspath $(dpd_channel_SDC)) \
+	    CLOCK_TABLE=$(abspath $(CHANNEL_VIEWS))/dpd_channel_$$corner.clock || exit 1; \
+	done
+
 .PHONY: channel-views channel-def channel-gds channel-lef channel-libs channel-netlist
 channel-views:   $(dpd_channel_VIEWS)
 channel-def:     $(CHANNEL_VIEWS)/dpd_channel.def
@@ -72,7 +91,7 @@ $(CHANNEL_BUILD)/stamps/views.sum: FORCE | $(CHANNEL_BUILD)/stamps/$(CHANNEL_VIE
 # the functional SDC with the port drivers left out, since a timing model
 # counts the clock port's driver into every arc, which the top would then
 # count twice.
-$(CHANNEL_ABSTRACT) $(CHANNEL_CLOCKS) &: $(CHANNEL_BUILD)/stamps/views.sum
+$(CHANNEL_ABSTRACT) &: $(CHANNEL_BUILD)/stamps/views.sum
 	@mkdir -p $(CHANNEL_VIEWS)
 	for corner in slow fast typical; do \
 	  $(call flow_script,$(dpd_channel_CONFIG),$(CHANNEL_BUILD)/flow,$(dpd_channel_NETLIST),$(dpd_channel_FLOW_SDC),flow/dpd_channel/write_views.tcl,views_$$corner) \

@@ -39,41 +39,6 @@ write_timing_model -corner $corner -library_name ${design}_$corner $views/${desi
 puts "Timing view $views/${design}_$corner.lib ([expr { $tree ? "propagated" : "ideal" }] clock)"
 
 # ---------------------------------------------------------------------------
-# Register clock arrivals
-# ---------------------------------------------------------------------------
-
-# The view gives only the shortest and longest clock path. The top's tree
-# balances each partition so that its registers' mean arrival meets the
-# top's, so the mean is written beside the view. Each register counts
-# midway between its early and late arrival, as the port budgets do, with
-# the pin driven at a 20 ps transition.
-set_input_transition 20 [get_ports dsp_clk]
-set arrivals {}
-foreach pin [all_registers -rise_clock [get_clocks dsp_clk] -edge_triggered -clock_pins] {
-  if { [get_property [$pin instance] is_macro] } {
-    continue
-  }
-  set early [get_property $pin arrival_min_rise]
-  set late  [get_property $pin arrival_max_rise]
-  if { ![string is double -strict $early] || ![string is double -strict $late] } {
-    utl::error FLW 942 "No clock arrival at [get_full_name $pin]."
-  }
-  lappend arrivals [expr { ($early + $late) / 2.0 }]
-}
-if { ![llength $arrivals] } {
-  utl::error FLW 943 "No register of dsp_clk in $design."
-}
-set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-set file [open $views/${design}_$corner.clock w]
-puts $file "# Register clock arrivals of $design at the $corner corner (ps), written by write_views.tcl"
-puts $file "corner\tregisters\tmean\tmin\tmax"
-puts $file [format "%s\t%d\t%.1f\t%.1f\t%.1f" $corner [llength $arrivals] $mean \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-close $file
-puts [format "Register clock arrivals: %d registers, mean %.1f ps, %.1f to %.1f ps" [llength $arrivals] $mean \
-  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# ---------------------------------------------------------------------------
 # Abstract, with the slow corner
 # ---------------------------------------------------------------------------
 
