@@ -108,7 +108,12 @@ TOP_ECO_SCRIPT  = $(GRADE2_FLOW)/dpd_top/eco_ports.tcl
 TOP_ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_TRIM_HOLD_MARGIN=10 ECO_HOLD_MARGIN=10 \
                   ECO_INPUT_PORTS='fb_*' ECO_FLAT_SHIFT=8 ECO_INPUT_HOLD_MARGIN=1 \
                   ECO_INPUT_SETUP_MARGIN=1.5 ECO_RECOVER_SETUP_MARGIN=1.5 \
-                  ECO_RECOVER_SLACKS='150 100 60 40'
+                  ECO_RECOVER_SLACKS='150 100 60 40' \
+                  ECO_PARTITION_CLOCK_CELLS='$(ECO_PARTITION_CLOCK_CELLS)' ECO_PARTITION_HOLD_MARGIN=2 \
+                  ECO_PARTITION_LEAD_TARGET=-3.0
+ECO_PARTITION_CLOCK_CELLS ?= BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+                             BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                             BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 top_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
 
 $(TOP_ECO)/start/dpd_top.def: $(BUILD_ROOT)/dpd_top/stamps/final.done
@@ -122,8 +127,42 @@ $(TOP_ECO)/start/dpd_top_nominal.spef: $(TOP_ECO)/start/dpd_top.def flow/write_h
 	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $<) HANDOFF_DIR=$(abspath $(@D)) \
 	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
 
-$(TOP_ECO)/stamps/layout.sum: FORCE $(TOP_ECO)/start/dpd_top_nominal.spef
+# The partition clock pins are mended first, in a pass of their own that is
+# routed and extracted, so that the port paths are timed on extracted wires
+# throughout. Without ECO_PARTITION_CLOCK_CELLS the pass is left out.
+TOP_ECO_CLOCK_FLOW    = $(TOP_ECO)/clock_flow
+TOP_ECO_CLOCK_RESULTS = $(TOP_ECO_CLOCK_FLOW)/results/asap7/dpd_top/base
+ifneq ($(strip $(ECO_PARTITION_CLOCK_CELLS)),)
+TOP_ECO_START_ODB  = $(TOP_ECO_CLOCK_RESULTS)/6_1_fill.odb
+TOP_ECO_START_SPEF = $(TOP_ECO)/clock/dpd_top_nominal.spef
+else
+TOP_ECO_START_ODB  = $(dpd_top_RESULTS)/6_final.odb
+TOP_ECO_START_SPEF = $(TOP_ECO)/start/dpd_top_nominal.spef
+endif
+
+$(TOP_ECO)/stamps/clock.sum: FORCE $(TOP_ECO)/start/dpd_top_nominal.spef $(CHANNEL_CLOCKS)
 	$(call content_stamp,$(dpd_top_RESULTS)/6_final.odb $(TOP_ECO)/start/dpd_top_nominal.spef $(TOP_ECO_SCRIPT) \
+	  $(GRADE2_FLOW)/dpd_top/partition_clock.tcl $(CHANNEL_CLOCKS) \
+	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(top_eco_flow) $(TOP_ECO_MARGINS))
+
+$(TOP_ECO)/stamps/clock.done: $(TOP_ECO)/stamps/clock.sum
+	rm -rf $(TOP_ECO_CLOCK_FLOW) $(TOP_ECO)/clock
+	mkdir -p $(TOP_ECO_CLOCK_RESULTS) $(TOP_ECO)/clock
+	cp $(dpd_top_RESULTS)/5_route.sdc $(dpd_top_RESULTS)/6_1_fill.sdc $(TOP_ECO_CLOCK_RESULTS)/
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_CLOCK_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_ECO_SCRIPT),6_0_eco_clock) \
+	  ECO_STEP=partitions ECO_START_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) \
+	  ECO_SPEF=$(abspath $(TOP_ECO)/start/dpd_top_nominal.spef) $(TOP_ECO_MARGINS)
+	$(call flow,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_CLOCK_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC)) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$(abspath $(TOP_ECO_CLOCK_RESULTS)/6_1_fill.odb) DEF_FILE=$(abspath $(TOP_ECO)/clock/dpd_top.def)
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_CLOCK_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),flow/write_handoff.tcl,eco_clock_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $(TOP_ECO)/clock/dpd_top.def) HANDOFF_DIR=$(abspath $(TOP_ECO)/clock) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
+	touch $@
+
+$(TOP_ECO)/stamps/layout.sum: FORCE $(TOP_ECO)/start/dpd_top_nominal.spef \
+                              $(if $(strip $(ECO_PARTITION_CLOCK_CELLS)),$(TOP_ECO)/stamps/clock.done)
+	$(call content_stamp,$(TOP_ECO_START_ODB) $(TOP_ECO_START_SPEF) $(TOP_ECO_SCRIPT) \
 	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(top_eco_flow) $(TOP_ECO_MARGINS))
 
 $(TOP_ECO)/stamps/layout.done: $(TOP_ECO)/stamps/layout.sum
@@ -132,7 +171,7 @@ $(TOP_ECO)/stamps/layout.done: $(TOP_ECO)/stamps/layout.sum
 	cp $(dpd_top_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	cp $(dpd_top_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(TOP_ECO_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_ECO_SCRIPT),6_0_eco) \
-	  ECO_START_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_ECO)/start/dpd_top_nominal.spef) \
+	  ECO_STEP=ports ECO_START_ODB=$(abspath $(TOP_ECO_START_ODB)) ECO_SPEF=$(abspath $(TOP_ECO_START_SPEF)) \
 	  $(TOP_ECO_MARGINS)
 	$(top_eco_flow) do-6_final.sdc do-6_report do-gds
 	touch $@

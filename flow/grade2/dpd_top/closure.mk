@@ -15,6 +15,10 @@ export TOP_SDC := $(GRADE2_TOP_DIR)/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 
+# Partition register arrivals against the top's mean, for the tree stage
+# and the port-path ECO
+export PARTITION_CLOCK_TCL = $(GRADE2_TOP_CLOSURE_DIR)/partition_clock.tcl
+
 # With TOP_PARTITION_BALANCE = mean, each partition pin is balanced on the
 # mean insertion of the partition's registers rather than the longest path
 # of its view (cts_partitions.tcl). It levels the partitions with the top's

@@ -11,24 +11,7 @@ source $::env(GRADE1_PRE_CTS_TCL)
 # A first tree shows where each partition pin lands. Each pin then gets the
 # latency that puts its registers' mean at the top's mean arrival, and the
 # stage's own tree builds that latency as skew.
-proc partition_mean_insertion { corner } {
-  set file [open $::env(CHANNEL_VIEWS)/dpd_channel_$corner.clock]
-  set lines [split [string trim [read $file]] \n]
-  close $file
-  lassign [lindex $lines end] name registers mean
-  if { $name ne $corner || ![string is double -strict $mean] } {
-    utl::error FLW 961 "No mean insertion for the $corner corner in the partition's clock table."
-  }
-  return $mean
-}
-
-proc pin_arrival { pin corner } {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  if { ![regexp {\(dsp_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    utl::error FLW 962 "No dsp_clk arrival at [get_full_name $pin] at the $corner corner."
-  }
-  return [expr { ($early + $late) / 2.0 }]
-}
+source $::env(PARTITION_CLOCK_TCL)
 
 # The layout SDC brings the mean-arrival procedures that its port budgets use.
 read_sdc $::env(TOP_SDC)
@@ -40,7 +23,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set top_mean [mean_clock_arrival dsp_clk slow]
 set ::partition_clock_pins {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name == dpd_channel" *] -filter "name == dsp_clk"] {
+foreach pin [partition_clock_pins] {
   set arrival [pin_arrival $pin slow]
   set latency [expr { $top_mean - $arrival - $insertion }]
   set_clock_latency $latency $pin
