@@ -43,7 +43,9 @@ SRAM_LEFS       = $(foreach sram,fakeram_256x64 fakeram7_128x64,$(ASAP7_DIR)/lef
 # table of its own.
 ifeq ($(GRADE),2)
 CLOCK_INSERTION      = doc/dpd_channel_clock_grade2.rst
-CLOCK_INSERTION_ARGS = --target grade2-clock-insertion
+CLOCK_INSERTION_ARGS = --target grade2-clock-insertion \
+                       $(foreach corner,SS=slow TT=typical FF=fast,--mean $(firstword $(subst =, ,$(corner)))=$(CHANNEL_VIEWS)/dpd_channel_$(lastword $(subst =, ,$(corner))).clock)
+CLOCK_INSERTION_TABLES = $(CHANNEL_CLOCKS)
 
 clock-insertion:    $(CLOCK_INSERTION)
 integration-tables: $(CLOCK_INSERTION)
@@ -94,7 +96,7 @@ $(SCAN_TABLE): $(HANDOFF_TOP_VIEWS)/dpd_top.v $(HANDOFF_CHANNEL_VIEWS)/dpd_chann
 endif
 
 $(CLOCK_INSERTION): $(foreach corner,slow typical fast,$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_$(corner).lib) \
-                    verify/clock_insertion.py
+                    verify/clock_insertion.py $(CLOCK_INSERTION_TABLES)
 	$(PYTHON) verify/clock_insertion.py --lib SS=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_slow.lib \
 	  --lib TT=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_typical.lib --lib FF=$(HANDOFF_CHANNEL_VIEWS)/dpd_channel_fast.lib \
 	  --source-name "$(HANDOFF_CHANNEL_NAME)/dpd_channel_{slow,typical,fast}.lib" --out $@$(if $(CLOCK_INSERTION_ARGS), $(CLOCK_INSERTION_ARGS))
