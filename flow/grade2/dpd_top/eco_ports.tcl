@@ -259,6 +259,11 @@ if { $step eq "ports" } {
   # some inputs short of hold (the feedback port registers, clocked late on
   # the tree). Setup keeps its margin on the paths that the buffers lengthen.
   repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
+
+  # A hold cell put ahead of a partition pin can drive a long wire: one came
+  # out with 402 ps of slew at SS against a limit of 310 ps. Slew and load
+  # are repaired again with the flow's margins.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   slack_summary "repaired"
 
   # The repairs before the ECO took the top over the SLVT share (40% of
@@ -419,9 +424,13 @@ if { $step eq "ports" } {
 # Placement of new cells
 # ---------------------------------------------------------------------------
 
+# Cells that a repair made wider are placed again with the new ones.
 set new_cells {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $start_insts [$inst getName]] } {
+  set name [$inst getName]
+  if { ![dict exists $start_insts $name] } {
+    lappend new_cells $inst
+  } elseif { [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $start_insts $name]] getWidth] } {
     lappend new_cells $inst
   }
 }
