@@ -60,8 +60,10 @@ foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
 }
 set start_insts [dict create]
+set start_spots [dict create]
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] [[$inst getMaster] getName]
+  dict set start_spots [$inst getName] [$inst getLocation]
 }
 
 source $::env(FASTROUTE_TCL)
@@ -361,6 +363,64 @@ if { $step eq "ports" } {
     return ""
   }
 
+  # The feedback capture registers hang at the end of the tree's longest
+  # branch. Clocked a little earlier they gain hold at FF more than they
+  # lose setup at SS, because their input paths' delay grows some 2.8 times
+  # from FF to SS and the clock's only 1.5 times. Their leaf buffers take the
+  # listed size that gives the inputs the widest window (setup at SS plus
+  # 2.8 times hold at FF, at the worst port), as long as setup keeps its
+  # margin; the buffers on the inputs are tuned after.
+  proc feedback_window { } {
+    set window ""
+    set setup_least ""
+    foreach port [get_ports $::env(ECO_INPUT_PORTS)] {
+      lassign [port_slacks $port] setup hold
+      set value [expr { $setup + 2.8 * $hold }]
+      if { $window eq "" || $value < $window } {
+        set window $value
+      }
+      if { $setup_least eq "" || $setup < $setup_least } {
+        set setup_least $setup
+      }
+    }
+    return [list $window $setup_least]
+  }
+
+  if { [info exists ::env(ECO_FEEDBACK_LEAF_CELLS)] && $::env(ECO_FEEDBACK_LEAF_CELLS) ne "" } {
+    set leaves {}
+    foreach pin [get_pins -of_objects [get_cells u_fb_capture/*_pin*] -filter "name == CLK"] {
+      set net [[$block findInst [get_name [get_property $pin instance]]] findITerm CLK]
+      set driver [[[$net getNet] getFirstOutput] getInst]
+      if { [lsearch -exact $leaves [$driver getName]] < 0 } {
+        lappend leaves [$driver getName]
+      }
+    }
+    set original {}
+    foreach leaf $leaves {
+      lappend original [[[$block findInst $leaf] getMaster] getName]
+    }
+    lassign [feedback_window] best_window setup_least
+    set best ""
+    puts [format "ECO: feedback capture leaves %s: window %.1f ps, least setup %.1f ps" [join $original] \
+      $best_window $setup_least]
+    foreach cell $::env(ECO_FEEDBACK_LEAF_CELLS) {
+      foreach leaf $leaves {
+        replace_cell $leaf $cell
+      }
+      lassign [feedback_window] window setup_least
+      puts [format "ECO: feedback capture leaves %s: window %.1f ps, least setup %.1f ps" $cell $window $setup_least]
+      if { $window > $best_window && $setup_least >= $input_setup } {
+        set best $cell
+        set best_window $window
+      }
+    }
+    foreach leaf $leaves master $original {
+      replace_cell $leaf [expr { $best eq "" ? $master : $best }]
+    }
+    puts "ECO: feedback capture leaves [join $leaves] [expr { $best eq "" ? "kept" : "now $best" }]"
+    slack_summary "leaves"
+  }
+
   set swaps 0
   set short_ports {}
   foreach port [get_ports $::env(ECO_INPUT_PORTS)] {
@@ -478,14 +538,28 @@ foreach inst [$block getInsts] {
 # Routing
 # ---------------------------------------------------------------------------
 
-# A net whose pins changed, or that is new, is routed again.
+# A net whose pins changed, or that is new, is routed again, and so is
+# every net of a cell that the legalizer moved.
+set moved_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_spots $name] && [dict get $start_spots $name] ne [$inst getLocation] } {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && $net ne "" } {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } } {
     continue
   }
   set name [$net getName]
-  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net] } {
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]
+       && ![dict exists $moved_nets $name] } {
     continue
   }
   set wire [$net getWire]
@@ -513,7 +587,13 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts [format "ECO summary: %d hold buffers removed, %d cells added, %d resized, %d nets routed, %d fill cells replaced" \
-  [llength $trimmed] [llength $new_cells] $resized $rerouted $fillers]
+set added 0
+foreach inst $new_cells {
+  if { ![dict exists $start_insts [$inst getName]] } {
+    incr added
+  }
+}
+puts [format "ECO summary: %d hold buffers removed, %d cells added, %d resized, %d placed again, %d nets routed, %d fill cells replaced" \
+  [llength $trimmed] $added $resized [expr { [llength $new_cells] - $added }] $rerouted $fillers]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
