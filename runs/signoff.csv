@@ -91,16 +91,16 @@ dpd_top_grade2,bench_latency_cycles,12
 dpd_top_grade2,bench_peak_from_ns,3474
 dpd_top_grade2,bench_peak_to_ns,6178
 dpd_top_grade2,bench_samples_per_clock,4
-dpd_top_grade2,cell_area_um2,3249.28
+dpd_top_grade2,cell_area_um2,3250.42
 dpd_top_grade2,core_area_um2,87861.4
 dpd_top_grade2,die_area_um2,88277.8
 dpd_top_grade2,excepted_endpoints,340
 dpd_top_grade2,exceptions,10
-dpd_top_grade2,hold_slack_ns,0.001197
+dpd_top_grade2,hold_slack_ns,0.001951
 dpd_top_grade2,max_delays_ns,0.6781
 dpd_top_grade2,period_ns,0.6781
-dpd_top_grade2,power_mw,140.654
-dpd_top_grade2,setup_slack_ns,0.001117
+dpd_top_grade2,power_mw,140.714
+dpd_top_grade2,setup_slack_ns,0.001897
 dpd_top_grade2,synth_cells,16209
 dpd_top_grade2,timed_endpoints,15042
-dpd_top_grade2,wire_length_um,339949
+dpd_top_grade2,wire_length_um,339992
