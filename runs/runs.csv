@@ -70,3 +70,11 @@ g2-top-01/first,dpd_top_grade2,signoff,-15.6,-398.5,-21.3,,,,grade 2 top first p
 g2-top-01/attempt4,dpd_top_grade2,signoff,0.8,0.0,6.6,,,,ECO on sign-off's extraction: DAC hold buffers trimmed; feedback inputs tuned by threshold and drive; flat +8.7/+4.0 ps; west pins not in grade 1 order
 g2-top-01/attempt6,dpd_top_grade2,signoff,0.9,0.0,2.0,,0,,pins as grade 1; SLVT tree buffers; SLVT recovered to 30.5%; flat hold -7.3 ps at FF on fb inputs (open); OPEN on bench corr_align
 release-1.2,all,signoff,0.9,0.0,2.0,42,0,3255,make signoff --release from a clean checkout of b4c8465 (8 threads 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN both levels (bench corr_align) and flat hold -7.28 ps; hand-off of both grades written
+tb-01,dpd_top,bench,,,,,,,testbench mended (corr_align drops from CMD_STAMP; reset_dsp held reset in ns): 96 of 96 runs pass at 0.60/0.6781/0.8138/1.0 ns on the RTL and ECO 1; survivors unchanged
+g2-top-02/attempt7,dpd_top_grade2,eco,,,-10.2,,,,attempt 7 rebuilt: partition pin buffers at the tree stage; +638 hold buffers at global route; routed top mean 5 ps earlier; feedback hold -11.9 ps at ECO start (FF)
+g2-top-02/attempt8,dpd_top_grade2,eco,1.6,0.0,-9.6,,,,tree balanced on the partitions' mean insertion: lead 2.4 ps SS but 10.6 ps FF; tree 17 to 20 ps longer; flat hold -17.1 ps FF (router extraction)
+g2-top-02/attempt9,dpd_top_grade2,eco,1.5,0.0,-11.7,,,,BUFx24/BUFx16f tree drivers and clock wires from M5: feedback inputs short of hold at the top alone
+g2-top-02/closing,dpd_top_grade2,eco,,,,,,,port-path ECO at 693/705/720 ps on attempt 6: flat hold -7.13/-7.09/-7.19 ps FF; the ECO cannot pad the feedback inputs
+g2-top-02/attempt10,dpd_top_grade2,eco,1.6,0.0,1.4,,,,partition clock pins levelled in an ECO pass (BUFx4_R/BUFx3_SL/BUFx2_SL/none): lead -0.9 ps SS 1.5 ps FF; flat +0.38 ps setup SS +0.03 ps hold FF
+g2-ch-02,dpd_channel_grade2,signoff,18.0,0.0,10.0,,0,4208,grade 2 partition with the mended testbench and the release bars: SIGNOFF PASS
+g2-top-03,dpd_top_grade2,signoff,1.9,0.0,2.0,,0,3250,grade 2 top after the two-pass port-path ECO (partition clock pins; BUFx8 feedback leaves): SIGNOFF PASS (--record); flat +1.87 ps setup SS +0.52 ps hold FF; own checks pass
