@@ -633,23 +633,31 @@ interleaves four sub-DACs at 5.89824 GS/s. It has the function of release
 supply grid, so the sections above hold for it except where this section
 gives other figures. Its views come from ``make GRADE=2 handoff-views`` into
 ``build/grade2/handoff``, with the same file names as grade 1. The figures
-below are from the grade 2 sign-off runs g2-ch-01 and g2-top-01.
+below are from the grade 2 sign-off runs g2-ch-02 and g2-top-03 and the
+own checks on the same layouts.
 
 Clock
 -----
 
-The partition's clock insertion delay, from its timing views, is listed
-below.
+The partition's clock insertion delay, from its timing views, and its
+registers' mean clock arrival, from its clock table, are listed below.
 
 .. include:: dpd_channel_clock_grade2.rst
 
-The partition's registers sit at a mean of 161.1 ps at SS, 118.9 ps at TT
-and 94.6 ps at FF, with 11.2 ps of skew. The top's tree is built of SLVT
-buffers in grade 2. The top's registers are clocked at a mean of 525.3 ps
-after the edge at the ``dsp_clk`` pin at SS, 414.4 ps at TT and 352.7 ps at
-FF, with 22.5 ps of clock skew and 8.5 ps of port-register skew against a
-window of 33.9 ps (5% of the period). The partitions' registers lie 11 to
-16 ps ahead of the top's own (section `Open items of grade 2`_).
+The top's tree is built of SLVT buffers in grade 2. Its tree stage starts
+each partition's branch early by the view's longest clock path, which would
+leave the partitions' registers 11 to 16 ps ahead of the top's own. The
+port-path ECO therefore puts a buffer at three of the four partition clock
+pins (``u_ch0`` BUFx4_ASAP7_75t_R, ``u_ch1`` BUFx3_ASAP7_75t_SL, ``u_ch2``
+BUFx2_ASAP7_75t_SL, ``u_ch3`` none), chosen on the partitions' mean arrival,
+so that the partitions' registers sit at a mean of 526.2 ps at SS and
+351.1 ps at FF against the top's 525.3 ps and 352.7 ps. A subsystem that
+places the partition itself should likewise balance its clock pin on the
+mean arrival above, not on the longest path of the view. The top has 24.3 ps
+of clock skew and 10.3 ps of port-register skew against a window of 33.9 ps
+(5% of the period). The leaf buffers of the feedback capture registers are
+BUFx8_ASAP7_75t_SL, one size above the tree's, which clocks those registers
+a little earlier and widens the feedback inputs' window.
 
 Port timing
 -----------
@@ -703,7 +711,7 @@ they are estimates.
      - 0.610%
      - 0.8%
    * - Top, partitions as abstracts, fed at the bumps
-     - workload, 140.72 mW, each partition 30 mW at its pads
+     - workload, 140.71 mW, each partition 30 mW at its pads
      - 1.108%
      - 0.899%
      - 1.6%
@@ -713,13 +721,13 @@ they are estimates.
      - 1.63%
      - 3.0%
 
-Open items of grade 2
----------------------
+Margins of grade 2
+------------------
 
-Grade 2 is not signed off. The testbench's run ``corr_align`` schedules a
-drop of ``smp_valid`` after two register reads on cfg_clk, which take more
-than its 256-cycle window below a ``dsp_clk`` period of 0.77 ns, so the run
-stops on its own check at 678.1 ps. The feedback inputs (``fb_*``) meet
-their 440 ps budget at the top alone, with under 2 ps to spare, but miss
-hold by 7.3 ps at FF in the flat timing of both levels, whose mean clock
-arrival the partitions' earlier registers pull 11 to 16 ps forward.
+Grade 2 is signed off at both levels. The feedback inputs (``fb_*``) meet
+their 440 ps budget at 678.1 ps with the least margin of any port: +1.9 ps
+of setup at SS and +2.0 ps of hold at FF at the top alone, and +1.87 ps and
++0.52 ps in the flat timing of both levels. Their window stays open only
+while the partitions' registers sit within about a picosecond of the top's
+mean arrival, which the partition clock buffers above set. A change of the
+partition's clock tree needs the top's port-path ECO run again.

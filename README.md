@@ -20,24 +20,23 @@ the south strip with the correlator under u_ch1.
 
 ## Status
 
-Release 1.2 (commit `b4c8465`) holds both speed grades. Grade 1 (1.2288 GHz)
-is signed off again at both levels and in both ECO configurations by
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout, with the same
-figures as release 1.1 (runs/release-1.2). Grade 2 (1.47456 GHz) is built,
-checked and handed off in the same run, but it is not signed off: see
-Speed grade 2 below. `make signoff` therefore exits non-zero.
+Both speed grades are signed off at both levels. Grade 2 (1.47456 GHz)
+gives SIGNOFF PASS with the release bars at `dpd_channel_grade2` and
+`dpd_top_grade2`, and every check of the project's own passes on its
+layouts, the flat timing of both levels included (runs g2-ch-02 and
+g2-top-03, section Speed grade 2). The testbench now schedules its capture
+drops from CMD_STAMP, so it applies the same stimulus at any `dsp_clk`
+period (runs/tb-01), and the top's port-path ECO levels the partitions'
+registers with the top's (runs/g2-top-02). Grade 1 (1.2288 GHz) is
+unchanged. The release table names the clean-checkout run that signs off
+each release.
 
 Release 1.1 is signed off at both levels and in both ECO configurations.
 It is release 1.0 with the corrections of its hand-off and ECO 1, which
 adds the saturation flags Y_CLIP and D_CLIP to each channel's STATUS as a
-functional ECO of the routed 1.0 partition. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit `00ca397`, on 8
-threads, rebuilt both levels of 1.0 to GDS, applied the ECO, and gave
-SIGNOFF PASS with the release bars at `dpd_channel`, `dpd_top`,
-`dpd_channel_eco1` and `dpd_top_eco1`, every figure within 2% of those
-recorded, and every check of the project's own passed on 1.0 and again on
-the ECO's netlists (81.7 min, runs/release-1.1). The figures below are
-those of release 1.1 from that run unless the last column names another.
+functional ECO of the routed 1.0 partition. The grade 1 figures below are
+those of release 1.1 (runs/release-1.1), which releases 1.2 and 1.3
+repeat.
 
 Each release is named by its commit, as below.
 
@@ -45,7 +44,7 @@ Each release is named by its commit, as below.
 |---|---|---|---|
 | 1.0 | `0a0018f` | first release | runs/release-1.0 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 37.9 min) |
 | 1.1 | `00ca397` | supply pins of the top only on M9 under the bumps (runs/top-pins-01); scan shift on two clocks, read data in the reset X-check, stuck-at faults and two seeds in the netlist BIST (runs/checks-02); ECO 1, saturation flags in the channel STATUS (runs/eco1-01) | runs/release-1.1 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 81.7 min) |
-| 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN (see below); own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
+| 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN; own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,30 +76,34 @@ implementation of both levels with grade 1's outlines, pins, pin order, bump
 map and supply grid (`make GRADE=2 ...`, into `build/grade2`). Its limits are
 grade 1's with the `dsp_clk` period and setup uncertainty changed
 (`signoff/*_grade2.limits.toml`, Design Specification, section Speed grade 2).
-It is **not signed off**: both configurations end SIGNOFF OPEN, every check
-of the layout passing, on the locked testbench's run `corr_align`, which
-stops on its own schedule check below a period of 0.77 ns, and the flat
-timing misses hold on the feedback inputs. The figures below come from the
-sign-off runs g2-ch-01 and g2-top-01 and the own checks run on the same
-layouts, built from the files of commit `aa8f98a`.
+The figures below come from the sign-off runs g2-ch-02 (partition, with the
+release bars) and g2-top-03 (top, whole run with `--record`) and the own
+checks on the same layouts, built from the files of commit `926c49b`.
 
 | Target | Grade 2 | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C with 5% OCV, func and shift | slack 0 or more at 678.1 ps, 20.4 ps uncertainty | partition +18.0 ps, top +0.9 ps, flat +15.6 ps | g2-ch-01, g2-top-01 |
-| Hold at SS, TT and FF, both modes | slack 0 or more | partition +10.0 ps, top +2.0 ps (FF); **flat -7.3 ps (FF), feedback inputs, open** | g2-ch-01, g2-top-01 |
-| Static IR drop at workload power | partition 0.8%, top 1.6% | 0.610% (29.54 mW), 1.108% (140.72 mW, partitions at 30 mW) | g2-ch-01, g2-top-01 |
-| Flat static IR drop at 1.25 x workload, SRAMs 3 / 1.5 mW | 3% per rail | 1.63% (VSS), 1.59% (VDD), 152.90 mW | g2-top-01 |
-| SLVT share | 35% of cells or less | 12.4% (partition), 30.5% (top) | g2-top-01 |
-| Latency, throughput, correlation time | 12 cycles on all channels, 4 samples per clock, 4,200 clocks | 12, 4, 4,102 (workload at 0.6781 ns) | g2-ch-01 |
-| Outline, pins, pin order | those of grade 1 | same outlines, same partition and top pin tables, same grid (grid note column) | g2-top-01 |
-| Sign-off | SIGNOFF PASS of both configurations and every own check | **OPEN** on the testbench run `corr_align`; floorplan checks, scan shift, reset X-check, BIST, flat IR pass; flat timing misses hold | g2-ch-01, g2-top-01 |
+| Setup at SS 0.63 V 100 C with 5% OCV, func and shift | slack 0 or more at 678.1 ps, 20.4 ps uncertainty | partition +18.0 ps, top +1.9 ps, flat +1.87 ps | g2-ch-02, g2-top-03, flat timing |
+| Hold at SS, TT and FF, both modes | slack 0 or more | partition +10.0 ps, top +2.0 ps, flat +0.52 ps (FF) | g2-ch-02, g2-top-03, flat timing |
+| Static IR drop at workload power | partition 0.8%, top 1.6% | 0.610% (29.54 mW), 1.108% (140.71 mW, partitions at 30 mW) | g2-ch-02, g2-top-03 |
+| Flat static IR drop at 1.25 x workload, SRAMs 3 / 1.5 mW | 3% per rail | 1.63% (VSS), 1.59% (VDD), 152.90 mW | flat IR |
+| SLVT share | 35% of cells or less | 12.4% (partition), 31.0% (top) | Vt share check |
+| Top clock and port-register skew | port skew 33.9 ps (5% of the period) | 24.3 ps clock, 10.3 ps port | g2-top-03 |
+| Latency, throughput, correlation time | 12 cycles on all channels, 4 samples per clock, 4,200 clocks | 12, 4, 4,102 (workload at 0.6781 ns) | g2-ch-02 |
+| Outline, pins, pin order | those of grade 1 | same outlines, same partition and top pin tables, same grid (grid note column) | g2-top-03 |
+| Sign-off | SIGNOFF PASS of both configurations and every own check | SIGNOFF PASS at both levels; floorplan checks, scan shift, reset X-check, BIST, Vt share, flat timing and flat IR pass | g2-ch-02, g2-top-03 |
 
 The partition closed at 678.1 ps with grade 1's settings: 68 endpoints in
 the lane multiplier and sum stages missed by 41 ps at placement, and the
 repair after the clock tree closed them. The top needed a port-path ECO on
-its routed database (`flow/grade2/dpd_top/eco_ports.tcl`), which times the
-top on sign-off's extraction and trims the DAC codes' hold buffers, repairs
-hold and tunes the feedback inputs, and SLVT buffers in its clock tree.
+its routed database (`flow/grade2/dpd_top/eco_ports.tcl`), run in two
+passes. The first puts a buffer at three of the four partition clock pins,
+which levels the partitions' registers with the top's (their mean lead fell
+from 16.3 to -0.9 ps at SS and from 11.0 to 1.5 ps at FF). The second
+times the top on sign-off's extraction, trims the DAC codes' hold buffers,
+repairs hold, slew and load, sizes the feedback capture registers' leaf
+buffers and tunes the feedback inputs. The feedback inputs keep the least
+margin of any port, about 2 ps at the top alone and under 2 ps in the flat
+timing (runs/g2-top-01, runs/g2-top-02).
 
 ### Closed
 
@@ -135,24 +138,27 @@ hold and tunes the feedback inputs, and SLVT buffers in its clock tree.
   X-check holds `reg_rdata` and `rb_rdata` at 0, not only known; the netlist
   edits of `tests/cases/` reach the partition netlists through make
   (`CHANNEL_NETLIST_EDIT`). Each was seen to fail on its bad inputs.
+- Grade 2 (release 1.3): the testbench's capture drops are scheduled from
+  CMD_STAMP before the STATUS read, and `reset_dsp` holds its reset for a
+  time, not a cycle count, so the twelve runs pass at 0.60, 0.6781, 0.8138
+  and 1.0 ns on the RTL and the ECO 1 copy (runs/tb-01, review A-5, A-6);
+  the schedule check fails on a bad input in CI. The flat hold of the
+  feedback inputs was worked at its cause: the partitions' registers are
+  levelled with the top's by buffers at their clock pins, placed by the
+  port-path ECO on the routed top after attempts at the tree stage lost
+  the inputs' window (runs/g2-top-02).
 - The top's figures in `runs/signoff.csv` were renewed with `--record`
   after top-pins-01 moved them (whole run, SIGNOFF PASS, setup +36.3 ps,
   hold +12.4 ps, runs/top-record-01).
 
 ### Open
 
-- Grade 2 is not signed off (section Speed grade 2). The locked testbench's
-  run `corr_align` schedules a `smp_valid` drop after two register reads on
-  cfg_clk, which take more than its 256-cycle window below 0.77 ns; at
-  0.6781 ns it stops on its own check ("scheduled too late") at both levels,
-  which also stops coverage and mutants and fails that run in gatesim
-  (runs/g2-ch-01, section 4). Every other run passes at 0.6781 ns.
-- Grade 2's flat timing misses hold by 7.3 ps at FF on the feedback inputs:
-  their window at 678.1 ps is some 45 ps, the partitions' registers lie 11
-  to 16 ps ahead of the top's, and seven attempts are recorded
-  (runs/g2-top-01). By estimate, not run, the top closes flat at about
-  693 ps. The grade 2 top alone meets setup and hold with under 2 ps to
-  spare.
+- Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
+  setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
+  flat timing. The port-path ECO's target for the partitions' lead rests
+  on a measured difference of about 4 ps between its session's timer and
+  the flat timing, and a trunk of its own from the west clock pin, which
+  would widen the inputs' window, was not built (runs/g2-top-02).
 - The top's global route ends 42 tracks over the router's reserve on 41
   scattered edges (15% of M4 to M7 and 25% of M2 and M3 held back), with
   no edge short of tracks and nothing in the channels; detailed routing is
@@ -233,7 +239,9 @@ command.
 | `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`) and the hand-off views of both grades; it exits non-zero while grade 2 has a failing own check |
 | `make GRADE=2 LEVEL=dpd_channel final channel-views` | grade 2 partition to GDS and its views, in `build/grade2` |
 | `make GRADE=2 LEVEL=dpd_top final views` | grade 2 top to GDS, with its port-path ECO (`top-eco`) |
-| `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each (without the release bars, which admit no open row) and the own checks |
+| `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each and the own checks |
+| `make GRADE=2 closing-clock CLOSING_PERIOD=693.0` | the grade 2 top's port-path ECO and the flat timing at another `dsp_clk` period, in `build/grade2/closing` |
+| `make bench-case BENCH_EDIT=tests/cases/NAME.sed` | one testbench run on a copy of the bench edited by a bad input, which must fail |
 | `make GRADE=2 handoff-views` | grade 2's hand-off views in `build/grade2/handoff` |
 | `make eco1-source` | the 1.0 sources copied to `build/eco1/src` with the patches of `eco/` applied |
 | `make eco1-views` | ECO 1 on the routed 1.0 partition: synthesis of the patched RTL, cone copy, incremental route, final stage and views |
