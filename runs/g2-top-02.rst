@@ -336,6 +336,40 @@ signoff``) and passed.
      - 3,250.4 um2
      - -
 
+The paths across the partition boundary move with the partitions' clocks.
+The flat timing's worst path into and out of each partition is listed
+below for release 1.2, attempt 8 (router extraction, estimate) and
+g2-top-03. Into a partition the worst setup is a sample input (``smp_*``,
+the feedthrough to the lane registers) and the worst hold a sample valid or
+scan input. Out of it the worst setup is a DAC code, a capture word to the
+correlator (``cap_rdata``) or register read data (``rb_rdata``), and the
+worst hold a DAC code or register read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Worst path, u_ch0 / u_ch1 / u_ch2 / u_ch3 (ps)
+     - Release 1.2
+     - Attempt 8
+     - g2-top-03
+   * - Into, setup at SS
+     - 40.8 / 53.0 / 46.0 / 28.3
+     - 45.0 / 32.1 / 48.2 / 54.4
+     - 44.1 / 33.3 / 17.2 / 14.3
+   * - Into, hold at FF
+     - 18.0 / 13.0 / 12.4 / 13.4
+     - 19.4 / 10.5 / 10.0 / 9.9
+     - 16.3 / 12.5 / 12.2 / 21.3
+   * - Out of, setup at SS
+     - 45.8 / 55.3 / 43.6 / 60.9
+     - 7.6 (cap_rdata) / 71.2 / 66.9 / 6.1 (rb_rdata)
+     - 54.6 (cap_rdata) / 59.4 / 52.4 / 76.8
+   * - Out of, hold at FF
+     - 61.3 / 64.0 / 69.9 / 77.9
+     - 45.4 (rb_rdata) / 62.7 / 70.6 / 69.3
+     - 57.0 / 64.2 / 76.0 / 69.5
+
 9. Not run, and weaknesses
 ==========================
 
