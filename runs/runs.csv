@@ -78,3 +78,4 @@ g2-top-02/closing,dpd_top_grade2,eco,,,,,,,port-path ECO at 693/705/720 ps on at
 g2-top-02/attempt10,dpd_top_grade2,eco,1.6,0.0,1.4,,,,partition clock pins levelled in an ECO pass (BUFx4_R/BUFx3_SL/BUFx2_SL/none): lead -0.9 ps SS 1.5 ps FF; flat +0.38 ps setup SS +0.03 ps hold FF
 g2-ch-02,dpd_channel_grade2,signoff,18.0,0.0,10.0,,0,4208,grade 2 partition with the mended testbench and the release bars: SIGNOFF PASS
 g2-top-03,dpd_top_grade2,signoff,1.9,0.0,2.0,,0,3250,grade 2 top after the two-pass port-path ECO (partition clock pins; BUFx8 feedback leaves): SIGNOFF PASS (--record); flat +1.87 ps setup SS +0.52 ps hold FF; own checks pass
+release-1.3,all,signoff,1.9,0.0,2.0,42,0,3250,make signoff --release from a clean checkout of 10a12b1 beside the locked files (8 threads 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written

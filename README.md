@@ -28,8 +28,8 @@ g2-top-03, section Speed grade 2). The testbench now schedules its capture
 drops from CMD_STAMP, so it applies the same stimulus at any `dsp_clk`
 period (runs/tb-01), and the top's port-path ECO levels the partitions'
 registers with the top's (runs/g2-top-02). Grade 1 (1.2288 GHz) is
-unchanged. The release table names the clean-checkout run that signs off
-each release.
+unchanged. Release 1.3 (commit `10a12b1`) signs off both grades from a
+clean checkout in one run (runs/release-1.3).
 
 Release 1.1 is signed off at both levels and in both ECO configurations.
 It is release 1.0 with the corrections of its hand-off and ECO 1, which
@@ -45,6 +45,7 @@ Each release is named by its commit, as below.
 | 1.0 | `0a0018f` | first release | runs/release-1.0 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 37.9 min) |
 | 1.1 | `00ca397` | supply pins of the top only on M9 under the bumps (runs/top-pins-01); scan shift on two clocks, read data in the reset X-check, stuck-at faults and two seeds in the netlist BIST (runs/checks-02); ECO 1, saturation flags in the channel STATUS (runs/eco1-01) | runs/release-1.1 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 81.7 min) |
 | 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN; own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
+| 1.3 | `10a12b1` | testbench schedules at any clock ratio (runs/tb-01, review A-5, A-6); grade 2 top: partition clock pins levelled and feedback capture leaves sized by the port-path ECO, flat timing met (runs/g2-top-02); partition clock table with the registers' mean arrival | runs/release-1.3 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,7 +79,9 @@ grade 1's with the `dsp_clk` period and setup uncertainty changed
 (`signoff/*_grade2.limits.toml`, Design Specification, section Speed grade 2).
 The figures below come from the sign-off runs g2-ch-02 (partition, with the
 release bars) and g2-top-03 (top, whole run with `--record`) and the own
-checks on the same layouts, built from the files of commit `926c49b`.
+checks on the same layouts, built from the files of commit `926c49b`;
+release 1.3 (commit `10a12b1`, runs/release-1.3) repeated every one of them
+with the release bars.
 
 | Target | Grade 2 | Measured | Run |
 |---|---|---|---|
