@@ -23,6 +23,7 @@ include mk/grade2.mk
 -include mk/eco.mk
 -include mk/verify.mk
 -include mk/handoff.mk
+-include mk/breakdown.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps

@@ -79,3 +79,5 @@ g2-top-02/attempt10,dpd_top_grade2,eco,1.6,0.0,1.4,,,,partition clock pins level
 g2-ch-02,dpd_channel_grade2,signoff,18.0,0.0,10.0,,0,4208,grade 2 partition with the mended testbench and the release bars: SIGNOFF PASS
 g2-top-03,dpd_top_grade2,signoff,1.9,0.0,2.0,,0,3250,grade 2 top after the two-pass port-path ECO (partition clock pins; BUFx8 feedback leaves): SIGNOFF PASS (--record); flat +1.87 ps setup SS +0.52 ps hold FF; own checks pass
 release-1.3,all,signoff,1.9,0.0,2.0,42,0,3250,make signoff --release from a clean checkout of 10a12b1 beside the locked files (8 threads 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written
+revb-01/ch,dpd_channel_eco1,breakdown,,,,,,3953,release 1.1 partition by class: 1981 hold buffers (158.4 um2 0.260 mW) of 26218 cells; 1046 of 1074 scan shift buffers on paths meeting +3 ps without them; standard cells 16.853 mW
+revb-01/top,dpd_top_eco1,breakdown,,,,,,3047,release 1.1 top by class: 1326 hold buffers (103.7 um2 0.569 mW); 445 DAC code feedthrough buffers on paths meeting +41.8 ps without them; 4684 repair buffers (412.2 um2); standard cells 6.890 mW
