@@ -218,3 +218,25 @@ ifneq ($(GRADE),2)
 	$(MAKE) --no-print-directory eco1-views eco1-top
 endif
 	$(MAKE) --no-print-directory handoff-views
+
+# ---------------------------------------------------------------------------
+# Failing case of the hand-off writer
+# ---------------------------------------------------------------------------
+
+# The writer must stop when a view cannot be written: the partition's
+# parasitics are sent to a folder that does not exist, and the run must
+# fail with the writer's own message.
+HANDOFF_CASE_DIR  = $(BUILD_ROOT)/handoff_case
+HANDOFF_CASE_DEF ?= $(CHANNEL_VIEWS)/dpd_channel.def
+.PHONY: handoff-write-case
+handoff-write-case: $(HANDOFF_CASE_DEF)
+	rm -rf $(HANDOFF_CASE_DIR)
+	mkdir -p $(HANDOFF_CASE_DIR)
+	if $(call flow_script,$(dpd_channel_CONFIG),$(HANDOFF_CASE_DIR)/work,$(dpd_channel_NETLIST),$(dpd_channel_FLOW_SDC),flow/write_handoff.tcl,handoff_case) \
+	     HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $<) HANDOFF_DIR=$(abspath $(HANDOFF_CASE_DIR))/missing \
+	     HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad) > $(HANDOFF_CASE_DIR)/case.log 2>&1; then \
+	  echo "HANDOFF CASE FAIL: the writer passed without writing its view"; exit 1; \
+	fi
+	grep -h 'FLW-096[12]' $(HANDOFF_CASE_DIR)/work/logs/asap7/dpd_channel/base/handoff_case.log \
+	  || { echo "HANDOFF CASE FAIL: the writer failed without its own message"; exit 1; }
+	echo "HANDOFF CASE PASS: the writer stopped on a view it could not write"
