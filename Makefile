@@ -24,6 +24,7 @@ include mk/grade2.mk
 -include mk/verify.mk
 -include mk/handoff.mk
 -include mk/breakdown.mk
+-include mk/spares.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
