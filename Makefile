@@ -4,10 +4,14 @@
 
 LEVEL      ?= dpd_channel
 # Speed grade: 1 is 1.2288 GHz (releases 1.0 and 1.1), 2 is 1.47456 GHz,
-# whose builds go to a folder of their own (mk/grade2.mk).
+# whose builds go to a folder of their own (mk/grade2.mk), and revb is
+# grade 1's revision B (mk/revb.mk).
 GRADE      ?= 1
 ifeq ($(GRADE),2)
 BUILD_ROOT ?= build/grade2
+endif
+ifeq ($(GRADE),revb)
+BUILD_ROOT ?= build/revb
 endif
 BUILD_ROOT ?= build
 FLOW_HOME  ?= /opt/orfs/flow
@@ -20,6 +24,7 @@ include tools/tools.mk
 include flow/dpd_channel/dpd_channel.mk
 -include flow/dpd_top/dpd_top.mk
 include mk/grade2.mk
+include mk/revb.mk
 -include mk/eco.mk
 -include mk/verify.mk
 -include mk/handoff.mk

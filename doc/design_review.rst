@@ -435,3 +435,95 @@ the design, and are listed below.
      - The reset is 130 ns long at every period (160 cycles at 0.8138 ns,
        as before).
      - ``reset_dsp`` at 0.60 to 1.0 ns; runs/tb-01
+
+Revision B recovery plan
+========================
+
+The recovery plan of grade 1's revision B (runs/revb-01, section 5) was read
+against the requirements and the budgets by a reviewer who had no part in
+it. Each fault shown is listed below with the run that is to cover it.
+Rows whose run is named "open" are not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B-1
+     - The hold ECO repairs to +6 ps on the partition alone. Release 1.1
+       read +11.95 ps of partition hold alone and +7.59 ps flat, on a
+       partition input (``scan_in[7]`` to ``u_ch1`` shadow SI), so an input
+       repaired to +6 ps would read about +1.6 ps flat.
+     - high
+     - Partition input paths get a margin of the flat loss plus the target
+       (about 11 ps), and revision B is accepted on the flat timing.
+     - open: flat timing of revision B
+   * - B-2
+     - The plan's top figures rest on a revision B top flow and ECO that
+       the plan did not yet hold.
+     - high
+     - flow/revb/dpd_top and the top's hold ECO, with margins that allow
+       for the partitions' lead over the top's mean arrival.
+     - open: first revision B top run
+   * - B-3
+     - The ECO does no downsizing and the clock-gate patch keeps the enable
+       multiplexers, so the area reaches some 3,837 um2 at the partition
+       (target 3,755.0) and 2,975 um2 at the top (target 2,894.7). The
+       unreachable hold branches also cost coverage and leave mutants.
+     - high
+     - Area recovery on extracted wires in the ECO; the gated groups lose
+       their inner enables where scan capture allows it.
+     - open
+   * - B-4
+     - The expected hold buffer counts were taken at a +3 ps target, while
+       the ECO trims to 9 ps and repairs to 6 ps; the table's own column
+       sums to 606, not 500, for the partition.
+     - medium
+     - The expectation follows the run's own margins.
+     - revision B partition run (661 hold buffers), runs/revb-02
+   * - B-5
+     - Nets that lose a hold buffer have no extracted wire during the ECO,
+       so setup is checked against an optimistic load.
+     - medium
+     - Estimate the edited nets after the trim, and read setup at SS again
+       on the new extraction.
+     - sign-off of the ECO's result; runs/revb-02
+   * - B-6
+     - Two chains in series on one path each take the whole room of that
+       path when trimmed.
+     - medium
+     - Time again after each trim, or share the room per path.
+     - open
+   * - B-7
+     - The clock gates move some 1,290 registers behind gate cells,
+       ``cap_rdata`` (port registers, 5% or 30 ps of the mean) and the
+       shadow (1.1's flat worst hold path) among them, and scan hops now
+       cross gate boundaries.
+     - medium
+     - Read these groups' arrival against the mean at SS, TT and FF, and
+       the hops across gates, once the tree stands.
+     - sign-off clocks and port skew of the partition; open for the hops
+   * - B-8
+     - Flat TT hold is a target and the flat run reads SS and FF only.
+     - medium
+     - Add TT to revision B's flat timing.
+     - open
+   * - B-9
+     - Spare cells have tied inputs and unread outputs, and the spare flops
+       have no register in the synthesized netlist; sign-off's structure
+       and equivalence checks may reject them.
+     - medium
+     - Run sign-off on the first revision B netlist with spares.
+     - revision B partition sign-off; runs/revb-02
+   * - B-10
+     - The memory's own leaf loads a net one level nearer the root, which
+       moves every branch below it, and the setup into the memory after
+       the move is not given.
+     - low
+     - Report the skew at the tree and setup at the memory pins at SS
+       before and after the hookup.
+     - open

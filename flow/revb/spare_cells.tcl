@@ -231,8 +231,8 @@ foreach point $points {
   set second [expr { [dict exists $::spare_rows $above] ? $above : $bottom - $::spare_row_height }]
   set row_y [list $bottom $second]
 
-  set tie_net [odb::dbNet_create $block spare_${group}_tie]
-  lappend fixed_nets spare_${group}_tie
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
+  lappend fixed_nets spare_${group}_low
 
   # widths of each row, to centre it
   set row_width {0 0}

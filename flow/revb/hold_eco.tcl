@@ -1,0 +1,315 @@
+# ---------------------------------------------------------------------------
+# hold_eco.tcl   Hold repair of a routed level on extracted wires
+# ---------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env($::env(ECO_SDC_VAR))
+set_propagated_clock [all_clocks]
+if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set trim_target  $::env(ECO_TRIM_HOLD_MARGIN)
+set hold_target  $::env(ECO_HOLD_MARGIN)
+set setup_target $::env(ECO_SETUP_MARGIN)
+
+proc slack_summary { stage } {
+  foreach corner $::env(CORNERS) {
+    puts [format "%-10s %-5s setup WNS %7.1f TNS %9.1f   hold WNS %7.1f TNS %8.1f" $stage $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+slack_summary "start"
+
+# ---------------------------------------------------------------------------
+# Start state
+# ---------------------------------------------------------------------------
+
+proc net_pins { net } {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
+set start_insts [dict create]
+set start_spots [dict create]
+foreach inst [$block getInsts] {
+  dict set start_insts [$inst getName] [[$inst getMaster] getName]
+  dict set start_spots [$inst getName] [$inst getLocation]
+}
+set start_hold 0
+foreach inst [$block getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr start_hold
+  }
+}
+
+if { [env_var_exists_and_non_empty FASTROUTE_TCL] } {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Hold buffers beyond their need
+# ---------------------------------------------------------------------------
+
+# The repairs before routing worked on estimated wires and clock arrivals
+# with a margin, and some chains came out longer than the extracted layout
+# needs. Along each chain, from its driver on, a buffer comes out while the
+# worst hold path through the chain keeps the trim margin at every corner
+# without that buffer's delay. Only single-load links are taken, so a
+# buffer that feeds a branch stays.
+proc is_hold { inst } {
+  return [string match hold* [$inst getName]]
+}
+
+proc pin_of { inst direction } {
+  foreach term [$inst getITerms] {
+    if { ($direction eq "in" && [$term isInputSignal]) || ($direction eq "out" && [$term isOutputSignal]) } {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc pin_name { term } {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# Delay of each hold buffer along a path, from input pin to output pin
+proc buffer_delays { path } {
+  set delays [dict create]
+  set previous ""
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set arrival [get_property $point arrival]
+    if { [regexp {^(hold[^/]*)/Y$} $name -> inst] && $previous ne "" } {
+      dict set delays $inst [expr { $arrival - $previous }]
+    }
+    set previous $arrival
+  }
+  return $delays
+}
+
+set trimmed {}
+set chains 0
+foreach inst [$block getInsts] {
+  if { ![is_hold $inst] } {
+    continue
+  }
+  set input [pin_of $inst in]
+  set driver ""
+  foreach term [[$input getNet] getITerms] {
+    if { [$term isOutputSignal] } {
+      set driver [$term getInst]
+    }
+  }
+  if { $driver ne "" && [is_hold $driver] } {
+    continue
+  }
+  incr chains
+
+  # The single-load run of hold buffers from the head on
+  set run [list $inst]
+  set current $inst
+  while { 1 } {
+    set net [[pin_of $current out] getNet]
+    set loads [lmap term [$net getITerms] { expr { [$term isInputSignal] ? $term : [continue] } }]
+    if { [llength $loads] != 1 || [llength [$net getBTerms]] || ![is_hold [[lindex $loads 0] getInst]] } {
+      break
+    }
+    set current [[lindex $loads 0] getInst]
+    lappend run $current
+  }
+
+  set head [get_pins [pin_name $input]]
+  set room {}
+  set delays {}
+  foreach corner $::env(CORNERS) {
+    set path [find_timing_paths -path_delay min -through $head -corner $corner]
+    if { ![llength $path] } {
+      set room {}
+      break
+    }
+    lappend room [expr { [get_property $path slack] - $trim_target }]
+    lappend delays [buffer_delays $path]
+  }
+  if { ![llength $room] } {
+    continue
+  }
+  foreach member $run {
+    set name [$member getName]
+    set next_room {}
+    foreach left $room corner_delays $delays {
+      if { ![dict exists $corner_delays $name] } {
+        set left -1
+      } else {
+        set left [expr { $left - [dict get $corner_delays $name] }]
+      }
+      lappend next_room $left
+    }
+    if { [tcl::mathfunc::min {*}$next_room] < 0 } {
+      break
+    }
+    set room $next_room
+    lappend trimmed $name
+  }
+}
+puts "ECO: [llength $trimmed] of $start_hold hold buffers in $chains chains to come out"
+if { [llength $trimmed] } {
+  remove_buffers {*}$trimmed
+}
+slack_summary "trimmed"
+
+# ---------------------------------------------------------------------------
+# Hold
+# ---------------------------------------------------------------------------
+
+# Nets that lost a buffer have no extracted wire now, so the repair times
+# them without one; the trim margin covers that.
+repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
+set slew_margin [expr { [env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0 }]
+set cap_margin  [expr { [env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0 }]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+slack_summary "repaired"
+
+# ---------------------------------------------------------------------------
+# Placement of new cells
+# ---------------------------------------------------------------------------
+
+# Cells that a repair made wider are placed again with the new ones.
+set new_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $start_insts $name] } {
+    lappend new_cells $inst
+  } elseif { [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $start_insts $name]] getWidth] } {
+    lappend new_cells $inst
+  }
+}
+
+# Fill cells around the new cells make room, and every other cell is locked
+# so that the legalizer moves only the new ones.
+set reach_x [expr { round(2.0 * $dbu) }]
+set reach_y [expr { round(0.6 * $dbu) }]
+set spots {}
+foreach inst $new_cells {
+  lappend spots [$inst getLocation]
+}
+set fillers 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach spot $spots {
+    lassign $spot sx sy
+    if { abs($sx - $x) <= $reach_x && abs($sy - $y) <= $reach_y } {
+      odb::dbInst_destroy $inst
+      incr fillers
+      break
+    }
+  }
+}
+
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_cells $inst] < 0 } {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $statuses $name] } {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# A net whose pins changed, or that is new, is routed again, and so is
+# every net of a cell that the legalizer moved.
+set moved_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $start_spots $name] && [dict get $start_spots $name] ne [$inst getLocation] } {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if { $net ne "NULL" && $net ne "" } {
+        dict set moved_nets [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in { POWER GROUND } } {
+    continue
+  }
+  set name [$net getName]
+  if { [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]
+       && ![dict exists $moved_nets $name] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" && $wire ne "" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# ---------------------------------------------------------------------------
+# Fill and record
+# ---------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+set added 0
+foreach inst $new_cells {
+  if { ![dict exists $start_insts [$inst getName]] } {
+    incr added
+  }
+}
+set end_hold 0
+foreach inst [$block getInsts] {
+  if { [string match hold* [$inst getName]] } {
+    incr end_hold
+  }
+}
+puts [format "ECO summary: %d hold buffers removed, %d cells added, %d placed again, %d nets routed, %d fill cells replaced, hold buffers %d -> %d" \
+  [llength $trimmed] $added [expr { [llength $new_cells] - $added }] $rerouted $fillers $start_hold $end_hold]
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

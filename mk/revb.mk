@@ -1,0 +1,166 @@
+# ---------------------------------------------------------------------------
+# revb.mk   Grade 1 revision B: the release 1.1 function, new layout
+# ---------------------------------------------------------------------------
+# make GRADE=revb LEVEL=dpd_channel place | final | channel-views ...
+#
+# Revision B implements the release 1.1 function again at grade 1's dsp_clk
+# period of 813.8 ps, with grade 1's constraints, limits, outlines, pins,
+# pin order, bump map and grid. Its sources are the 1.0 sources with the
+# patches of eco/ and revb/ applied to a copy, its flow settings are files
+# of their own, and its builds go to build/revb. Grade 1's and grade 2's
+# files are read, never changed.
+
+REVB_ROOT    ?= $(if $(filter revb,$(GRADE)),$(BUILD_ROOT),$(BUILD_ROOT)/revb)
+REVB_PATCHES  = $(sort $(wildcard eco/saturation_flags_*.patch)) $(sort $(wildcard revb/*_rtl.patch))
+
+# From another build: make revb-TARGET runs TARGET for revision B.
+revb-%:
+	$(MAKE) --no-print-directory GRADE=revb BUILD_ROOT=$(REVB_ROOT) $*
+
+ifeq ($(GRADE),revb)
+
+# ---------------------------------------------------------------------------
+# Patched sources
+# ---------------------------------------------------------------------------
+
+REVB_SRC = $(BUILD_ROOT)/src
+
+$(BUILD_ROOT)/stamps/source.sum: FORCE
+	$(call content_stamp,$(REVB_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv),source)
+
+$(BUILD_ROOT)/stamps/source.done: $(BUILD_ROOT)/stamps/source.sum
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb model $(REVB_SRC)/
+	for patch in $(REVB_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(REVB_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: source
+source: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+
+REVB_FLOW = flow/revb
+
+dpd_channel_RTL          := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(dpd_channel_RTL))
+dpd_channel_FLOW_SDC     := $(REVB_FLOW)/dpd_channel/flow.sdc
+dpd_channel_CONFIG       := $(REVB_FLOW)/dpd_channel/config.mk
+dpd_channel_CTS_CONFIG   := $(REVB_FLOW)/dpd_channel/closure.mk
+dpd_channel_ROUTE_CONFIG := $(REVB_FLOW)/dpd_channel/closure.mk
+dpd_channel_FINAL_CONFIG := $(REVB_FLOW)/dpd_channel/closure.mk
+
+# Revision B's settings start from grade 1's, which every stage reads too.
+dpd_channel_FLOORPLAN_HOOKS += flow/dpd_channel/config.mk
+dpd_channel_PLACE_HOOKS     += flow/dpd_channel/config.mk $(REVB_FLOW)/post_global_place.tcl \
+                               $(REVB_FLOW)/spare_cells.tcl
+dpd_channel_CTS_HOOKS       += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk \
+                               $(REVB_FLOW)/dpd_channel/cts_repair.tcl
+dpd_channel_ROUTE_HOOKS     += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk
+dpd_channel_FINAL_HOOKS     += flow/dpd_channel/config.mk flow/dpd_channel/closure.mk
+
+$(BUILD_ROOT)/dpd_channel/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Top
+# ---------------------------------------------------------------------------
+
+dpd_top_RTL          := $(patsubst rtl/%,$(REVB_SRC)/rtl/%,$(dpd_top_RTL))
+dpd_top_FLOW_SDC     := $(REVB_FLOW)/dpd_top/flow.sdc
+dpd_top_CONFIG       := $(REVB_FLOW)/dpd_top/config.mk
+dpd_top_CTS_CONFIG   := $(REVB_FLOW)/dpd_top/closure.mk
+dpd_top_ROUTE_CONFIG := $(REVB_FLOW)/dpd_top/closure.mk
+dpd_top_FINAL_CONFIG := $(REVB_FLOW)/dpd_top/closure.mk
+
+dpd_top_FLOORPLAN_HOOKS += flow/dpd_top/config.mk
+dpd_top_PLACE_HOOKS     := $(filter-out $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_stitch.tcl,$(dpd_top_PLACE_HOOKS)) \
+                           flow/dpd_top/config.mk flow/grade2/dpd_top/pins.tcl doc/dpd_top_pins.csv \
+                           $(TOP_FLOW)/scan_stitch.tcl $(REVB_FLOW)/post_global_place.tcl $(REVB_FLOW)/spare_cells.tcl
+dpd_top_CTS_HOOKS       += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+dpd_top_ROUTE_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
+
+$(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
+
+# ---------------------------------------------------------------------------
+# Hold ECO of a routed level
+# ---------------------------------------------------------------------------
+
+# The routed level is extracted as sign-off extracts it, its hold buffers
+# are trimmed and its hold repaired on those parasitics (hold_eco.tcl), and
+# a flow of its own runs the final stage on the result. The level's views
+# then come from that flow.
+REVB_ECO_SCRIPT = $(REVB_FLOW)/hold_eco.tcl
+
+# $(1) level, $(2) SDC variable of its closing settings, $(3) margins
+define revb_hold_eco
+$(1)_ECO         = $(BUILD_ROOT)/$(1)_eco
+$(1)_ECO_RESULTS = $$($(1)_ECO)/flow/results/asap7/$(1)/base
+$(1)_eco_flow    = $$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC))
+
+$$($(1)_ECO)/start/$(1).def: $(BUILD_ROOT)/$(1)/stamps/final.done
+	@mkdir -p $$(@D)
+	$$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC)) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$$(abspath $$($(1)_RESULTS)/6_final.odb) DEF_FILE=$$(abspath $$@)
+
+$$($(1)_ECO)/start/$(1)_nominal.spef: $$($(1)_ECO)/start/$(1).def flow/write_handoff.tcl
+	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),flow/write_handoff.tcl,eco_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$$(abspath $$<) HANDOFF_DIR=$$(abspath $$(@D)) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$$$(command -v openroad)
+
+$$($(1)_ECO)/stamps/layout.sum: FORCE $$($(1)_ECO)/start/$(1)_nominal.spef
+	$$(call content_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/start/$(1)_nominal.spef $(REVB_ECO_SCRIPT) \
+	  $$($(1)_FINAL_CONFIG) $$($(1)_FINAL_HOOKS),$$($(1)_eco_flow) $(3))
+
+$$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
+	rm -rf $$($(1)_ECO)/flow
+	mkdir -p $$($(1)_ECO_RESULTS)
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
+	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),$(REVB_ECO_SCRIPT),6_0_hold_eco) \
+	  ECO_START_ODB=$$(abspath $$($(1)_RESULTS)/6_final.odb) ECO_SPEF=$$(abspath $$($(1)_ECO)/start/$(1)_nominal.spef) \
+	  ECO_SDC_VAR=$(2) $(3)
+	$$($(1)_eco_flow) do-6_final.sdc do-6_report do-gds
+	touch $$@
+
+.PHONY: $(1)-hold-eco
+$(1)-hold-eco: $$($(1)_ECO)/stamps/layout.done
+endef
+
+REVB_CHANNEL_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_CHANNEL_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_CHANNEL_HOLD_MARGIN) \
+                           ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN)
+REVB_CHANNEL_TRIM_MARGIN  ?= 9
+REVB_CHANNEL_HOLD_MARGIN  ?= 6
+REVB_CHANNEL_SETUP_MARGIN ?= 15
+$(eval $(call revb_hold_eco,dpd_channel,CHANNEL_SDC,$(REVB_CHANNEL_ECO_MARGINS)))
+
+# The partition's views come from its ECO flow.
+CHANNEL_ODB  = $(dpd_channel_ECO_RESULTS)/6_final.odb
+CHANNEL_SPEF = $(dpd_channel_ECO_RESULTS)/6_final.spef
+$(CHANNEL_BUILD)/stamps/views.sum: $(dpd_channel_ECO)/stamps/layout.done
+$(CHANNEL_LAYOUT): $(CHANNEL_VIEWS)/dpd_channel.%: $(dpd_channel_ECO)/stamps/layout.done
+	@mkdir -p $(@D)
+	cp $(dpd_channel_ECO_RESULTS)/6_final.$* $@
+
+REVB_TOP_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_TOP_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_TOP_HOLD_MARGIN) \
+                       ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN)
+REVB_TOP_TRIM_MARGIN  ?= 9
+REVB_TOP_HOLD_MARGIN  ?= 6
+REVB_TOP_SETUP_MARGIN ?= 15
+$(eval $(call revb_hold_eco,dpd_top,TOP_SDC,$(REVB_TOP_ECO_MARGINS)))
+
+# The top's views come from its ECO flow.
+$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(dpd_top_ECO)/stamps/layout.done
+	@mkdir -p $(@D)
+	cp $(dpd_top_ECO_RESULTS)/6_final.$* $@
+
+# The own checks read the revision's patched sources.
+VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
+XCHECK_RTL_FILES = $(wildcard $(REVB_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
+                   tb/reset_xcheck_tb.sv
+xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
+
+endif
