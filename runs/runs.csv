@@ -81,3 +81,5 @@ g2-top-03,dpd_top_grade2,signoff,1.9,0.0,2.0,,0,3250,grade 2 top after the two-p
 release-1.3,all,signoff,1.9,0.0,2.0,42,0,3250,make signoff --release from a clean checkout of 10a12b1 beside the locked files (8 threads 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written
 revb-01/ch,dpd_channel_eco1,breakdown,,,,,,3953,release 1.1 partition by class: 1981 hold buffers (158.4 um2 0.260 mW) of 26218 cells; 1046 of 1074 scan shift buffers on paths meeting +3 ps without them; standard cells 16.853 mW
 revb-01/top,dpd_top_eco1,breakdown,,,,,,3047,release 1.1 top by class: 1326 hold buffers (103.7 um2 0.569 mW); 445 DAC code feedthrough buffers on paths meeting +41.8 ps without them; 4684 repair buffers (412.2 um2); standard cells 6.890 mW
+revb-02/t1,dpd_channel_revb,eco,,,,,,,revision B partition without clock gates and spares: memory leaf a stage nearer the root (hold TNS at the tree -540 ps FF against -820 in 1.1); 771 hold buffers after global route and 717 after the hold ECO (router extraction estimate)
+revb-02/b1,dpd_channel_revb,signoff,13.6,0.0,8.5,,0,3853,revision B partition with nine clock gates a channel and 24 spare groups: 661 hold buffers (1.1: 1981); standard cells 13.991 mW (-17.0%) and 3852.5 um2 (-2.5%, target -5% missed); IR 0.444%; all checks pass but record before the --record run

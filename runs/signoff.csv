@@ -50,6 +50,23 @@ dpd_channel_grade2,setup_slack_ns,0.018018
 dpd_channel_grade2,synth_cells,25268
 dpd_channel_grade2,timed_endpoints,18960
 dpd_channel_grade2,wire_length_um,125137
+dpd_channel_revb,bench_corr_cycles,4102
+dpd_channel_revb,bench_latency_cycles,12
+dpd_channel_revb,bench_peak_from_ns,3506
+dpd_channel_revb,bench_peak_to_ns,6738
+dpd_channel_revb,bench_samples_per_clock,4
+dpd_channel_revb,cell_area_um2,3880.54
+dpd_channel_revb,core_area_um2,12515.3
+dpd_channel_revb,die_area_um2,14192.8
+dpd_channel_revb,excepted_endpoints,0
+dpd_channel_revb,exceptions,4
+dpd_channel_revb,hold_slack_ns,0.008521
+dpd_channel_revb,period_ns,0.8138
+dpd_channel_revb,power_mw,20.8925
+dpd_channel_revb,setup_slack_ns,0.013635
+dpd_channel_revb,synth_cells,23228
+dpd_channel_revb,timed_endpoints,18978
+dpd_channel_revb,wire_length_um,120930
 dpd_top,bench_corr_cycles,4102
 dpd_top,bench_latency_cycles,12
 dpd_top,bench_peak_from_ns,3506

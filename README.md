@@ -38,6 +38,14 @@ functional ECO of the routed 1.0 partition. The grade 1 figures below are
 those of release 1.1 (runs/release-1.1), which releases 1.2 and 1.3
 repeat.
 
+Grade 1's revision B is in progress: a new layout of the release 1.1
+function at 813.8 ps that is to recover the hold buffers, area and power
+that grade 1 spends (runs/revb-01 gives the breakdown of 1.1 and the plan,
+runs/revb-02 the first partition layouts). Its partition gives SIGNOFF
+PASS without the release bars; its top has not been built, so revision B
+is not signed off and not released, and 1.0 with ECO 1 stays grade 1's
+hand-off.
+
 Each release is named by its commit, as below.
 
 | Release | Commit | Change | Signed off by |
@@ -156,6 +164,18 @@ timing (runs/g2-top-01, runs/g2-top-02).
 
 ### Open
 
+- Grade 1 revision B (`make GRADE=revb`, build/revb). The partition is
+  built through the hold ECO with the clock-gate patch and spare cells, and
+  gives SIGNOFF PASS at `dpd_channel_revb` without the release bars
+  (runs/revb-02, b1, built from commit `35c7752`):
+  661 hold buffers against 1.1's 1,981, standard-cell power 13.991 mW
+  against 16.853 mW (-17.0%), setup +13.6 ps at SS, hold +8.5 ps at FF.
+  Its standard-cell area is 3,852.5 um2 against 3,952.6 um2 (-2.5%), short
+  of the -5% target. The top of revision B has not been built, so the top's
+  figures, the flat timing and flat IR drop and the own checks of the
+  revision are open, as are review findings B-1 to B-10
+  (doc/design_review.rst). Release 1.4 has not been run.
+
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
@@ -218,8 +238,9 @@ report, a review or a failing test.
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO |
-| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR; generators of the datasheet tables |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO |
+| `revb/` | RTL patch of grade 1 revision B (clock gates), applied to a copy by make |
+| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table (`runs.csv`), recorded sign-off figures and run records |
@@ -244,6 +265,10 @@ command.
 | `make GRADE=2 LEVEL=dpd_top final views` | grade 2 top to GDS, with its port-path ECO (`top-eco`) |
 | `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each and the own checks |
 | `make GRADE=2 closing-clock CLOSING_PERIOD=693.0` | the grade 2 top's port-path ECO and the flat timing at another `dsp_clk` period, in `build/grade2/closing` |
+| `make GRADE=revb LEVEL=dpd_channel final dpd_channel-hold-eco channel-views` | grade 1 revision B partition to GDS, its hold ECO and its views, in `build/revb` (the top: `LEVEL=dpd_top final dpd_top-hold-eco views`) |
+| `make breakdown BREAKDOWN_LEVEL=dpd_channel BREAKDOWN_RUN=build/signoff/dpd_channel_eco1` | cells, area and power of a signed-off level by class, and its hold buffer chains by path class |
+| `make LEVEL=dpd_channel spare-check SPARE_DEF=FILE` | the spare cell check on a DEF (`spare-check-case` runs its failing case) |
+| `make handoff-write-case` | the hand-off writer sent to a missing folder, which must fail |
 | `make bench-case BENCH_EDIT=tests/cases/NAME.sed` | one testbench run on a copy of the bench edited by a bad input, which must fail |
 | `make GRADE=2 handoff-views` | grade 2's hand-off views in `build/grade2/handoff` |
 | `make eco1-source` | the 1.0 sources copied to `build/eco1/src` with the patches of `eco/` applied |
