@@ -41,10 +41,10 @@ repeat.
 Grade 1's revision B is in progress: a new layout of the release 1.1
 function at 813.8 ps that is to recover the hold buffers, area and power
 that grade 1 spends (runs/revb-01 gives the breakdown of 1.1 and the plan,
-runs/revb-02 the first partition layouts). Its partition gives SIGNOFF
-PASS without the release bars; its top has not been built, so revision B
-is not signed off and not released, and 1.0 with ECO 1 stays grade 1's
-hand-off.
+runs/revb-02 and revb-03 the first layouts). Its partition gives SIGNOFF
+PASS without the release bars and its flat timing passes, but the top's
+sign-off and the revision's own checks are open, so revision B is not
+signed off and not released, and 1.0 with ECO 1 stays grade 1's hand-off.
 
 Each release is named by its commit, as below.
 
@@ -164,18 +164,21 @@ timing (runs/g2-top-01, runs/g2-top-02).
 
 ### Open
 
-- Grade 1 revision B (`make GRADE=revb`, build/revb). The partition is
-  built through the hold ECO with the clock-gate patch and spare cells, and
-  gives SIGNOFF PASS at `dpd_channel_revb` without the release bars
-  (runs/revb-02, b1, built from commit `35c7752`):
-  661 hold buffers against 1.1's 1,981, standard-cell power 13.991 mW
-  against 16.853 mW (-17.0%), setup +13.6 ps at SS, hold +8.5 ps at FF.
-  Its standard-cell area is 3,852.5 um2 against 3,952.6 um2 (-2.5%), short
-  of the -5% target. The top of revision B has not been built, so the top's
-  figures, the flat timing and flat IR drop and the own checks of the
-  revision are open, as are review findings B-1 to B-10
-  (doc/design_review.rst). Release 1.4 has not been run.
-
+- Grade 1 revision B (`make GRADE=revb`, build/revb), not yet signed
+  off or released; 1.0 with ECO 1 stays grade 1's hand-off.
+  - Partition (runs/revb-02, b1, from commit `35c7752`): SIGNOFF PASS
+    without the release bars. 661 hold buffers against 1.1's 1,981,
+    standard-cell power 13.991 mW against 16.853 mW (-17.0%), setup
+    +13.6 ps at SS, hold +8.5 ps at FF, IR 0.444%. Its standard-cell area,
+    3,852.5 um2 against 3,952.6 um2 (-2.5%), misses the -5% target.
+  - Top (runs/revb-03, from commit `92a09df`): 652 hold buffers against
+    1,326; area 2,946.5 um2 against 3,047.1 um2 (-3.3%, target -5%
+    missed); power 6.928 mW against 6.890 mW (target -5% missed: the clock
+    tree and repair buffers took more than the hold buffers gave back).
+    Flat timing passes in both modes at SS and FF, +13.63 ps setup and
+    +3.39 ps hold. Its sign-off verdict, the own checks of the revision,
+    the flat IR drop and review findings B-1 to B-10 (doc/design_review.rst)
+    are open. Release 1.4 has not been run.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
