@@ -85,12 +85,16 @@ Flat timing passed in both modes at SS and FF::
     FLAT TIMING PASS (mode shift corner SS)
     FLAT TIMING PASS (mode shift corner FF)
 
-When this record was written, the top's sign-off run had passed lock,
-placement, size, structure, design, equiv, crossings, electrical,
-parasitics, slack, corners, grid, bench, gatesim, coverage, clocks,
-constrained, exceptions, sdc, macros, power, routing, lvs, rtl, ir and
-mutants, with DRC still running; its ``record`` check needs a ``--record``
-run, as the partition's did, so no verdict of the top is claimed here.
+The top's sign-off run passed 28 checks, DRC among them, and failed two::
+
+    FAIL  levels  fail dpd_channel: no run of its own has judged this GDS
+    ERROR record  runs/signoff.csv has no row for dpd_top_revb
+    SIGNOFF FAIL dpd_top_revb (not signed off): 28 passed; failed: levels, record
+
+The partition's GDS was written again when the partition was rebuilt on
+12 threads after its own sign-off run, so that run no longer covers it;
+the partition's sign-off must run again on it, and the top then once with
+``--record``.
 Mutant 109, ``u_coef_bank.marker[8]`` stuck at 1 (the offset coefficients'
 gate enable), is a new survivor of the clock-gate patch (review B-3).
 

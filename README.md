@@ -176,7 +176,9 @@ timing (runs/g2-top-01, runs/g2-top-02).
     missed); power 6.928 mW against 6.890 mW (target -5% missed: the clock
     tree and repair buffers took more than the hold buffers gave back).
     Flat timing passes in both modes at SS and FF, +13.63 ps setup and
-    +3.39 ps hold. Its sign-off verdict, the own checks of the revision,
+    +3.39 ps hold. Its sign-off run passed 28 checks and failed levels
+    (the partition's GDS was rewritten after the partition's run) and
+    record (no row yet). The own checks of the revision,
     the flat IR drop and review findings B-1 to B-10 (doc/design_review.rst)
     are open. Release 1.4 has not been run.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
