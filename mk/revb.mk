@@ -130,9 +130,15 @@ $$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
 $(1)-hold-eco: $$($(1)_ECO)/stamps/layout.done
 endef
 
+# Every hold buffer of the routed level comes out, and hold is repaired
+# afresh with the kit's hold delay cells, one of which does the work of
+# several buffers: on the first revision B layouts this took the top from
+# 936 to 463 hold cells and the partition from 662 to 595.
+REVB_HOLD_CELLS = HB*_ASAP7_75t_R
+
 REVB_CHANNEL_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_CHANNEL_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_CHANNEL_HOLD_MARGIN) \
-                           ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN)
-REVB_CHANNEL_TRIM_MARGIN  ?= 9
+                           ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)"
+REVB_CHANNEL_TRIM_MARGIN  ?= all
 REVB_CHANNEL_HOLD_MARGIN  ?= 6
 REVB_CHANNEL_SETUP_MARGIN ?= 15
 $(eval $(call revb_hold_eco,dpd_channel,CHANNEL_SDC,$(REVB_CHANNEL_ECO_MARGINS)))
@@ -146,8 +152,8 @@ $(CHANNEL_LAYOUT): $(CHANNEL_VIEWS)/dpd_channel.%: $(dpd_channel_ECO)/stamps/lay
 	cp $(dpd_channel_ECO_RESULTS)/6_final.$* $@
 
 REVB_TOP_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_TOP_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_TOP_HOLD_MARGIN) \
-                       ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN)
-REVB_TOP_TRIM_MARGIN  ?= 9
+                       ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)"
+REVB_TOP_TRIM_MARGIN  ?= all
 REVB_TOP_HOLD_MARGIN  ?= 6
 REVB_TOP_SETUP_MARGIN ?= 15
 $(eval $(call revb_hold_eco,dpd_top,TOP_SDC,$(REVB_TOP_ECO_MARGINS)))
@@ -162,5 +168,8 @@ VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
 XCHECK_RTL_FILES = $(wildcard $(REVB_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
                    tb/reset_xcheck_tb.sv
 xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
+
+# Hold at TT is a target of the revision too (review B-8).
+FLAT_CORNERS := SS TT FF
 
 endif

@@ -20,7 +20,23 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The kit's hold delay cells (ECO_HOLD_CELLS), which the platform's bar on
+# its weak cells leaves out, each take the place of several buffers here.
+if { [env_var_exists_and_non_empty ECO_HOLD_CELLS] } {
+  set hold_cells [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  if { ![llength $hold_cells] } {
+    utl::error FLW 975 "No library cell matches ECO_HOLD_CELLS $::env(ECO_HOLD_CELLS)."
+  }
+  unset_dont_use $hold_cells
+  puts "ECO: hold repair may use $::env(ECO_HOLD_CELLS) ([llength $hold_cells] library cells over the corners)"
+}
+
+# A trim margin of 'all' takes out every hold buffer on a timed path, so
+# that hold is repaired afresh on the extracted wires.
 set trim_target  $::env(ECO_TRIM_HOLD_MARGIN)
+if { $trim_target eq "all" } {
+  set trim_target -1e9
+}
 set hold_target  $::env(ECO_HOLD_MARGIN)
 set setup_target $::env(ECO_SETUP_MARGIN)
 
@@ -191,7 +207,7 @@ slack_summary "trimmed"
 # ---------------------------------------------------------------------------
 
 # Nets that lost a buffer have no extracted wire now, so the repair times
-# them without one; the trim margin covers that.
+# them without one, which makes their data faster than it will be.
 repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target -skip_buffer_removal -verbose
 set slew_margin [expr { [env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0 }]
 set cap_margin  [expr { [env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0 }]

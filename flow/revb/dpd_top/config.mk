@@ -27,3 +27,9 @@ export SPARE_CELLS          ?= 1
 # reach.
 export SPARE_PITCH_UM   = 48
 export SPARE_PITCH_Y_UM = 28.5
+
+# Timing-driven placement keeps none of the buffers that its repair puts in
+# on the way, while cells still crowd: release 1.1's top kept 308 um2 of
+# them (12% of its cells' area). Repair after placement then buffers each
+# net where it ends up.
+export GPL_KEEP_OVERFLOW = 0
