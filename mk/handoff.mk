@@ -19,6 +19,12 @@ HANDOFF_CHANNEL_NAME  ?= $(CHANNEL_VIEWS)
 HANDOFF_SDC_TAG       ?= .grade2
 HANDOFF_TITLE         ?= grade 2, written by make GRADE=2 handoff-views
 endif
+# Revision B of grade 1 hands off its own views under grade 1's constraints.
+ifeq ($(GRADE),revb)
+HANDOFF_TOP_NAME      ?= $(TOP_VIEWS)
+HANDOFF_CHANNEL_NAME  ?= $(CHANNEL_VIEWS)
+HANDOFF_TITLE         ?= grade 1 revision B, written by make GRADE=revb handoff-views
+endif
 HANDOFF_SDC_TAG       ?=
 HANDOFF_TITLE         ?= written by make handoff-views
 HANDOFF_TOP_NAME      ?= $(ECO1_TOP)
@@ -36,7 +42,7 @@ CLOCK_INSERTION = doc/dpd_channel_clock.rst
 SCAN_TABLE      = doc/dpd_top_scan.rst
 SRAM_LEFS       = $(foreach sram,fakeram_256x64 fakeram7_128x64,$(ASAP7_DIR)/lef/$(sram).lef)
 
-.PHONY: pin-order grid-note clock-insertion scan-table integration-tables
+.PHONY: pin-order grid-note clock-insertion scan-table spare-tables integration-tables
 
 # Grade 2 keeps grade 1's outlines, pins and bump map, and the datasheet's
 # tables stay those of release 1.1. Only its clock insertion delay gets a
@@ -52,6 +58,27 @@ integration-tables: $(CLOCK_INSERTION)
 
 pin-order grid-note scan-table:
 	@echo "error: $@ writes the tables of release 1.1 in doc/ and is not run for grade 2" >&2; exit 1
+else ifeq ($(GRADE),revb)
+# Revision B keeps grade 1's outlines, pins, bump map and chains' ports; its
+# clock insertion delay and its spare cells get tables of their own.
+CLOCK_INSERTION      = doc/dpd_channel_clock_revb.rst
+CLOCK_INSERTION_ARGS = --target revb-clock-insertion \
+                       $(foreach corner,SS=slow TT=typical FF=fast,--mean $(firstword $(subst =, ,$(corner)))=$(CHANNEL_VIEWS)/dpd_channel_$(lastword $(subst =, ,$(corner))).clock)
+CLOCK_INSERTION_TABLES = $(CHANNEL_CLOCKS)
+SPARE_TABLES         = doc/dpd_channel_spares_revb.rst doc/dpd_top_spares_revb.rst
+
+clock-insertion:    $(CLOCK_INSERTION)
+spare-tables:       $(SPARE_TABLES)
+integration-tables: $(CLOCK_INSERTION) $(SPARE_TABLES)
+
+doc/dpd_channel_spares_revb.rst: $(CHANNEL_VIEWS)/dpd_channel.def verify/spare_cells.py
+	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check SPARE_DEF=$< SPARE_TABLE=$@
+
+doc/dpd_top_spares_revb.rst: $(TOP_VIEWS)/dpd_top.def verify/spare_cells.py
+	$(MAKE) --no-print-directory LEVEL=dpd_top spare-check SPARE_DEF=$< SPARE_TABLE=$@
+
+pin-order grid-note scan-table:
+	@echo "error: $@ writes the tables of release 1.1 in doc/ and is not run for revision B" >&2; exit 1
 else
 pin-order:          $(PIN_ORDER)
 grid-note:          $(GRID_NOTE)

@@ -44,3 +44,11 @@ spare-check-case:
 	@grep -q 'farther than' $(SPARE_WORK)/case.log \
 	  || { echo "SPARE CASE FAIL: the check failed for another reason than reach"; exit 1; }
 	@echo "SPARE CASE PASS: the check failed on $(SPARE_CASE)"
+
+# Both levels' final views and the failing case on the partition, as an own
+# check of the whole sign-off
+.PHONY: spare-checks
+spare-checks:
+	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check SPARE_DEF=$(CHANNEL_VIEWS)/dpd_channel.def
+	$(MAKE) --no-print-directory LEVEL=dpd_top spare-check SPARE_DEF=$(TOP_VIEWS)/dpd_top.def
+	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check-case SPARE_DEF=$(CHANNEL_VIEWS)/dpd_channel.def

@@ -119,7 +119,7 @@ OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_c
 # both ECO configurations, and the own checks again on the ECO's netlists
 # and parasitics. Grade 2 comes after grade 1 in the same way, and the
 # hand-off views of both grades close the chain.
-.PHONY: signoff signoff-grade2 handoff
+.PHONY: signoff signoff-grade2 signoff-revb handoff
 signoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
 	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
@@ -131,7 +131,8 @@ signoff:
 	$(signoff_run) signoff/dpd_top_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco1
 	$(MAKE) --no-print-directory eco1-checks
 	status=0; $(MAKE) --no-print-directory signoff-grade2 || status=1; \
-	$(MAKE) --no-print-directory handoff-views grade2-handoff-views || exit 1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	$(MAKE) --no-print-directory handoff-views grade2-handoff-views revb-handoff-views || exit 1; \
 	exit $$status
 
 # Grade 2 alone, into build/grade2/signoff. Its layout stages take the
@@ -151,6 +152,24 @@ signoff-grade2:
 else
 signoff-grade2:
 	$(MAKE) --no-print-directory grade2-signoff-grade2
+endif
+
+# Revision B of grade 1 alone, into build/revb/signoff, in the same way as
+# grade 2: each level through its hold ECO, then its sign-off run, then
+# every own check of the revision, its spare-cell checks included.
+REVB_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+REVB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks
+
+ifeq ($(GRADE),revb)
+signoff-revb:
+	$(MAKE) --no-print-directory LEVEL=dpd_channel final dpd_channel-hold-eco channel-views
+	$(signoff_run) signoff/dpd_channel_revb.toml $(REVB_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
+	$(MAKE) --no-print-directory LEVEL=dpd_top final dpd_top-hold-eco views
+	$(signoff_run) signoff/dpd_top_revb.toml $(REVB_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
+	$(MAKE) --no-print-directory -k $(REVB_OWN_CHECKS)
+else
+signoff-revb:
+	$(MAKE) --no-print-directory revb-signoff-revb
 endif
 
 # ---------------------------------------------------------------------------
