@@ -136,8 +136,14 @@ endef
 # 936 to 463 hold cells and the partition from 662 to 595.
 REVB_HOLD_CELLS = HB*_ASAP7_75t_R
 
+# SLVT cells with 40 ps of setup slack or more take the LVT cell of the same
+# footprint in the ECO: on the same layouts the SLVT share fell from 8.5% to
+# 4.2% in the partition (release 1.1: 6.4%) and from 14.6% to 3.0% at the top.
+REVB_VT_SLACK = 40
+
 REVB_CHANNEL_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_CHANNEL_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_CHANNEL_HOLD_MARGIN) \
-                           ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)"
+                           ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)" \
+                           ECO_VT_SLACK=$(REVB_VT_SLACK)
 REVB_CHANNEL_TRIM_MARGIN  ?= all
 REVB_CHANNEL_HOLD_MARGIN  ?= 6
 REVB_CHANNEL_SETUP_MARGIN ?= 15
@@ -152,7 +158,8 @@ $(CHANNEL_LAYOUT): $(CHANNEL_VIEWS)/dpd_channel.%: $(dpd_channel_ECO)/stamps/lay
 	cp $(dpd_channel_ECO_RESULTS)/6_final.$* $@
 
 REVB_TOP_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_TOP_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_TOP_HOLD_MARGIN) \
-                       ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)"
+                       ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)" \
+                       ECO_VT_SLACK=$(REVB_VT_SLACK)
 REVB_TOP_TRIM_MARGIN  ?= all
 REVB_TOP_HOLD_MARGIN  ?= 6
 REVB_TOP_SETUP_MARGIN ?= 15

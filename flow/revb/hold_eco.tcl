@@ -215,6 +215,88 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 slack_summary "repaired"
 
 # ---------------------------------------------------------------------------
+# Threshold voltage
+# ---------------------------------------------------------------------------
+
+# An SLVT cell whose worst setup slack is ECO_VT_SLACK or more takes the LVT
+# cell of the same footprint and pins, which needs no new placement or
+# wire. The cells on the worst path go back to SLVT while setup misses the
+# ECO's setup margin. Clock tree cells, hold cells and spare cells keep
+# theirs.
+proc worst_setup_slack { inst } {
+  set worst ""
+  foreach term [$inst getITerms] {
+    if { ![$term isOutputSignal] || [$term getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins [pin_name $term]] slack_max]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+if { [env_var_exists_and_non_empty ECO_VT_SLACK] } {
+  set vt_slack [expr { double($::env(ECO_VT_SLACK)) }]
+  set slow     [lindex $::env(CORNERS) 0]
+  set swapped  [dict create]
+  set slvt     0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if { [regexp {^(FILLER|TAPCELL|DECAP)} $master] || ![regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } {
+      continue
+    }
+    incr slvt
+    if { [regexp {^(clkbuf|clkload|cts|memory_clock|spare_|hold)} $name] } {
+      continue
+    }
+    set clock_cell 0
+    foreach term [$inst getITerms] {
+      if { [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK" } {
+        set clock_cell 1
+      }
+    }
+    set target [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_L] 0]
+    if { $clock_cell || $target eq "" } {
+      continue
+    }
+    set slack [worst_setup_slack $inst]
+    if { $slack eq "" || $slack < $vt_slack } {
+      continue
+    }
+    dict set swapped [string map {\\ {}} $name] [list $name $master]
+    replace_cell $name $target
+  }
+  puts "ECO: [dict size $swapped] of $slvt SLVT cells to LVT (setup slack $vt_slack ps or more)"
+  set restored 0
+  for { set round 0 } { $round < 2000 } { incr round } {
+    if { [worst_slack -max -corner $slow] >= $setup_target } {
+      break
+    }
+    set path [lindex [find_timing_paths -path_delay max -corner $slow -sort_by_slack] 0]
+    set back 0
+    foreach point [get_property $path points] {
+      set key [string map {\\ {}} [get_full_name [get_property $point pin]]]
+      set key [string range $key 0 [expr { [string last / $key] - 1 }]]
+      if { [dict exists $swapped $key] } {
+        lassign [dict get $swapped $key] name master
+        replace_cell $name [lindex [get_lib_cells -quiet */$master] 0]
+        dict unset swapped $key
+        incr back
+      }
+    }
+    incr restored $back
+    if { !$back } {
+      break
+    }
+  }
+  puts "ECO: $restored cells back to SLVT on late paths, [dict size $swapped] stay LVT"
+  slack_summary "vt"
+}
+
+# ---------------------------------------------------------------------------
 # Placement of new cells
 # ---------------------------------------------------------------------------
 
@@ -273,11 +355,21 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 
 # A net whose pins changed, or that is new, is routed again, and so is
-# every net of a cell that the legalizer moved.
+# every net of a cell that the legalizer moved or that has another cell
+# than before, unless only its threshold voltage changed.
+proc vt_base { master } {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
 set moved_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $start_spots $name] && [dict get $start_spots $name] ne [$inst getLocation] } {
+  set moved [expr { [dict exists $start_spots $name] && [dict get $start_spots $name] ne [$inst getLocation] }]
+  if { [dict exists $start_insts $name]
+       && [vt_base [dict get $start_insts $name]] ne [vt_base [[$inst getMaster] getName]] } {
+    set moved 1
+  }
+  if { $moved } {
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if { $net ne "NULL" && $net ne "" } {
