@@ -171,7 +171,10 @@ $(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(dpd_top_ECO)/stamps/layout.done
 	cp $(dpd_top_ECO_RESULTS)/6_final.$* $@
 
 # The own checks read the revision's patched sources.
-VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
+# The final netlists are those of the hold ECO, which the views hold.
+VT_NETLIST_dpd_top       := $(TOP_VIEWS)/dpd_top.v
+VT_NETLIST_dpd_channel   := $(CHANNEL_VIEWS)/dpd_channel.v
+SCAN_NETLIST_dpd_channel := $(CHANNEL_VIEWS)/dpd_channel.v
 XCHECK_RTL_FILES = $(wildcard $(REVB_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
                    tb/reset_xcheck_tb.sv
 xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
