@@ -333,14 +333,31 @@ proc source_net { net } {
   return [list $net $inversions]
 }
 
-# Every flip-flop is a scan flop, with its enable on scan_en.
+# Every flip-flop is a scan flop, with its enable on scan_en. A spare
+# flop of revision B (named spare_g*, its output read by nothing) stays out
+# of the function and the chains until a metal change uses it, and is
+# counted apart.
+proc unread_spare { inst } {
+  if { ![string match spare_g* [$inst getName]] } {
+    return 0
+  }
+  foreach term [$inst getITerms] {
+    if { [$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1 } {
+      return 0
+    }
+  }
+  return 1
+}
 set scan {}
 set plain {}
+set spares 0
 set enable [[$block findBTerm scan_en] getNet]
 set loose 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [string match SDFH* [$master getName]] } {
+  if { [unread_spare $inst] } {
+    incr spares
+  } elseif { [string match SDFH* [$master getName]] } {
     lappend scan $inst
     lassign [source_net [[$inst findITerm SE] getNet]] net inversions
     if { $net ne $enable || $inversions % 2 } {
@@ -351,7 +368,8 @@ foreach inst [$block getInsts] {
   }
 }
 result scan_flops [expr { [llength $scan] > 0 && [llength $plain] == 0 && $loose == 0 }] \
-  "[llength $scan] scan flops, [llength $plain] flip-flops without scan, $loose enables off scan_en"
+  "[llength $scan] scan flops, [llength $plain] flip-flops without scan, $loose enables off scan_en,\
+   $spares unread spare cells left out"
 
 # Four chains from scan_in[k] to scan_out[k], each flop in one chain
 set next {}
