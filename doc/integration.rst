@@ -731,3 +731,52 @@ of setup at SS and +2.0 ps of hold at FF at the top alone, and +1.87 ps and
 while the partitions' registers sit within about a picosecond of the top's
 mean arrival, which the partition clock buffers above set. A change of the
 partition's clock tree needs the top's port-path ECO run again.
+
+=========================
+Grade 1, revision B
+=========================
+
+Revision B is a new implementation of grade 1 at 813.8 ps: the function of
+release 1.1 with clock gates on idle register groups, its hold repaired
+after routing, and spare cells for metal-only changes. Its outlines, pins,
+pin order, bump map, supply grid, port budgets and resets are those of
+grade 1, so the sections above hold for it except where this section gives
+other figures. Its views come from ``make GRADE=revb handoff-views`` into
+``build/revb/handoff``, with the same file names and grade 1's constraints.
+
+Clock
+-----
+
+The partition's clock insertion delay, from its timing views, and its
+registers' mean clock arrival, from its clock table, are listed below. The
+top's tree is balanced to the mean arrival, as in grade 1.
+
+.. include:: dpd_channel_clock_revb.rst
+
+Revision B adds sixteen clock gates to each partition (the eight
+coefficient staging words, the shadow row, the four working coefficient
+groups, the read registers of both BIST engines and the capture read
+register) and five to the top (the three BIST read registers and the read
+registers of the feedback capture and the results), beside grade 1's own.
+They pass the clock only while their registers load. Each has its test
+enable on ``scan_en`` or ``scan_mode``, so every chain shifts through them.
+
+Spare cells
+-----------
+
+Each level holds groups of ten spare cells for metal-only changes: NAND2x1,
+NOR2x1, INVx1, BUFx2, AO22x1 (a two-input multiplexer with the group's
+inverter on its select), XOR2x1, AOI21x1, OAI21x1, a DFFHQNx1 flop on ``dsp_clk``
+and the TIELOx1 that ties the group's inputs low (net ``spare_gNN_low``).
+Cells are named ``spare_gNN_<kind>``; no output is read. Every point of
+each core lies within 30 um of a complete group. The groups' positions, as
+the mean centre of each group's cells from the level's origin, are listed
+below.
+
+Partition:
+
+.. include:: dpd_channel_spares_revb.rst
+
+Top, outside the partitions:
+
+.. include:: dpd_top_spares_revb.rst

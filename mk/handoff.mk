@@ -72,10 +72,10 @@ spare-tables:       $(SPARE_TABLES)
 integration-tables: $(CLOCK_INSERTION) $(SPARE_TABLES)
 
 doc/dpd_channel_spares_revb.rst: $(CHANNEL_VIEWS)/dpd_channel.def verify/spare_cells.py
-	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check SPARE_DEF=$< SPARE_TABLE=$@
+	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check SPARE_DEF=$< SPARE_TABLE=$@ SPARE_TARGET="GRADE=revb spare-tables"
 
 doc/dpd_top_spares_revb.rst: $(TOP_VIEWS)/dpd_top.def verify/spare_cells.py
-	$(MAKE) --no-print-directory LEVEL=dpd_top spare-check SPARE_DEF=$< SPARE_TABLE=$@
+	$(MAKE) --no-print-directory LEVEL=dpd_top spare-check SPARE_DEF=$< SPARE_TABLE=$@ SPARE_TARGET="GRADE=revb spare-tables"
 
 pin-order grid-note scan-table:
 	@echo "error: $@ writes the tables of release 1.1 in doc/ and is not run for revision B" >&2; exit 1

@@ -7,6 +7,7 @@ PYTHON ?= python3
 
 SPARE_DEF   ?=
 SPARE_TABLE ?=
+SPARE_TARGET ?= spare-check
 SPARE_REACH ?= 30
 SPARE_CASE   = tests/cases/spare_group_lost.sed
 SPARE_WORK   = $(BUILD_ROOT)/spare_check/$(LEVEL)
@@ -26,7 +27,7 @@ spare_check = $(PYTHON) verify/spare_cells.py $(1) --reach $(SPARE_REACH) $(fore
 .PHONY: spare-check spare-check-case
 spare-check:
 	@test -n "$(SPARE_DEF)" || { echo "error: give SPARE_DEF=path/to/$(LEVEL).def"; exit 1; }
-	$(call spare_check,$(SPARE_DEF)) $(if $(SPARE_TABLE),--table $(SPARE_TABLE) --source-name $(notdir $(SPARE_DEF)))
+	$(call spare_check,$(SPARE_DEF)) $(if $(SPARE_TABLE),--table $(SPARE_TABLE) --source-name $(SPARE_DEF) --target "$(SPARE_TARGET)")
 
 # The check must fail on the level's DEF with two spare groups renamed out
 # of the spares. An edit that changes nothing is an error, so that a script
