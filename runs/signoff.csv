@@ -55,18 +55,18 @@ dpd_channel_revb,bench_latency_cycles,12
 dpd_channel_revb,bench_peak_from_ns,3506
 dpd_channel_revb,bench_peak_to_ns,6738
 dpd_channel_revb,bench_samples_per_clock,4
-dpd_channel_revb,cell_area_um2,3880.54
+dpd_channel_revb,cell_area_um2,3760.69
 dpd_channel_revb,core_area_um2,12515.3
 dpd_channel_revb,die_area_um2,14192.8
 dpd_channel_revb,excepted_endpoints,0
 dpd_channel_revb,exceptions,4
-dpd_channel_revb,hold_slack_ns,0.008521
+dpd_channel_revb,hold_slack_ns,0.008105
 dpd_channel_revb,period_ns,0.8138
-dpd_channel_revb,power_mw,20.8925
-dpd_channel_revb,setup_slack_ns,0.013635
-dpd_channel_revb,synth_cells,23228
-dpd_channel_revb,timed_endpoints,18978
-dpd_channel_revb,wire_length_um,120930
+dpd_channel_revb,power_mw,20.9136
+dpd_channel_revb,setup_slack_ns,0.020001
+dpd_channel_revb,synth_cells,21986
+dpd_channel_revb,timed_endpoints,18992
+dpd_channel_revb,wire_length_um,111566
 dpd_top,bench_corr_cycles,4102
 dpd_top,bench_latency_cycles,12
 dpd_top,bench_peak_from_ns,3506
@@ -121,3 +121,21 @@ dpd_top_grade2,setup_slack_ns,0.001897
 dpd_top_grade2,synth_cells,16209
 dpd_top_grade2,timed_endpoints,15042
 dpd_top_grade2,wire_length_um,339992
+dpd_top_revb,bench_corr_cycles,4102
+dpd_top_revb,bench_latency_cycles,12
+dpd_top_revb,bench_peak_from_ns,3506
+dpd_top_revb,bench_peak_to_ns,6738
+dpd_top_revb,bench_samples_per_clock,4
+dpd_top_revb,cell_area_um2,2923.54
+dpd_top_revb,core_area_um2,87861.4
+dpd_top_revb,die_area_um2,88277.8
+dpd_top_revb,excepted_endpoints,340
+dpd_top_revb,exceptions,10
+dpd_top_revb,hold_slack_ns,0.007837
+dpd_top_revb,max_delays_ns,0.8138
+dpd_top_revb,period_ns,0.8138
+dpd_top_revb,power_mw,112.479
+dpd_top_revb,setup_slack_ns,0.022063
+dpd_top_revb,synth_cells,14788
+dpd_top_revb,timed_endpoints,15052
+dpd_top_revb,wire_length_um,351685
