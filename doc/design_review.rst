@@ -461,14 +461,14 @@ Rows whose run is named "open" are not yet covered.
      - high
      - Partition input paths get a margin of the flat loss plus the target
        (about 11 ps), and revision B is accepted on the flat timing.
-     - open: flat timing of revision B
+     - flat timing of revision B at SS, TT and FF in both modes; runs/revb-04
    * - B-2
      - The plan's top figures rest on a revision B top flow and ECO that
        the plan did not yet hold.
      - high
      - flow/revb/dpd_top and the top's hold ECO, with margins that allow
        for the partitions' lead over the top's mean arrival.
-     - open: first revision B top run
+     - revision B top sign-off; runs/revb-03, runs/revb-04
    * - B-3
      - The ECO does no downsizing and the clock-gate patch keeps the enable
        multiplexers, so the area reaches some 3,837 um2 at the partition
@@ -477,7 +477,9 @@ Rows whose run is named "open" are not yet covered.
      - high
      - Area recovery on extracted wires in the ECO; the gated groups lose
        their inner enables where scan capture allows it.
-     - open
+     - gated registers without hold multiplexers, hold cells in the ECO
+       and no kept placement buffers at the top: -5.6% and -5.4%;
+       downsizing in the ECO tried and not kept; runs/revb-04
    * - B-4
      - The expected hold buffer counts were taken at a +3 ps target, while
        the ECO trims to 9 ps and repairs to 6 ps; the table's own column
@@ -497,7 +499,8 @@ Rows whose run is named "open" are not yet covered.
        path when trimmed.
      - medium
      - Time again after each trim, or share the room per path.
-     - open
+     - the ECO now takes out every hold buffer and repairs afresh;
+       runs/revb-04
    * - B-7
      - The clock gates move some 1,290 registers behind gate cells,
        ``cap_rdata`` (port registers, 5% or 30 ps of the mean) and the
@@ -511,7 +514,7 @@ Rows whose run is named "open" are not yet covered.
      - Flat TT hold is a target and the flat run reads SS and FF only.
      - medium
      - Add TT to revision B's flat timing.
-     - open
+     - flat timing of revision B at SS, TT and FF; runs/revb-04
    * - B-9
      - Spare cells have tied inputs and unread outputs, and the spare flops
        have no register in the synthesized netlist; sign-off's structure

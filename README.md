@@ -38,13 +38,14 @@ functional ECO of the routed 1.0 partition. The grade 1 figures below are
 those of release 1.1 (runs/release-1.1), which releases 1.2 and 1.3
 repeat.
 
-Grade 1's revision B is in progress: a new layout of the release 1.1
-function at 813.8 ps that is to recover the hold buffers, area and power
-that grade 1 spends (runs/revb-01 gives the breakdown of 1.1 and the plan,
-runs/revb-02 and revb-03 the first layouts). Its partition gives SIGNOFF
-PASS without the release bars and its flat timing passes, but the top's
-sign-off and the revision's own checks are open, so revision B is not
-signed off and not released, and 1.0 with ECO 1 stays grade 1's hand-off.
+Grade 1's revision B is a new layout of the release 1.1 function at
+813.8 ps that recovers the hold buffers, area and power that grade 1
+spends (runs/revb-01 gives the breakdown of 1.1 and the plan, revb-02 to
+revb-04 the layouts). Both of its levels give SIGNOFF PASS (without the
+release bars) and every own check passes on them, and it meets every
+target of section Revision B against release 1.1 (runs/revb-04, layouts
+from the files of commit `82d4dcf`). It has not yet been through a
+release run, so 1.0 with ECO 1 stays grade 1's hand-off.
 
 Each release is named by its commit, as below.
 
@@ -116,6 +117,42 @@ buffers and tunes the feedback inputs. The feedback inputs keep the least
 margin of any port, about 2 ps at the top alone and under 2 ps in the flat
 timing (runs/g2-top-01, runs/g2-top-02).
 
+### Revision B of grade 1
+
+Revision B is the function of release 1.1 at grade 1's 813.8 ps, built
+again with grade 1's limits, outlines, pins, bump map and grid (`make
+GRADE=revb ...`, into `build/revb`; configurations
+`signoff/dpd_channel_revb.toml` and `signoff/dpd_top_revb.toml`). It adds
+clock gates on idle register groups (`revb/`: sixteen a partition, five at
+the top), repairs hold after routing on extracted wires with the kit's hold
+delay cells, moves cells with setup slack to LVT, and holds spare-cell
+groups at both levels (integration datasheet, section Grade 1, revision B).
+The figures below come from the sign-off runs of runs/revb-04 (both with
+`--record`, no release bars), `make breakdown` on them, and the own checks
+on the same layouts, built from the files of commit `82d4dcf`. Release 1.1's
+figures are those of runs/revb-01.
+
+| Figure | Target | Release 1.1 | Revision B | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars, every own check | | SIGNOFF PASS at both levels without the release bars; every own check passes; release run not yet made | revb-04 |
+| Hold cells, partition / top | at most half of 1.1's | 1,981 / 1,326 | 595 (-70%) / 397 (-70%) | revb-04 |
+| Standard-cell area, partition / top's own, um2 | 5% below 1.1 | 3,952.6 / 3,047.1 | 3,732.7 (-5.6%) / 2,882.7 (-5.4%) | revb-04 |
+| Workload power without SRAMs, partition / top's own, mW | 5% below 1.1 | 16.853 / 6.890 | 14.012 (-16.9%) / 6.125 (-11.1%) | revb-04 |
+| Setup at SS, partition / top / flat | +10 ps or more | +16.0 / +36.3 / +16.0 ps | +20.0 / +22.1 / +20.0 ps | revb-04 |
+| Hold at SS, TT and FF, partition / top / flat | +3 ps or more | +11.9 / +12.4 / +7.6 ps (FF) | +8.1 / +7.8 / +7.8 ps (FF; flat +22.8 SS, +14.4 TT) | revb-04 |
+| SLVT share, partition / top | no higher than 1.1's | 6.4% / 14.7% | 4.2% / 2.0% | revb-04 |
+| Static IR drop, partition / top / flat | within the limits | 0.513% / 0.920% / 1.40% | 0.489% / 0.904% / 1.20% (VSS, 1.25 x workload) | revb-04 |
+| Spare cells, partition / top | every core point within 30 um, about 1% of cells | | 24 groups, 0.99%, 18.2 um / 35 groups, 1.78%, 26.5 um | revb-04 |
+
+The gain of each class, from the breakdown (partition, then top): the
+hold cells' area fell from 158.4 to 36.4 and from 103.7 to 27.3 um2; the
+registers' power from 8.894 to 6.944 and from 3.091 to 2.732 mW, and the
+partition's clock tree's from 2.641 to 1.970 mW, with the gates; the
+partition's logic from 2,049.0 to 1,941.4 um2, since the gated registers
+lost their hold multiplexers; the top's repair buffers from 412.2 to
+317.0 um2, since placement keeps none of its own timing-driven buffers.
+The top's clock tree grew from 54.8 to 59.7 um2 and 1.886 to 1.957 mW.
+
 ### Closed
 
 - RTL, reference model and testbench: the twelve bench runs pass on the
@@ -164,23 +201,17 @@ timing (runs/g2-top-01, runs/g2-top-02).
 
 ### Open
 
-- Grade 1 revision B (`make GRADE=revb`, build/revb), not yet signed
-  off or released; 1.0 with ECO 1 stays grade 1's hand-off.
-  - Partition (runs/revb-02, b1, from commit `35c7752`): SIGNOFF PASS
-    without the release bars. 661 hold buffers against 1.1's 1,981,
-    standard-cell power 13.991 mW against 16.853 mW (-17.0%), setup
-    +13.6 ps at SS, hold +8.5 ps at FF, IR 0.444%. Its standard-cell area,
-    3,852.5 um2 against 3,952.6 um2 (-2.5%), misses the -5% target.
-  - Top (runs/revb-03, from commit `92a09df`): 652 hold buffers against
-    1,326; area 2,946.5 um2 against 3,047.1 um2 (-3.3%, target -5%
-    missed); power 6.928 mW against 6.890 mW (target -5% missed: the clock
-    tree and repair buffers took more than the hold buffers gave back).
-    Flat timing passes in both modes at SS and FF, +13.63 ps setup and
-    +3.39 ps hold. Its sign-off run passed 28 checks and failed levels
-    (the partition's GDS was rewritten after the partition's run) and
-    record (no row yet). The own checks of the revision,
-    the flat IR drop and review findings B-1 to B-10 (doc/design_review.rst)
-    are open. Release 1.4 has not been run.
+- Grade 1 revision B (`make GRADE=revb`, build/revb) meets its targets and
+  passes sign-off and every own check (runs/revb-04), but release 1.4, the
+  whole `make signoff` with the release bars from a clean checkout that
+  signs off 1.0, ECO 1, grade 2 and revision B together and writes
+  revision B's hand-off views, has not been run. Until then 1.0 with ECO 1
+  stays grade 1's hand-off. Smaller drive strengths in the hold ECO and
+  OpenROAD's power recovery on the routed levels were tried and not kept
+  (runs/revb-04, section 4); 64 of the top's hold cells sit on paths out of
+  the partitions that meet hold without them. The floorplan check's
+  exclusion of unread spare cells was not seen to fail on a spare cell whose
+  output is read.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
@@ -213,6 +244,12 @@ timing (runs/g2-top-01, runs/g2-top-02).
     request pin register (review M-5).
   - Top 100, the coefficient engine's busy flag in the channel's BIST busy
     bit, which is never busy alone.
+  Revision B's RTL gives a draw of its own (runs/revb-04): the partition's
+  survivors 9, 16, 93 and 103 are the four above, and the top's 14 and 98
+  are top 14 and 100; two are new at the top. Mutant 17 holds a
+  partition capture SRAM's chip enable at 1, and mutant 20 holds
+  `scan_en` at 1 in the top's test enable, which only keeps the new clock
+  gates open and changes nothing at the ports.
   The flag logic of release 1.1 has no survivor: top mutant 2, a stuck
   comparator of one lane, survived the first ECO bench and is caught since
   each lane of each channel is saturated alone (runs/eco1-01).
@@ -244,7 +281,7 @@ report, a review or a failing test.
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO |
-| `revb/` | RTL patch of grade 1 revision B (clock gates), applied to a copy by make |
+| `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make |
 | `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
 | `designs/` | design descriptions for sign-off |
