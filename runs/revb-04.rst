@@ -38,33 +38,105 @@ power is sign-off's workload power at TT without the SRAMs.
 
 Partition (one of four):
 
-======================================  ==========  ==========  ======  ===================
-Figure                                  1.1         revision B  Change  Target
-======================================  ==========  ==========  ======  ===================
-Hold cells                              1,981       595         -70%    met (990 or fewer)
-Standard-cell area, um2                 3,952.6     3,732.7     -5.6%   met (3,755.0)
-Workload power without SRAMs, mW        16.853      14.012      -16.9%  met (16.010)
-Setup at SS, func                       +16.0 ps    +20.0 ps            met (+10)
-Hold at SS / TT / FF                    +11.9 (FF)  +23.1 / +14.8 / +8.1 ps  met (+3)
-SLVT share                              6.4%        4.2%                met (6.4%)
-Static IR drop, workload power          0.513%      0.489%              met (0.8%)
-Clock skew, port skew                               22.2 ps, 7.5 ps
-======================================  ==========  ==========  ======  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - revision B
+     - Change
+     - Target
+   * - Hold cells
+     - 1,981
+     - 595
+     - -70%
+     - met (990 or fewer)
+   * - Standard-cell area, um2
+     - 3,952.6
+     - 3,732.7
+     - -5.6%
+     - met (3,755.0)
+   * - Workload power without SRAMs, mW
+     - 16.853
+     - 14.012
+     - -16.9%
+     - met (16.010)
+   * - Setup at SS, func
+     - +16.0 ps
+     - +20.0 ps
+     -
+     - met (+10)
+   * - Hold at SS / TT / FF
+     - +11.9 (FF)
+     - +23.1 / +14.8 / +8.1 ps
+     -
+     - met (+3)
+   * - SLVT share
+     - 6.4%
+     - 4.2%
+     -
+     - met (6.4%)
+   * - Static IR drop, workload power
+     - 0.513%
+     - 0.489%
+     -
+     - met (0.8%)
+   * - Clock skew, port skew
+     -
+     - 22.2 ps, 7.5 ps
+     -
+     - sign-off's clocks check passes
 
 Top (its own cells):
 
-======================================  ==========  ==========  ======  ===================
-Figure                                  1.1         revision B  Change  Target
-======================================  ==========  ==========  ======  ===================
-Hold cells                              1,326       397         -70%    met (663 or fewer)
-Standard-cell area, um2                 3,047.1     2,882.7     -5.4%   met (2,894.7)
-Workload power without SRAMs, mW        6.890       6.125       -11.1%  met (6.546)
-Setup at SS, func                       +36.3 ps    +22.1 ps            met (+10)
-Hold at SS / TT / FF                    +12.4 (FF)  +22.8 / +14.4 / +7.8 ps  met (+3)
-SLVT share                              14.7%       2.0%                met (14.7%)
-Static IR drop, workload power          0.920%      0.904%              met (1.6%)
-Clock skew, port skew                   16.4, 7.9   44.3 ps, 8.7 ps     (port skew limit 40.7 ps)
-======================================  ==========  ==========  ======  ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - revision B
+     - Change
+     - Target
+   * - Hold cells
+     - 1,326
+     - 397
+     - -70%
+     - met (663 or fewer)
+   * - Standard-cell area, um2
+     - 3,047.1
+     - 2,882.7
+     - -5.4%
+     - met (2,894.7)
+   * - Workload power without SRAMs, mW
+     - 6.890
+     - 6.125
+     - -11.1%
+     - met (6.546)
+   * - Setup at SS, func
+     - +36.3 ps
+     - +22.1 ps
+     -
+     - met (+10)
+   * - Hold at SS / TT / FF
+     - +12.4 (FF)
+     - +22.8 / +14.4 / +7.8 ps
+     -
+     - met (+3)
+   * - SLVT share
+     - 14.7%
+     - 2.0%
+     -
+     - met (14.7%)
+   * - Static IR drop, workload power
+     - 0.920%
+     - 0.904%
+     -
+     - met (1.6%)
+   * - Clock skew, port skew
+     - 16.4 ps, 7.9 ps
+     - 44.3 ps, 8.7 ps
+     -
+     - (port skew limit 40.7 ps)
 
 Gain of each class, from the breakdown of both runs (cells, um2, mW):
 
@@ -196,14 +268,14 @@ All passed on the layouts of section 1::
 Flat timing (``make GRADE=revb flat-timing``, SS, TT and FF for the first
 time, review B-8):
 
-=====  ============  ==========================  ========================================================
-Mode   Corner        Setup                       Hold, worst path
-=====  ============  ==========================  ========================================================
-func   SS            +20.00 ps                   +22.79 ps
-func   TT            +147.7 ps                   +14.43 ps
-func   FF            +196.4 ps                   +7.84 ps, u_reg_port withdrawn to request_met_reset SI
-shift  SS / TT / FF  +529.1 / +622.5 / +673.0 ps  as func
-=====  ============  ==========================  ========================================================
+=====  ============  ============================  ========================================================
+Mode   Corner        Setup                         Hold, worst path
+=====  ============  ============================  ========================================================
+func   SS            +20.00 ps                     +22.79 ps
+func   TT            +147.7 ps                     +14.43 ps
+func   FF            +196.4 ps                     +7.84 ps, u_reg_port withdrawn to request_met_reset SI
+shift  SS / TT / FF  +529.1 / +622.5 / +673.0 ps   as func
+=====  ============  ============================  ========================================================
 
 The worst hold across a partition's inputs at FF is +20.13 ps
 (``smp_data[16]`` into ``u_ch0``), where revb-03 read +3.39 ps: review B-1
