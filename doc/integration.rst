@@ -742,7 +742,9 @@ after routing, and spare cells for metal-only changes. Its outlines, pins,
 pin order, bump map, supply grid, port budgets and resets are those of
 grade 1, so the sections above hold for it except where this section gives
 other figures. Its views come from ``make GRADE=revb handoff-views`` into
-``build/revb/handoff``, with the same file names and grade 1's constraints.
+``build/revb/handoff``, with the same file names and grade 1's constraints. From release
+1.4 on, revision B is grade 1's hand-off; the views of 1.0 with ECO 1 stay
+signed off for a chip that has already taken them in.
 
 Clock
 -----

@@ -86,3 +86,4 @@ revb-02/b1,dpd_channel_revb,signoff,13.6,0.0,8.5,,0,3853,revision B partition wi
 revb-03,dpd_top_revb,signoff,13.6,0.0,3.4,,,2947,revision B top on the b1 partition: 1497 hold buffers after global route and 652 after the hold ECO (1.1: 1326); area 2946.5 um2 (-3.3%) and power 6.928 mW (+0.6%) miss their -5% targets; flat timing passes both modes (setup +13.63 SS hold +3.39 FF); sign-off 28 passed; levels and record failed (partition GDS rewritten after its run; no row)
 revb-04/ch,dpd_channel_revb,signoff,20.0,0.0,8.1,,0,3733,revision B partition with gated loads (16 gates a channel) and the ECO's hold cells and LVT swaps: SIGNOFF PASS (--record); 595 hold cells (1.1: 1981); standard cells 3732.7 um2 (-5.6%) and 14.012 mW (-16.9%); SLVT 4.2%; IR 0.489%
 revb-04/top,dpd_top_revb,signoff,22.1,0.0,7.8,,0,2883,revision B top with five new gates and no kept placement buffers: SIGNOFF PASS (--record) DRC included; 397 hold cells (1.1: 1326); own cells 2882.7 um2 (-5.4%) and 6.125 mW (-11.1%); SLVT 2.0%; IR 0.904%
+release-1.4,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of 2dbb21e (205.0 min): SIGNOFF PASS at dpd_channel dpd_top dpd_channel_eco1 dpd_top_eco1 dpd_channel_grade2 dpd_top_grade2 dpd_channel_revb dpd_top_revb and every own check; hand-off of grade 1 grade 2 and revision B

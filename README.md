@@ -41,11 +41,13 @@ repeat.
 Grade 1's revision B is a new layout of the release 1.1 function at
 813.8 ps that recovers the hold buffers, area and power that grade 1
 spends (runs/revb-01 gives the breakdown of 1.1 and the plan, revb-02 to
-revb-04 the layouts). Both of its levels give SIGNOFF PASS (without the
-release bars) and every own check passes on them, and it meets every
-target of section Revision B against release 1.1 (runs/revb-04, layouts
-from the files of commit `82d4dcf`). It has not yet been through a
-release run, so 1.0 with ECO 1 stays grade 1's hand-off.
+revb-04 the layouts). Release 1.4 (commit `2dbb21e`, runs/release-1.4)
+signs off 1.0, ECO 1, grade 2 and revision B in one run from a clean
+checkout, with the release bars and every own check, and revision B meets
+every target of section Revision B against release 1.1. From release 1.4
+on, revision B is grade 1's hand-off (`make GRADE=revb handoff-views`);
+the views of 1.0 with ECO 1 stay signed off for a chip that has taken them
+in.
 
 Each release is named by its commit, as below.
 
@@ -55,6 +57,7 @@ Each release is named by its commit, as below.
 | 1.1 | `00ca397` | supply pins of the top only on M9 under the bumps (runs/top-pins-01); scan shift on two clocks, read data in the reset X-check, stuck-at faults and two seeds in the netlist BIST (runs/checks-02); ECO 1, saturation flags in the channel STATUS (runs/eco1-01) | runs/release-1.1 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 81.7 min) |
 | 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN; own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
 | 1.3 | `10a12b1` | testbench schedules at any clock ratio (runs/tb-01, review A-5, A-6); grade 2 top: partition clock pins levelled and feedback capture leaves sized by the port-path ECO, flat timing met (runs/g2-top-02); partition clock table with the registers' mean arrival | runs/release-1.3 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written |
+| 1.4 | `2dbb21e` | grade 1 revision B: clock gates and gated registers without hold multiplexers, hold repaired after routing with hold delay cells, LVT swaps, spare cells, make signoff of revision B (runs/revb-04) | runs/release-1.4 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 205.0 min): SIGNOFF PASS at all eight configurations and every own check; hand-off of grade 1, grade 2 and revision B written |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -128,13 +131,14 @@ the top), repairs hold after routing on extracted wires with the kit's hold
 delay cells, moves cells with setup slack to LVT, and holds spare-cell
 groups at both levels (integration datasheet, section Grade 1, revision B).
 The figures below come from the sign-off runs of runs/revb-04 (both with
-`--record`, no release bars), `make breakdown` on them, and the own checks
-on the same layouts, built from the files of commit `82d4dcf`. Release 1.1's
+`--record`), `make breakdown` on them, and the own checks on the same
+layouts, built from the files of commit `82d4dcf`; release 1.4 (commit
+`2dbb21e`) repeated every sign-off figure with the release bars. Release 1.1's
 figures are those of runs/revb-01.
 
 | Figure | Target | Release 1.1 | Revision B | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars, every own check | | SIGNOFF PASS at both levels without the release bars; every own check passes; release run not yet made | revb-04 |
+| Sign-off | SIGNOFF PASS with the release bars, every own check | | SIGNOFF PASS at both levels with the release bars; every own check passes | release-1.4 |
 | Hold cells, partition / top | at most half of 1.1's | 1,981 / 1,326 | 595 (-70%) / 397 (-70%) | revb-04 |
 | Standard-cell area, partition / top's own, um2 | 5% below 1.1 | 3,952.6 / 3,047.1 | 3,732.7 (-5.6%) / 2,882.7 (-5.4%) | revb-04 |
 | Workload power without SRAMs, partition / top's own, mW | 5% below 1.1 | 16.853 / 6.890 | 14.012 (-16.9%) / 6.125 (-11.1%) | revb-04 |
@@ -201,17 +205,13 @@ The top's clock tree grew from 54.8 to 59.7 um2 and 1.886 to 1.957 mW.
 
 ### Open
 
-- Grade 1 revision B (`make GRADE=revb`, build/revb) meets its targets and
-  passes sign-off and every own check (runs/revb-04), but release 1.4, the
-  whole `make signoff` with the release bars from a clean checkout that
-  signs off 1.0, ECO 1, grade 2 and revision B together and writes
-  revision B's hand-off views, has not been run. Until then 1.0 with ECO 1
-  stays grade 1's hand-off. Smaller drive strengths in the hold ECO and
+- Grade 1 revision B: smaller drive strengths in the hold ECO and
   OpenROAD's power recovery on the routed levels were tried and not kept
   (runs/revb-04, section 4); 64 of the top's hold cells sit on paths out of
-  the partitions that meet hold without them. The floorplan check's
-  exclusion of unread spare cells was not seen to fail on a spare cell whose
-  output is read.
+  the partitions that meet hold without them; the top's clock skew rose
+  from 16.4 to 44.3 ps (port skew 8.7 ps, within its limit). The floorplan
+  check's exclusion of unread spare cells was not seen to fail on a spare
+  cell whose output is read.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
