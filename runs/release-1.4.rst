@@ -2,9 +2,9 @@
 .. release-1.4.rst   Release 1.4: grade 1 1.0 and ECO 1, grade 2 and revision B
 .. ---------------------------------------------------------------------------
 
-==================================================================
+===================================================================
 release-1.4: make signoff of grade 1, ECO 1, grade 2 and revision B
-==================================================================
+===================================================================
 
 1. What ran
 ===========
