@@ -65,8 +65,9 @@ and buffers and are registered in the partitions. The top also taps
      - out
      - 224
      - dsp
-     - channel c, phase p at [56c + 14p +: 14], two's complement, 0 for a
-       channel whose ``dac_valid`` is low
+     - channel c, phase p at [56c + 14p +: 14], two's complement or, from
+       release 1.5 in grade 1, offset binary (section DAC code format), 0
+       for a channel whose ``dac_valid`` is low
    * - ``fb_valid``
      - in
      - 1
@@ -348,7 +349,9 @@ Addresses are byte addresses of 32-bit words. Bits of a field marked R ignore
 writes, bits outside the fields read 0 and ignore writes, and write-only
 registers read 0. Unmapped addresses (0x0030 to 0x0FFF, offsets 0x030 to 0xFFF
 of each channel window, 0x5000 to 0x7FFF and 0x8400 to 0xFFFF) read 0 and
-ignore writes. The reset values below apply after a dsp reset. A cfg reset
+ignore writes. From release 1.5, grade 1 maps offset 0x030 of each channel
+window (DAC_FORMAT), and offsets 0x034 to 0xFFF stay unmapped, as does the
+top's 0x0030. The reset values below apply after a dsp reset. A cfg reset
 changes no register.
 
 Top registers
@@ -561,6 +564,13 @@ bits [9:2] of the address. Its registers are listed below.
      - 0
      - write: [0] = 1 starts March C- on both channel SRAMs. Read: [0] busy,
        [1] done, [2] coefficient SRAM fail, [3] capture SRAM fail.
+   * - 0x30
+     - DAC_FORMAT
+     - RW
+     - 0
+     - [0] OFFSET: 0 gives the DAC codes in two's complement, 1 in offset
+       binary (grade 1 from release 1.5; unmapped in earlier releases and in
+       grade 2)
 
 STAGING_FULL is high when all eight staging words have been written since the
 last dsp reset.
@@ -612,7 +622,36 @@ firmware that must count every event reads again after the clear.
 Through the register port the channel access takes place between the cycle in
 which the dsp side samples ``reg_req`` and the cycle in which it raises the
 acknowledge (section Register port), so a read reports the samples up to a
-cycle inside that window and a clear keeps those from a cycle inside it. The layout of the staging words is listed below, with the
+cycle inside that window and a clear keeps those from a cycle inside it.
+
+DAC code format
+---------------
+
+From release 1.5, grade 1 can give each channel's DAC codes in offset binary,
+as some RF DACs take them. DAC_FORMAT.OFFSET selects the format of all four
+phases of its channel. In offset binary, bit 13 of each code is inverted, so
+the code of value v is v + 8,192 and the most negative code is 0x0000. Codes
+of cycles in which ``dac_valid`` is low stay 0 in both formats. The 12-cycle
+latency, ``dac_valid`` and the code values are otherwise those of two's
+complement.
+
+A write to DAC_FORMAT with ``rb_req`` high at the partition pins in cycle t
+changes OFFSET at the end of cycle t + 1, so a read in the next access
+returns the new value. The code registers take OFFSET with each code, so the
+codes of cycle t + 3, the cycle after the one in which ``rb_ack``
+acknowledges the write, and of every later cycle are in the new format on all
+four phases, and no clock carries codes of both formats. The first code in
+the new format is that of the sample on ``smp_data`` in cycle t - 9. A write that gives OFFSET its present value changes nothing. A
+read returns OFFSET in bit 0 and 0 in bits 31:1, and writes to bits 31:1 are
+ignored.
+
+The register is held in a flip-flop of the spare cells that revision B placed
+for metal-only changes. It is on no scan chain, and it is cleared by the
+channel's synchronous reset, like the STATUS bits, so a dsp reset clears it
+and a cfg reset leaves it unchanged. Through the register port the change
+falls three dsp_clk cycles after the top drives ``rb_req``, inside the window
+between the cycle in which the dsp side samples ``reg_req`` and the cycle in
+which it raises the acknowledge. The layout of the staging words is listed below, with the
 identity set that the shadow and working registers take at reset. Under the
 identity set, samples of 32,766 and 32,767 are clamped at S11 and set D_CLIP
 (release 1.1).
@@ -741,6 +780,18 @@ one register or memory, as listed below.
      - Independent, in any order.
    * - Samples and DAC codes during a BIST, capture or register access
      - Unaffected. The working set changes only at a switch.
+   * - DAC_FORMAT write during a capture, a correlation or a BIST of the
+       channel or the top
+     - Performed and acknowledged at once. The capture takes samples before
+       the lanes, and the BIST engines test the SRAMs alone, so neither sees
+       the format.
+   * - DAC_FORMAT write near a CF_SWITCH
+     - Independent. The switch changes the coefficients of the samples from
+       SWITCH_STAMP on, and the format changes the codes from the cycle
+       after the write's ``rb_ack`` on, each on all four phases. A code can
+       take the new coefficients and the new format in the same cycle.
+   * - DAC_FORMAT write on one channel
+     - The other channels keep their own format.
    * - W1C write in the cycle that sets the same bit
      - The bit stays set.
    * - Write of 1 to Y_CLIP or D_CLIP while samples saturate
@@ -786,6 +837,14 @@ below.
 
 A cfg reset clears ``reg_ack`` and ``reg_rdata`` and holds off new accesses.
 Samples, codes and the dsp registers are unaffected.
+
+A dsp reset clears DAC_FORMAT in the cycle in which it reaches the channel
+logic (port cycle a + 4), together with the codes, so every code after the
+reset is in two's complement until firmware writes OFFSET again. A
+DAC_FORMAT write that waits for or is cut by a dsp reset is performed after
+the release, as any register access is (section Reset during a transfer), and
+an access in the first cycle after the channel leaves reset is performed
+normally. A cfg reset leaves DAC_FORMAT unchanged.
 
 Reset during a transfer
 -----------------------

@@ -230,8 +230,36 @@ registers (``rb_rdata`` bits 5 and 6), and leaves latency, throughput, the codes
 It is made as an ECO on the signed-off partition of release 1.0, described in
 the ECO record of release 1.1.
 
+DAC code format
+---------------
+
+From release 1.5, grade 1 can deliver each channel's DAC codes in offset
+binary as well as in two's complement, chosen by firmware in the channel
+register DAC_FORMAT (Interface Specification, section DAC code format). The
+format bit is registered in the channel's register block and reaches the
+S11 code register of each lane, which inverts bit 13 of the code as it is
+registered. All four phases therefore change format in the same clock, a
+fixed number of cycles after the write, and the clamp, the latency of 12
+cycles and ``dac_valid`` stay as they were. A code register cleared by the
+reset or by a low valid bit stays 0 in both formats. The register engine of
+the top forwards offset 0x30 of each channel window to the channel, and the
+top's own word at 0x0030 stays unmapped.
+
+The change is made in metal alone on revision B's routed levels, with the
+spare cells that revision B placed for that purpose. In the partition it
+connects 14 spare cells: the decode of word 12 and its write enable, the
+DAC_FORMAT register (a spare flip-flop, reset synchronously through its D
+input, on no scan chain), the read multiplexer of ``rb_rdata`` bit 0, and
+one exclusive OR in front of the bit 13 input of each phase's code register.
+At the top it connects 9 spare cells that widen the channel hit of the
+register engine from words 0 to 11 to words 0 to 12 of a channel window.
+No cell is added, removed, moved or resized, and the path from each code
+register to its DAC pin is unchanged. Grade 2 and release 1.0 with ECO 1
+keep the release 1.1 function. The spare cells used and the timing before
+and after are given in the ECO record of release 1.5.
+
 Ranges and widths
------------------
+------------------
 
 Each width is set by the worst case of its inputs, so no intermediate value
 wraps. The ranges are listed below.
