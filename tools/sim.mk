@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # sim.mk   Reset, scan shift, memory BIST and threshold-mix checks
 # ---------------------------------------------------------------------------
-# make xcheck-rtl | xcheck-netlist-LEVEL | scan-shift-LEVEL | vt-share-LEVEL
-#      | bist-netlist | bist-netlist-fault | bench-case
+# make xcheck-rtl | xcheck-netlist-LEVEL | xcheck-case | scan-shift-LEVEL
+#      | vt-share-LEVEL | bist-netlist | bist-netlist-fault | bench-case
 # Netlist paths can be given on the command line, for example
 # SCAN_NETLIST_dpd_channel=path/to/stitched.v.
 
@@ -166,7 +166,8 @@ xcheck-netlist-$(1): $$(SIM_CELLS) $$(call edited,$$(XCHECK_FILES_$(1)))
 # netlist itself. Each clock input runs at its own period.
 scan-shift-$(1): $$(SIM_CELLS) $$(call edited,$$(SCAN_FILES_$(1)))
 	$$(call need_files,$$(SCAN_FILES_$(1)))
-	$(PYTHON) verify/scan_chains.py $$(SCAN_FILES_$(1)) --top $(1) --out $$(SCAN_DIR_$(1))
+	$(PYTHON) verify/scan_chains.py $$(SCAN_FILES_$(1)) --top $(1) --out $$(SCAN_DIR_$(1)) \
+	  $$(if $$(SCAN_NONSCAN),--nonscan $$(SCAN_NONSCAN))
 	$$(call file_list,$$(SCAN_DIR_$(1))/files.f,$$(SIM_CELLS) $$(SCAN_FILES_$(1)) $$(SIM_MACROS) tb/scan_shift_tb.sv)
 	$$(call sim_run,$$(SCAN_DIR_$(1))/files.f,scan_shift_tb,$$(SCAN_SEED),$$(SCAN_DIR_$(1))/sim.log,SCAN SHIFT PASS,-nospecify +incdir+$$(abspath $$(SCAN_DIR_$(1))))
 
@@ -175,6 +176,33 @@ vt-share-$(1): $$(VT_NETLIST_$(1))
 endef
 
 $(foreach level,$(SIM_LEVELS),$(eval $(call sim_level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Reset check bad inputs
+# ---------------------------------------------------------------------------
+# XCHECK_CASE=tests/cases/NAME.sed runs the partition's reset check on the
+# first of XCHECK_SEEDS, with that script as CHANNEL_NETLIST_EDIT. The case
+# passes only when the check fails with XCHECK_EXPECT in an error line. The
+# DAC_FORMAT case edits the ECO 2 netlist, so it is run as follows.
+#   make XCHECK_CASE=tests/cases/xcheck_dac_format_unknown.sed \
+#        XCHECK_NETLIST_dpd_channel=build/eco2/dpd_channel/views/dpd_channel.v \
+#        XCHECK_EXPECT='word 0x0c read' xcheck-case
+
+XCHECK_CASE     ?=
+XCHECK_EXPECT   ?= expected
+XCHECK_CASE_LOG  = $(SIM_DIR)/dpd_channel/xcheck_$(basename $(notdir $(XCHECK_CASE)))/seed$(firstword $(XCHECK_SEEDS)).log
+
+.PHONY: xcheck-case
+xcheck-case:
+	@test -n "$(XCHECK_CASE)" || { echo "error: give XCHECK_CASE=tests/cases/NAME.sed"; exit 1; }
+	rm -f $(XCHECK_CASE_LOG)
+	if $(MAKE) --no-print-directory CHANNEL_NETLIST_EDIT=$(XCHECK_CASE) XCHECK_SEEDS=$(firstword $(XCHECK_SEEDS)) \
+	  xcheck-netlist-dpd_channel; then \
+	  echo "XCHECK CASE FAIL: the check passed $(XCHECK_CASE)"; exit 1; \
+	fi
+	grep '^ERROR.*$(XCHECK_EXPECT)' $(XCHECK_CASE_LOG)
+	grep -q 'XCHECK FAIL' $(XCHECK_CASE_LOG)
+	@echo "XCHECK CASE PASS: the check failed on $(XCHECK_CASE)"
 
 # ---------------------------------------------------------------------------
 # Memory BIST of the top's netlists
