@@ -26,6 +26,7 @@ include flow/dpd_channel/dpd_channel.mk
 include mk/grade2.mk
 include mk/revb.mk
 -include mk/eco.mk
+-include mk/eco2.mk
 -include mk/verify.mk
 -include mk/handoff.mk
 -include mk/breakdown.mk
@@ -131,11 +132,63 @@ $(STAGES): %: $(BUILD_ROOT)/$(LEVEL)/stamps/%.done
 CHECK_STAGE ?= place
 CHECK_ODB   ?= $($(LEVEL)_RESULTS)/$(RESULT_$(CHECK_STAGE)).odb
 
+# Flip-flops allowed without scan: a file of "instance,reason" lines, or
+# empty for none
+FLOORPLAN_NONSCAN ?=
+
 # Holds the layout and the flow's settings to the floorplan and scan targets
 .PHONY: check-floorplan
 check-floorplan: $(BUILD_ROOT)/$(LEVEL)/stamps/$(CHECK_STAGE).done
 	$(call flow_script,$($(LEVEL)_CONFIG),$(BUILD_ROOT)/$(LEVEL)/flow,$($(LEVEL)_NETLIST),$($(LEVEL)_FLOW_SDC),flow/check_floorplan.tcl,check_floorplan) \
-	  CHECK_ODB=$(abspath $(CHECK_ODB))
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) FLOORPLAN_NONSCAN=$(if $(FLOORPLAN_NONSCAN),$(abspath $(FLOORPLAN_NONSCAN)))
+
+# The same check on a level's final DEF, read with the level's closing
+# settings and without any stage of this build:
+# make check-floorplan-routed CHECK_DEF=path/to/level.def [FLOORPLAN_NONSCAN=list]
+FLOORPLAN_ROUTED_WORK = $(BUILD_ROOT)/floorplan_routed/$(LEVEL)
+
+# $(call floorplan_routed_check,def,list,log stem)
+floorplan_routed_check = $(call flow_script,$($(LEVEL)_FINAL_CONFIG),$(FLOORPLAN_ROUTED_WORK)/flow,$($(LEVEL)_NETLIST),$($(LEVEL)_FLOW_SDC),flow/check_floorplan.tcl,$(3)) \
+                           CHECK_DEF=$(abspath $(1)) FLOORPLAN_NONSCAN=$(if $(2),$(abspath $(2)))
+
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	@test -s "$(CHECK_DEF)" || { echo "error: CHECK_DEF names no DEF ('$(CHECK_DEF)')"; exit 1; }
+	mkdir -p $(FLOORPLAN_ROUTED_WORK)
+	$(call floorplan_routed_check,$(CHECK_DEF),$(FLOORPLAN_NONSCAN),check_floorplan_routed)
+
+# A final DEF holds no blockages, so the check judges the reserved tracks by
+# its wires. The unedited DEF must pass, with FLOORPLAN_NONSCAN where the
+# level has a list, and with a signal wire put on a reserved track
+# (FLOORPLAN_ROUTED_CASE) it must fail on reserved_tracks alone and name the
+# net.
+FLOORPLAN_ROUTED_CASE      = tests/cases/floorplan_routed_track.sed
+FLOORPLAN_ROUTED_CASE_NET  = net1689
+FLOORPLAN_ROUTED_CASE_DEF ?= $(CHANNEL_VIEWS)/dpd_channel.def
+
+.PHONY: check-floorplan-routed-case
+check-floorplan-routed-case:
+	@test -s $(FLOORPLAN_ROUTED_CASE_DEF) || { echo "error: $(FLOORPLAN_ROUTED_CASE_DEF) is missing"; exit 1; }
+	mkdir -p $(FLOORPLAN_ROUTED_WORK)
+	sed -f $(FLOORPLAN_ROUTED_CASE) $(FLOORPLAN_ROUTED_CASE_DEF) > $(FLOORPLAN_ROUTED_WORK)/case.def
+	@if cmp -s $(FLOORPLAN_ROUTED_CASE_DEF) $(FLOORPLAN_ROUTED_WORK)/case.def; then \
+	  echo "error: $(FLOORPLAN_ROUTED_CASE) leaves $(FLOORPLAN_ROUTED_CASE_DEF) unchanged"; exit 1; \
+	fi
+
+	@echo "unedited:"
+	@$(call floorplan_routed_check,$(FLOORPLAN_ROUTED_CASE_DEF),$(FLOORPLAN_NONSCAN),unedited) > $(FLOORPLAN_ROUTED_WORK)/unedited.log 2>&1 \
+	  || { cat $(FLOORPLAN_ROUTED_WORK)/unedited.log; echo "FLOORPLAN ROUTED CASE FAIL: the unedited DEF fails the check"; exit 1; }
+	@grep -E '^(PASS reserved_tracks|check_floorplan)' $(FLOORPLAN_ROUTED_WORK)/unedited.log
+
+	@echo "$(FLOORPLAN_ROUTED_CASE):"
+	@if $(call floorplan_routed_check,$(FLOORPLAN_ROUTED_WORK)/case.def,$(FLOORPLAN_NONSCAN),case) > $(FLOORPLAN_ROUTED_WORK)/case.log 2>&1; then \
+	  cat $(FLOORPLAN_ROUTED_WORK)/case.log; echo "FLOORPLAN ROUTED CASE FAIL: the check passed $(FLOORPLAN_ROUTED_CASE)"; exit 1; \
+	fi
+	@grep -E '^(FAIL|check_floorplan)' $(FLOORPLAN_ROUTED_WORK)/case.log
+	@grep -q '^check_floorplan: FAIL (1 checks)' $(FLOORPLAN_ROUTED_WORK)/case.log \
+	  && grep '^FAIL reserved_tracks ' $(FLOORPLAN_ROUTED_WORK)/case.log | grep -qF "$(FLOORPLAN_ROUTED_CASE_NET)" \
+	  || { echo "FLOORPLAN ROUTED CASE FAIL: $(FLOORPLAN_ROUTED_CASE) does not fail on reserved_tracks alone at $(FLOORPLAN_ROUTED_CASE_NET)"; exit 1; }
+	@echo "FLOORPLAN ROUTED CASE PASS: the check failed on $(FLOORPLAN_ROUTED_CASE)"
 
 # Holds the routed layout to its layers, the reserved M6 tracks and the
 # router's results

@@ -2,8 +2,17 @@
 # check_floorplan.tcl   Channel layout against its floorplan and scan plan
 # ---------------------------------------------------------------------------
 
-# A failed check exits with 1, so that make and CI stop.
-read_db $::env(CHECK_ODB)
+# A failed check exits with 1, so that make and CI stop. CHECK_DEF, where
+# set, is read with the flow's LEFs in place of CHECK_ODB.
+if { [info exists ::env(CHECK_DEF)] } {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(CHECK_ODB)
+}
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -48,14 +57,19 @@ result outline $ok [format "%.3f x %.3f um, %d rows" $width $height [expr { roun
 
 # Cells, taps and memories over the outline. The outline was fixed at 48%
 # of the first synthesis; placement with scan and repair must stay under
-# 55%, and an outline above the minimum must not fall below 40%.
+# 55%, and an outline above the minimum must not fall below 40%. Fill and
+# decap cells (class CORE SPACER) only take the sites that a routed layout
+# leaves free, so they are left out and counted in the line.
 set cell_area 0
 set macro_area 0
 set macros {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
-  if { [$master getType] eq "BLOCK" } {
+  if { [$master getType] eq "CORE_SPACER" } {
+    incr fill
+  } elseif { [$master getType] eq "BLOCK" } {
     set macro_area [expr { $macro_area + $area }]
     lappend macros $inst
   } else {
@@ -64,7 +78,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]
 set ok [expr { $utilization <= 55.0 && (round($rows) == 312 || $utilization >= 40.0) }]
-result utilization $ok [format "%.1f%% (cells %.0f um2, memories %.0f um2)" $utilization $cell_area $macro_area]
+set detail [format "%.1f%% (cells %.0f um2, memories %.0f um2)" $utilization $cell_area $macro_area]
+if { $fill } {
+  append detail ", $fill fill and decap cells left out"
+}
+result utilization $ok $detail
 
 # ---------------------------------------------------------------------------
 # Memories
@@ -232,6 +250,7 @@ if { [lsearch -glob $::env(DONT_USE_CELLS) DFFHQx4*] < 0 } {
   lappend settings "DFFHQx4 is usable"
 }
 set high 0
+set wired 0
 set m6_level [[$tech findLayer M6] getRoutingLevel]
 set decoder [odb::dbWireDecoder]
 set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
@@ -240,6 +259,7 @@ foreach net [$block getNets] {
   if { [$net isSpecial] || $wire eq "NULL" } {
     continue
   }
+  incr wired
   $decoder begin $wire
   while { [set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
     if { $step in $paths } {
@@ -265,7 +285,10 @@ result routing_layers [expr { [llength $settings] == 0 }] \
 # ---------------------------------------------------------------------------
 
 # Every reserved track is blocked over the whole width, and no supply shape
-# lies on one.
+# lies on one. In a routed layout no signal shape may cover a track or come
+# within a minimum spacing of its wire either. The flow's final DEF is
+# written without the blockages, so a routed layout without any is judged
+# by its wires alone.
 set m6 [$tech findLayer M6]
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -299,20 +322,78 @@ foreach name { VDD VSS } {
     }
   }
 }
-result reserved_tracks [expr { $missing == 0 && $covered == 0 && $tracks > 0 }] \
-  [format "%d of %d blocked (pitch %.3f um, offset %.3f um), %d supply shapes on them" \
-    [expr { $tracks - $missing }] $tracks $::env(RESERVED_M6_PITCH) $::env(RESERVED_M6_OFFSET) $covered]
+
+# Signal shapes on M6 (for a via, its M6 box alone), by the tracks they reach
+set crossed [dict create]
+set m6_shapes 0
+if { $wired } {
+  set reach    [expr { [$m6 getWidth] / 2 + [$m6 getSpacing] }]
+  set iterator [odb::dbWireShapeItr]
+  set shape    [odb::dbShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    $iterator begin $wire
+    while { [$iterator next $shape] } {
+      set spans {}
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        set origin [expr { [$shape yMin] - [[$via getBBox] yMin] }]
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] eq $m6 } {
+            lappend spans [list [expr { $origin + [$box yMin] }] [expr { $origin + [$box yMax] }]]
+          }
+        }
+      } elseif { [$shape getTechLayer] eq $m6 } {
+        lappend spans [list [$shape yMin] [$shape yMax]]
+      }
+      foreach span $spans {
+        incr m6_shapes
+        lassign $span low high
+        set k [expr { max(0, int(floor(($low - $reach - $offset) / double($pitch))) + 1) }]
+        for { set y [expr { $offset + $k * $pitch }] } { $y - $reach < $high && $y < [$die yMax] } { incr y $pitch } {
+          dict lappend crossed $y [$net getName]
+        }
+      }
+    }
+  }
+}
+set by_wires [expr { $wired > 0 && [llength $blocked] == 0 }]
+set ok [expr { ($missing == 0 || $by_wires) && $covered == 0 && [dict size $crossed] == 0 && $tracks > 0 }]
+if { $by_wires } {
+  set detail [format "%d of %d clear of %d signal M6 shapes, no blockages in the routed layout" \
+    [expr { $tracks - [dict size $crossed] }] $tracks $m6_shapes]
+} else {
+  set detail [format "%d of %d blocked" [expr { $tracks - $missing }] $tracks]
+}
+append detail [format " (pitch %.3f um, offset %.3f um), %d supply shapes on them" \
+  $::env(RESERVED_M6_PITCH) $::env(RESERVED_M6_OFFSET) $covered]
+if { $wired && !$by_wires } {
+  append detail ", [dict size $crossed] reached by $m6_shapes signal M6 shapes"
+}
+if { [dict size $crossed] } {
+  set y [lindex [dict keys $crossed] 0]
+  append detail [format " (first: %s at y %.3f um)" [lindex [dict get $crossed $y] 0] [um $y]]
+}
+result reserved_tracks $ok $detail
 
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
+# Buffers, inverters and the hold delay cells that hold repair puts in a
+# routed layout
 proc repeater { inst } {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Net behind buffers and inverters, walking toward the driver, and the
-# number of inverters passed
+# Net behind repeaters, walking toward the driver, and the number of
+# inverters passed
 proc source_net { net } {
   set inversions 0
   while { $net ne "NULL" } {
@@ -334,20 +415,61 @@ proc source_net { net } {
 }
 
 # Every flip-flop is a scan flop, with its enable on scan_en. A spare
-# flop of revision B (named spare_g*, its output read by nothing) stays out
-# of the function and the chains until a metal change uses it, and is
-# counted apart.
-proc unread_spare { inst } {
-  if { ![string match spare_g* [$inst getName]] } {
-    return 0
-  }
+# flop of revision B (named spare_g*, its output read by no cell and no
+# port) stays out of the function and the chains until a metal change uses
+# it, and is counted apart.
+proc output_read { inst } {
   foreach term [$inst getITerms] {
-    if { [$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1 } {
-      return 0
+    set net [$term getNet]
+    if { [$term isOutputSignal] && $net ne "NULL"
+         && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+      return 1
     }
   }
-  return 1
+  return 0
 }
+
+# Flip-flops allowed without scan, one "instance,reason" a line in the file
+# that FLOORPLAN_NONSCAN names. Each must exist, be a flop without scan and
+# have its output read, so that the list cannot outlive the change it
+# describes.
+set listed [dict create]
+set list_faults {}
+set seen {}
+if { [info exists ::env(FLOORPLAN_NONSCAN)] && $::env(FLOORPLAN_NONSCAN) ne "" } {
+  if { [catch { open $::env(FLOORPLAN_NONSCAN) } handle] } {
+    lappend list_faults "[file tail $::env(FLOORPLAN_NONSCAN)] not readable"
+  } else {
+    while { [gets $handle line] >= 0 } {
+      set line [string trim $line]
+      if { $line eq "" || [string index $line 0] eq "#" } {
+        continue
+      }
+      regexp {^([^,]*),?(.*)$} $line -> name reason
+      set name   [string trim $name]
+      set reason [string trim $reason]
+      set inst   [$block findInst $name]
+      if { $name in $seen } {
+        lappend list_faults "$name listed twice"
+      } elseif { $reason eq "" } {
+        lappend list_faults "$name without a reason"
+      } elseif { $inst eq "NULL" } {
+        lappend list_faults "$name not found"
+      } elseif { [string match SDF* [[$inst getMaster] getName]] } {
+        lappend list_faults "$name is a scan flop"
+      } elseif { ![regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]] } {
+        lappend list_faults "$name is no flip-flop"
+      } elseif { ![output_read $inst] } {
+        lappend list_faults "$name is read by nothing"
+      } else {
+        dict set listed $name $reason
+      }
+      lappend seen $name
+    }
+    close $handle
+  }
+}
+
 set scan {}
 set plain {}
 set spares 0
@@ -355,7 +477,9 @@ set enable [[$block findBTerm scan_en] getNet]
 set loose 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [unread_spare $inst] } {
+  if { [dict exists $listed [$inst getName]] } {
+    continue
+  } elseif { [string match spare_g* [$inst getName]] && ![output_read $inst] } {
     incr spares
   } elseif { [string match SDFH* [$master getName]] } {
     lappend scan $inst
@@ -367,9 +491,23 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-result scan_flops [expr { [llength $scan] > 0 && [llength $plain] == 0 && $loose == 0 }] \
-  "[llength $scan] scan flops, [llength $plain] flip-flops without scan, $loose enables off scan_en,\
-   $spares unread spare cells left out"
+set detail "[llength $scan] scan flops, [llength $plain] flip-flops without scan"
+if { [llength $plain] } {
+  append detail " ([join [lrange $plain 0 3] {, }][expr { [llength $plain] > 4 ? ", ..." : "" }])"
+}
+append detail ", $loose enables off scan_en, $spares unread spare cells left out"
+if { [dict size $listed] || [llength $list_faults] } {
+  append detail ", [dict size $listed] listed without scan"
+}
+if { [dict size $listed] } {
+  set entries [lmap { name reason } $listed { string cat $name " (" $reason ")" }]
+  append detail ": [join $entries {, }]"
+}
+if { [llength $list_faults] } {
+  append detail "; list faults: [join $list_faults {, }]"
+}
+result scan_flops [expr { [llength $scan] > 0 && [llength $plain] == 0 && $loose == 0
+                          && [llength $list_faults] == 0 }] $detail
 
 # Four chains from scan_in[k] to scan_out[k], each flop in one chain
 set next {}

@@ -18,6 +18,7 @@ module reset_xcheck_tb;
   localparam int      DSP_SETTLE_CYCLES  = 8;
   localparam int      CFG_SETTLE_CYCLES  = 4;
   localparam int      DSP_CHECK_CYCLES   = 2000;
+  localparam int      READ_TIMEOUT       = 64;
   localparam int      ERROR_LIMIT        = 20;
 
   // -------------------------------------------------------------------------
@@ -28,6 +29,8 @@ module reset_xcheck_tb;
   logic         cfg_clk = 1'b0;
   logic         dsp_rst_n = 1'bx;
   logic         cfg_rst_n = 1'bx;
+  logic         reg_req = 1'b0;
+  logic [15:0]  reg_addr = 16'h0000;
   logic [3:0]   dac_valid;
   logic [223:0] dac_code;
   logic         reg_ack;
@@ -45,9 +48,9 @@ module reset_xcheck_tb;
     .dac_code  (dac_code),
     .fb_valid  (1'b0),
     .fb_data   (64'b0),
-    .reg_req   (1'b0),
+    .reg_req   (reg_req),
     .reg_we    (1'b0),
-    .reg_addr  (16'b0),
+    .reg_addr  (reg_addr),
     .reg_wdata (32'b0),
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
@@ -172,9 +175,9 @@ module reset_xcheck_tb;
   // Checks
   // -------------------------------------------------------------------------
   // Outputs are sampled on the falling edge of their own clock, from a few
-  // cycles after the release of their domain's reset to the end of the run.
-  // The bench makes no access, so the acknowledges stay low and the read
-  // data must be 0, not only known.
+  // cycles after the release of their domain's reset until the reads below.
+  // Until then the bench makes no access, so the acknowledges stay low and
+  // the read data must be 0, not only known.
 
   int unsigned dsp_cycle;
   int unsigned cfg_cycle;
@@ -182,6 +185,7 @@ module reset_xcheck_tb;
   int unsigned cfg_checks;
   int unsigned failures;
   string       first_failure [string];
+  bit          reading;
 
   function automatic void report_wrong(string name, string value, string expected, string clock_name,
                                        int unsigned cycle);
@@ -207,7 +211,7 @@ module reset_xcheck_tb;
   end
 
   always @(negedge dsp_clk) begin
-    if (dsp_released && dsp_cycle >= DSP_SETTLE_CYCLES) begin
+    if (dsp_released && dsp_cycle >= DSP_SETTLE_CYCLES && !reading) begin
       dsp_checks++;
       if ($isunknown(dac_valid)) begin
         report_wrong("dac_valid", $sformatf("%b", dac_valid), "known", "dsp_clk", dsp_cycle);
@@ -231,7 +235,7 @@ module reset_xcheck_tb;
   end
 
   always @(negedge cfg_clk) begin
-    if (cfg_released && cfg_cycle >= CFG_SETTLE_CYCLES) begin
+    if (cfg_released && cfg_cycle >= CFG_SETTLE_CYCLES && !reading) begin
       cfg_checks++;
       if ($isunknown(reg_ack)) begin
         report_wrong("reg_ack", $sformatf("%b", reg_ack), "known", "cfg_clk", cfg_cycle);
@@ -243,12 +247,65 @@ module reset_xcheck_tb;
   end
 
   // -------------------------------------------------------------------------
+  // DAC_FORMAT reads
+  // -------------------------------------------------------------------------
+  // Offset 0x030 of every channel window reads 0 after reset in every
+  // release, as DAC_FORMAT cleared by the reset or as an unmapped word.
+  // Each read is one transfer of the register port, in every cycle of which
+  // reg_rdata must be exactly 0, the acknowledge included.
+
+  task automatic read_format(int channel);
+    logic [15:0] address;
+    logic [31:0] data;
+    int          ack_cycle;
+    bit          done;
+
+    address = 16'h1030 + 16'h1000 * channel;
+    @(negedge cfg_clk);
+    reg_addr = address;
+    reg_req  = 1'b1;
+
+    for (int read_cycle = 1; read_cycle <= READ_TIMEOUT && !done; read_cycle++) begin
+      @(negedge cfg_clk);
+      if ($isunknown(reg_ack)) begin
+        report_wrong($sformatf("reg_ack in the %h read", address), $sformatf("%b", reg_ack), "known",
+                     "cfg_clk", cfg_cycle);
+      end
+      if (reg_rdata !== '0) begin
+        report_wrong($sformatf("reg_rdata in the %h read", address), $sformatf("%h", reg_rdata), "0",
+                     "cfg_clk", cfg_cycle);
+      end
+      if (reg_req && reg_ack === 1'b1) begin
+        ack_cycle = read_cycle;
+        data      = reg_rdata;
+        reg_req   = 1'b0;
+      end else if (!reg_req && reg_ack === 1'b0) begin
+        done = 1'b1;
+      end
+    end
+
+    if (ack_cycle != 0) begin
+      $display("read of %h: reg_ack in cfg_clk cycle %0d after reg_req, reg_rdata %h", address, ack_cycle, data);
+    end
+    if (!done) begin
+      reg_req = 1'b0;
+      report_wrong($sformatf("reg_ack in the %h read", address), $sformatf("%b", reg_ack),
+                   ack_cycle == 0 ? "high" : "low after reg_req falls", "cfg_clk", cfg_cycle);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Result
   // -------------------------------------------------------------------------
 
   initial begin
     wait (dsp_released && cfg_released);
     wait (dsp_cycle >= DSP_CHECK_CYCLES);
+    @(negedge cfg_clk);
+    reading = 1'b1;
+    for (int channel = 0; channel < 4; channel++) begin
+      read_format(channel);
+    end
     @(negedge dsp_clk);
 
     $display("checked %0d dsp_clk and %0d cfg_clk cycles after release", dsp_checks, cfg_checks);
@@ -281,11 +338,13 @@ endmodule
 
 module reset_xcheck_channel_tb;
 
-  localparam realtime DSP_PERIOD       = 0.8138;
-  localparam int      DSP_RESET_CYCLES = 40;
-  localparam int      SETTLE_CYCLES    = 4;
-  localparam int      CHECK_CYCLES     = 2000;
-  localparam int      ERROR_LIMIT      = 20;
+  localparam realtime    DSP_PERIOD       = 0.8138;
+  localparam int         DSP_RESET_CYCLES = 40;
+  localparam int         SETTLE_CYCLES    = 4;
+  localparam int         CHECK_CYCLES     = 2000;
+  localparam int         READ_CYCLES      = 16;
+  localparam logic [7:0] FORMAT_INDEX     = 8'h0c;
+  localparam int         ERROR_LIMIT      = 20;
 
   // -------------------------------------------------------------------------
   // Stimulus and the device
@@ -293,6 +352,8 @@ module reset_xcheck_channel_tb;
 
   logic         dsp_clk = 1'b0;
   logic         rst_n = 1'bx;
+  logic         rb_req = 1'b0;
+  logic [7:0]   rb_addr = 8'h00;
   logic         dac_valid;
   logic [55:0]  dac_code;
   logic         rb_ack;
@@ -308,9 +369,9 @@ module reset_xcheck_channel_tb;
     .smp_data  (64'b0),
     .dac_valid (dac_valid),
     .dac_code  (dac_code),
-    .rb_req    (1'b0),
+    .rb_req    (rb_req),
     .rb_we     (1'b0),
-    .rb_addr   (8'b0),
+    .rb_addr   (rb_addr),
     .rb_wdata  (32'b0),
     .rb_ack    (rb_ack),
     .rb_rdata  (rb_rdata),
@@ -346,12 +407,14 @@ module reset_xcheck_channel_tb;
   // -------------------------------------------------------------------------
   // Checks
   // -------------------------------------------------------------------------
-  // rb_req stays low, so rb_rdata must be 0, not only known.
+  // rb_req stays low until the read below, so rb_rdata must be 0, not only
+  // known.
 
   int unsigned cycle;
   int unsigned checks;
   int unsigned failures;
   string       first_failure [string];
+  bit          reading;
 
   function automatic void report_wrong(string name, string value, string expected);
     failures++;
@@ -370,7 +433,7 @@ module reset_xcheck_channel_tb;
   end
 
   always @(negedge dsp_clk) begin
-    if (released && cycle >= SETTLE_CYCLES) begin
+    if (released && cycle >= SETTLE_CYCLES && !reading) begin
       checks++;
       if ($isunknown(dac_valid)) begin
         report_wrong("dac_valid", $sformatf("%b", dac_valid), "known");
@@ -391,11 +454,54 @@ module reset_xcheck_channel_tb;
   end
 
   // -------------------------------------------------------------------------
+  // DAC_FORMAT read
+  // -------------------------------------------------------------------------
+  // Word 0x0c reads 0 after reset in every release. Where DAC_FORMAT exists
+  // the reset clears it, and elsewhere the word is unmapped. rb_ack must
+  // pulse once within READ_CYCLES, and rb_rdata must be exactly 0 in every
+  // cycle of the read, the acknowledge included.
+
+  task automatic read_format();
+    int unsigned acks;
+    int unsigned ack_cycle;
+    logic [31:0] data;
+
+    @(negedge dsp_clk);
+    reading = 1'b1;
+    rb_req  = 1'b1;
+    rb_addr = FORMAT_INDEX;
+
+    for (int read_cycle = 1; read_cycle <= READ_CYCLES; read_cycle++) begin
+      @(negedge dsp_clk);
+      rb_req  = 1'b0;
+      rb_addr = 8'h00;
+      if ($isunknown(rb_ack)) begin
+        report_wrong("rb_ack in the word 0x0c read", $sformatf("%b", rb_ack), "known");
+      end
+      if (rb_rdata !== '0) begin
+        report_wrong("rb_rdata in the word 0x0c read", $sformatf("%h", rb_rdata), "0");
+      end
+      if (rb_ack === 1'b1) begin
+        acks++;
+        ack_cycle = read_cycle;
+        data      = rb_rdata;
+      end
+    end
+
+    if (acks == 1) begin
+      $display("read of word 0x0c: rb_ack in dsp_clk cycle %0d after rb_req, rb_rdata %h", ack_cycle, data);
+    end else begin
+      report_wrong("rb_ack pulses in the word 0x0c read", $sformatf("%0d", acks), "1");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
   // Result
   // -------------------------------------------------------------------------
 
   initial begin
     wait (released && cycle >= CHECK_CYCLES);
+    read_format();
     @(negedge dsp_clk);
 
     $display("checked %0d dsp_clk cycles after release", checks);

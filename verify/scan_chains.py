@@ -375,6 +375,7 @@ def main():
     parser.add_argument("netlists", nargs="+", help="gate-level Verilog files, the top and its partitions")
     parser.add_argument("--top", help="top module (default: the one module that nothing instantiates)")
     parser.add_argument("--out", required=True, help="folder for scan_shift_chains.svh and scan_shift_dut.svh")
+    parser.add_argument("--nonscan", help="file of 'instance,reason' lines: flops that may stay off the chains")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en,scan_mode",
@@ -468,6 +469,24 @@ def main():
     if unreached and None not in chains:
         shown = ", ".join(unreached[:8]) + (" ..." if len(unreached) > 8 else "")
         faults.append(f"{len(unreached)} scan flops are on no chain: {shown}")
+
+    # Flops listed as allowed off the chains, matched by name at any level
+    listed = {}
+    if args.nonscan:
+        for line in Path(args.nonscan).read_text().splitlines():
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            name, _, reason = line.partition(",")
+            if not reason.strip():
+                faults.append(f"{args.nonscan}: {name.strip()} has no reason")
+            listed[name.strip()] = reason.strip()
+        for name in listed:
+            found = [flop for flop in plain_flops
+                     if flop.split()[0] == name or flop.split()[0].endswith("/" + name)]
+            if not found:
+                faults.append(f"{name} is listed without scan but is no flop without scan here")
+            for flop in found:
+                print(f"listed without scan: {flop} ({listed[name]})")
 
     # Report
     print(f"{top.name}: {len(scan_flops)} scan flops, {len(plain_flops)} flops without scan, {count} chains")

@@ -274,7 +274,7 @@ def core_samples(core, blocks, step):
 # Checks
 # ===========================================================================
 
-def check_groups(components, nets, macros, units):
+def check_groups(components, nets, macros, units, used):
     """Complete groups as {group: [(kind, component)]}, and the faults found."""
     faults = []
     groups = {}
@@ -293,6 +293,13 @@ def check_groups(components, nets, macros, units):
             continue
         groups.setdefault(group, []).append((kind, component))
 
+    # A spare that a metal change connected is listed as used. Its group
+    # no longer counts as complete, and its inputs are no longer tied.
+    for name in sorted(used):
+        if name not in components or not SPARE_NAME.match(name):
+            faults.append(f"{name} is listed as used but is no spare cell of this layout")
+    used_groups = {SPARE_NAME.match(name).group(1) for name in used if SPARE_NAME.match(name)}
+
     complete = {}
     for group, members in sorted(groups.items()):
         kinds = sorted(kind for kind, _ in members)
@@ -301,6 +308,8 @@ def check_groups(components, nets, macros, units):
         if missing or doubled:
             faults.append(f"group {group} is incomplete: missing {', '.join(missing) or 'none'}, "
                           f"doubled {', '.join(doubled) or 'none'}")
+            continue
+        if group in used_groups:
             continue
         complete[group] = members
 
@@ -317,6 +326,15 @@ def check_groups(components, nets, macros, units):
                    if instance == "PIN" or instance not in components
                    or macros[components[instance].master].directions.get(pin) != "INPUT"]
         return outputs
+
+    for name in sorted(used):
+        component = components.get(name)
+        if component is None:
+            continue
+        macro = macros[component.master]
+        outputs = [pin for pin, direction in macro.directions.items() if direction == "OUTPUT"]
+        if not any(net_of.get((name, pin)) for pin in outputs):
+            faults.append(f"{name} is listed as used but its output drives nothing")
 
     for members in groups.values():
         for kind, component in members:
@@ -335,13 +353,57 @@ def check_groups(components, nets, macros, units):
                     if tied:
                         faults.append(f"{component.name}/{pin} is tied, not clocked")
                     continue
+                if component.name in used:
+                    continue
                 if not tied:
                     shown = ", ".join(f"{instance}/{name}" for instance, name in sources) or "nothing"
                     faults.append(f"{component.name}/{pin} is on {net}, driven by {shown}, not by a tie cell")
     return complete, faults
 
 
-def check_reach(samples, cells, reach):
+def read_used(path):
+    """Spare cells that a metal change connected, from its table."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#") or line.startswith("instance,"):
+            continue
+        fields = [field.strip() for field in line.split(",")]
+        used[fields[0]] = fields[4] if len(fields) > 4 else "used"
+    if not used:
+        raise CheckError(f"{path} lists no spare cell")
+    return used
+
+
+def far_regions(points, reach):
+    """Points beyond reach, merged into boxes of touching buckets."""
+    size = reach / 3
+    buckets = {}
+    for x, y in points:
+        buckets.setdefault((int(x // size), int(y // size)), []).append((x, y))
+    regions = []
+    seen = set()
+    for start in sorted(buckets):
+        if start in seen:
+            continue
+        stack = [start]
+        seen.add(start)
+        members = []
+        while stack:
+            key = stack.pop()
+            members.extend(buckets[key])
+            for dx in (-1, 0, 1):
+                for dy in (-1, 0, 1):
+                    near = (key[0] + dx, key[1] + dy)
+                    if near in buckets and near not in seen:
+                        seen.add(near)
+                        stack.append(near)
+        xs = [x for x, _ in members]
+        ys = [y for _, y in members]
+        regions.append((min(xs), min(ys), max(xs), max(ys), len(members)))
+    return regions
+
+
+def check_reach(samples, cells, reach, far=None):
     """Worst point, its distance, and the count of points beyond reach."""
     if not cells:
         raise CheckError("no spare cells to measure from")
@@ -369,6 +431,8 @@ def check_reach(samples, cells, reach):
             best = min(cells, key=lambda cell: math.hypot(x - cell[0], y - cell[1]))
             distance = math.hypot(x - best[0], y - best[1])
             beyond += 1
+            if far is not None:
+                far.append((x, y))
         last = best
         if distance > worst[1]:
             worst = ((x, y), distance)
@@ -381,7 +445,7 @@ def check_reach(samples, cells, reach):
 # Table for the datasheet
 # ===========================================================================
 
-def write_table(path, source, target, groups, units, macros):
+def write_table(path, source, target, groups, units, macros, used=None):
     lines = [f".. Generated by verify/spare_cells.py from {source} (make {target}); do not edit.",
              "",
              ".. list-table::",
@@ -391,14 +455,20 @@ def write_table(path, source, target, groups, units, macros):
              "     - x (um)",
              "     - y (um)",
              "     - Cells"]
+    if used is not None:
+        lines.append("     - Used")
     rows = []
     for group, members in groups.items():
         boxes = [footprint(component, macros[component.master], units) for _, component in members]
         x = sum((box[0] + box[2]) / 2 for box in boxes) / len(boxes)
         y = sum((box[1] + box[3]) / 2 for box in boxes) / len(boxes)
-        rows.append((group, x, y, len(members)))
-    for group, x, y, count in sorted(rows):
+        spent = sorted(f"{kind} ({used[component.name]})" for kind, component in members
+                       if used and component.name in used)
+        rows.append((group, x, y, len(members), ", ".join(spent) or "none"))
+    for group, x, y, count, spent in sorted(rows):
         lines.extend([f"   * - {group}", f"     - {x:.2f}", f"     - {y:.2f}", f"     - {count}"])
+        if used is not None:
+            lines.append(f"     - {spent}")
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -426,7 +496,8 @@ def run(arguments):
     else:
         raise CheckError("DEF has neither ROW nor DIEAREA")
 
-    groups, faults = check_groups(components, nets, macros, units)
+    used = read_used(arguments.used) if arguments.used else {}
+    groups, faults = check_groups(components, nets, macros, units, used)
     if not groups:
         faults.append("no complete spare group")
 
@@ -442,16 +513,33 @@ def run(arguments):
                 and macros[component.master].cell_class not in PHYSICAL_CLASSES)
     print(f"{arguments.def_file}: {len(groups)} complete spare groups, {spare_count} spare cells, "
           f"{100.0 * spare_count / max(logic, 1):.2f}% of {logic:,} standard cells (taps and fill not counted)")
+    if arguments.used:
+        print(f"used: {len(used)} spare cells listed in {arguments.used}, all connected")
     print(f"core: {core_source}, less {len(blocks)} blocks, sampled every {arguments.step} um")
 
     if cells:
+        far = [] if arguments.used else None
         (point, distance), beyond, count = check_reach(
-            core_samples(core, blocks, arguments.step), cells, arguments.reach)
+            core_samples(core, blocks, arguments.step), cells, arguments.reach, far)
         print(f"worst point ({point[0]:.2f}, {point[1]:.2f}) um is {distance:.2f} um from the nearest spare cell "
               f"(limit {arguments.reach} um, {count:,} points)")
-        if beyond:
+        if beyond and arguments.used:
+            # After a metal change the reach is a reading: the groups it used
+            # are spent by design. The regions beyond reach are listed.
+            print(f"reach not judged after a metal change: {beyond:,} of {count:,} points are farther than "
+                  f"{arguments.reach} um from a complete group, in these regions (um):")
+            for box in far_regions(far, arguments.reach):
+                print(f"  x {box[0]:.1f} to {box[2]:.1f}, y {box[1]:.1f} to {box[3]:.1f}, {box[4]:,} points")
+        elif beyond:
             faults.append(f"{beyond:,} points of the core are farther than {arguments.reach} um from every spare group")
-    return groups, faults, units, macros
+    table_groups = groups
+    if arguments.used:
+        table_groups = {}
+        for component in components.values():
+            match = SPARE_NAME.match(component.name)
+            if match and component.location is not None:
+                table_groups.setdefault(match.group(1), []).append((match.group(2), component))
+    return table_groups, faults, units, macros, used
 
 
 def main():
@@ -465,6 +553,7 @@ def main():
     parser.add_argument("--table", help="reStructuredText table of the groups for the datasheet")
     parser.add_argument("--source-name", help="name of the DEF as the table's header gives it")
     parser.add_argument("--target", default="spare-check", help="make target that writes the table")
+    parser.add_argument("--used", help="table of the spare cells that a metal change connected")
     arguments = parser.parse_args()
 
     if arguments.table:
@@ -474,7 +563,7 @@ def main():
         print("SPARE CELLS FAIL")
         return 1
     try:
-        groups, faults, units, macros = run(arguments)
+        groups, faults, units, macros, used = run(arguments)
     except CheckError as error:
         print(f"error: {error}", file=sys.stderr)
         print("SPARE CELLS FAIL")
@@ -489,7 +578,7 @@ def main():
         return 1
     if arguments.table:
         write_table(arguments.table, arguments.source_name or arguments.def_file, arguments.target, groups, units,
-                    macros)
+                    macros, used if arguments.used else None)
         print(f"wrote {arguments.table}")
     print("SPARE CELLS PASS")
     return 0
