@@ -27,6 +27,8 @@ include mk/grade2.mk
 include mk/revb.mk
 -include mk/eco.mk
 -include mk/eco2.mk
+-include mk/eco2_picture.mk
+-include mk/idle_check.mk
 -include mk/verify.mk
 -include mk/handoff.mk
 -include mk/breakdown.mk
