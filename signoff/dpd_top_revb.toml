@@ -187,7 +187,7 @@ reason = "the register map has 32-bit words, so the byte address bits below a wo
 [power]
 workload = "test=workload"
 # The partition's timing view carries no power, so each dpd_channel instance
-# would draw nothing in the top's drop analysis. It is loaded with the grade
-# 2 partition's own workload power at 678.1 ps, 29.54 mW in its sign-off run
-# g2-ch-signoff-01, rounded up.
+# would draw nothing in the top's drop analysis. It is loaded with grade 1's
+# figure, 23.67 mW in sign-off run ch-signoff-04 rounded up, which covers
+# revision B's own workload power of 20.914 mW (runs/revb-04).
 macro_mw.dpd_channel = 24.0
