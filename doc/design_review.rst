@@ -509,7 +509,11 @@ Rows whose run is named "open" are not yet covered.
      - medium
      - Read these groups' arrival against the mean at SS, TT and FF, and
        the hops across gates, once the tree stands.
-     - sign-off clocks and port skew of the partition; open for the hops
+     - 724 of the partition's 4,429 scan hops and 14 of the top's 3,261
+       cross a gate, with shift hold of +23.1, +17.0 and +11.2 ps
+       (partition) and +56.4, +33.9 and +19.2 ps (top) at SS, TT and FF;
+       gated groups within 13.1 ps of the mean, ``cap_rdata`` within 1.7 ps
+       and the shadow within 5.0 ps; runs/revb-05
    * - B-8
      - Flat TT hold is a target and the flat run reads SS and FF only.
      - medium
@@ -529,4 +533,7 @@ Rows whose run is named "open" are not yet covered.
      - low
      - Report the skew at the tree and setup at the memory pins at SS
        before and after the hookup.
-     - open
+     - read after the hookup only, as no database before it exists;
+       SRAM clocks 20.4 and 33.6 ps ahead of the mean, setup at the SRAM
+       pins +155.4 ps at SS (estimate, typical-only SRAM views), tree skew
+       22.2 ps; runs/revb-05
