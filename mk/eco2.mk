@@ -183,3 +183,15 @@ eco2-floorplan-checks:
 	$(call flow_script,$(ECO2_FLOW_dpd_top),$(ECO2)/floorplan_check/dpd_top,$(REVB_ROOT)/dpd_top/synth/dpd_top.v,$(ECO2_SDC_dpd_top),$(TOP_FLOW)/check_top_floorplan.tcl,check_top_floorplan) \
 	  CHECK_DEF=$(abspath $(ECO2)/dpd_top/views/dpd_top.def) BUMPS_TOML=$(abspath signoff/dpd_top.bumps.toml) \
 	  CHANNEL_VIEWS=$(abspath $(ECO2_CHANNEL_VIEWS))
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+
+# From release 1.5 grade 1 hands off ECO 2: both levels' views, written with
+# revision B's settings and grade 1's constraints.
+.PHONY: eco2-handoff-views
+eco2-handoff-views:
+	$(MAKE) --no-print-directory GRADE=revb BUILD_ROOT=$(REVB_ROOT) HANDOFF_DIR=$(abspath $(ECO2)/handoff) \
+	  HANDOFF_TOP_NAME=$(ECO2)/dpd_top/views HANDOFF_CHANNEL_NAME=$(ECO2_CHANNEL_VIEWS) \
+	  HANDOFF_TITLE="grade 1 ECO 2, written by make eco2-handoff-views" handoff-views

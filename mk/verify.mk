@@ -117,8 +117,9 @@ OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_c
 
 # Release 1.1 follows: the ECO on the routed partition, the sign-off of
 # both ECO configurations, and the own checks again on the ECO's netlists
-# and parasitics. Grade 2 comes after grade 1 in the same way, and the
-# hand-off views of both grades close the chain.
+# and parasitics. Grade 2, revision B of grade 1 and ECO 2 on revision B
+# come after in the same way, and the hand-off views of each close the
+# chain.
 .PHONY: signoff signoff-grade2 signoff-revb handoff
 signoff:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
@@ -132,7 +133,8 @@ signoff:
 	$(MAKE) --no-print-directory eco1-checks
 	status=0; $(MAKE) --no-print-directory signoff-grade2 || status=1; \
 	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory handoff-views grade2-handoff-views revb-handoff-views || exit 1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views || exit 1; \
 	exit $$status
 
 # Grade 2 alone, into build/grade2/signoff. Its layout stages take the
@@ -158,7 +160,7 @@ endif
 # grade 2: each level through its hold ECO, then its sign-off run, then
 # every own check of the revision, its spare-cell checks included.
 REVB_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-REVB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks
+REVB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks revb-idle-check
 
 ifeq ($(GRADE),revb)
 signoff-revb:
