@@ -12,7 +12,7 @@ reaches, and the RTL is left as frozen. Findings H-1 to H-5 come from a read
 of the release 1.0 hand-off. Findings E-1 to E-5 come from a review of the
 release 1.1 change (saturation flags in the channel STATUS), made in the
 same way on the change request and the plan of the change before its RTL
-patch.
+patch, and findings D-1 to D-5 from a review of ECO 2 of release 1.5.
 
 The findings are listed below. A testbench run is named by its ``+test``
 name, and "pending" marks a run that has not been made yet. The bench runs
@@ -537,3 +537,126 @@ Rows whose run is named "open" are not yet covered.
        SRAM clocks 20.4 and 33.6 ps ahead of the mean, setup at the SRAM
        pins +155.4 ps at SS (estimate, typical-only SRAM views), tree skew
        22.2 ps; runs/revb-05
+
+ECO 2 of release 1.5 (DAC code format)
+=======================================
+
+ECO 2 was read against the requirements by a reviewer who had no part in it. The review covered
+the change's sections of both specifications, the RTL and bench patches,
+the gate patches and spare tables of both levels and the sign-off runs of
+the ECO layouts. Cases were worked through the patches, the ECO layouts
+were timed against revision B's, flat timing was read in mode ``func`` at
+SS and FF, and the ECO netlists were simulated briefly. The cycle
+statements hold as the RTL patch implements them (OFFSET changes at the
+end of rb_req + 1, codes change format at rb_req + 3, the cycle after
+``rb_ack``, and the first such code is that of the sample of rb_req - 9).
+The reset and first-access behaviour, the forwarding of offset 0x30 with
+the top's own 0x0030 unmapped, the BIST refusal of word 11, the
+partition's ``dac_*`` output budget (bit 13 keeps +122 ps at SS) and the
+four-state reads of DAC_FORMAT after reset also hold.
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D-1
+     - The top patch takes the word decode straight from the
+       ``request_addr`` register outputs. Both A inputs of the AOI21 in g01
+       sit on bit 5, and the net of bit 3 or bit 2 (``_04958_``, driven at
+       x = 235 um) is pulled 123 um west to g02, so it grows from 12.7 to
+       145.7 um. Top register writes that share these nets lose 14 to
+       90 ps at SS. ``request_addr[5]`` to ``capture_half`` drops from
+       +30.8 to +16.4 ps and to ``cap_start[1]`` from +34.9 to +20.4 ps.
+       ``request_addr[4]`` to ``cf_switch[2]`` drops from +41.9 to +22.5 ps,
+       and the path through ``_04958_`` to ``loop_gain[4]`` from +178.4 to
+       +88.2 ps. The top's worst setup falls from +22.1 to +16.4 ps. Flat
+       setup at SS falls from +20.0 ps (runs/revb-04) to +16.4 ps, now set
+       by the ``capture_half`` path. The window decode that the patch keeps alone in the
+       last AO22 still has +106 ps into ``rb_req``.
+     - medium
+     - Take the decode inputs from buffered copies of the address bits
+       (such as the BUFx3 on inverted bit 5 at x = 97 um) rather than from
+       the register pins, with one pin load on each net, and form
+       [3:2] == 0 in g04 or g05 next to its driver. The ECO record gives
+       these four paths before and after the change.
+     - not taken for release 1.5: every path keeps +16.4 ps or more,
+       above the target of +10 ps; sign-off of ``dpd_top_eco2`` and flat
+       timing of ECO 2, runs/eco2-01
+   * - D-2
+     - The DAC_FORMAT flop is on no chain, but its D input is formed from
+       the reset, request, write, index and ``wdata[0]`` pin registers,
+       which are on chains. In a simulation of the ECO 2 partition netlist,
+       OFFSET written to 1 was cleared in the third shift cycle. Over
+       40,000 shift cycles of random data it was set 10 times and cleared
+       11 times. The Integration Datasheet, section Grade 1, ECO 2, states
+       that a scan shift leaves it unchanged. The Design Specification,
+       section Scan, still calls the design full scan with 4,429 chain
+       flops.
+     - medium
+     - The spares hold no scan flop, so the flop stays off the chains. The
+       Scan section and the integration notes state that shift and capture
+       change OFFSET and that a dsp reset or a DAC_FORMAT write must follow
+       any scan test. The test notes list it as a non-scan cell whose value
+       is seen at five scan flops (``rb_rdata[0]`` and bit 13 of each
+       lane's code), so its logic needs two capture cycles.
+     - the Design Specification, section Scan, and the Integration
+       Datasheet, section Grade 1, ECO 2, state it; the reset X-check reads
+       OFFSET as 0 after a dsp reset from any state; runs/eco2-01
+   * - D-3
+     - Each XOR went to the free spare nearest the mean of its driver, its
+       load and the shared NOR in g13. Lane 2's XOR therefore took
+       ``spare_g13_xor2`` at (73.7, 52.4) um, 35 um by path from its code
+       register at (91.7, 69.4) um. Its two nets run 22.5 and 35.1 um,
+       where revision B's net ran 12.3 um. ``spare_g21_xor2``, 6 um from
+       that register, went to lane 3, whose register lies 7 um from the
+       unused ``spare_g22_xor2``. The spare table gives this choice as
+       19.0 um, and the top's table gives no distance at all.
+     - low
+     - None needed for timing, since bit 13 of lane 2 keeps +323 ps at SS.
+       If the partition change is run again, the patch names g21 for lane
+       2 and g22 for lane 3. The spare tables also give the routed length
+       of each new net.
+     - kept as built; runs/eco2-01 lists each spare with its distance
+   * - D-4
+     - Four places still describe the design without DAC_FORMAT. The
+       Design Specification, section Register map summary, ends each
+       channel window at +0x2C and has all other addresses read 0. The
+       Interface Specification, section Timing references, gives lane p of
+       ``dac_code`` as d(4t + p), which is d + 8,192 in offset binary. Its
+       section Requests that meet has the DAC codes unaffected by any
+       register access, yet a DAC_FORMAT write changes them at rb_req + 3.
+       The Design Specification, section Effect of each reset, has no row
+       for DAC_FORMAT.
+     - low
+     - Each place names DAC_FORMAT. The summary gives +0x30 for grade 1
+       from release 1.5. The timing reference and the S11 row of the stage
+       plan give the code in either format. The row of requests that meet
+       excepts a DAC_FORMAT write, and the reset table gets its row
+       (cleared by a dsp reset, kept by a cfg reset).
+     - the four places now name DAC_FORMAT; ``+test=dac_format`` checks
+       the behaviour
+   * - D-5
+     - The top's four-state check reads 0 at 0x1030 to 0x4030 whether the
+       top forwards offset 0x30 or not. The ECO 2 top runs so far check the
+       bench on the RTL, the frozen layout, slack and electrical rules, and
+       none of them reads the top netlist's function. A top patch that left
+       out its three load moves would pass them all, and DAC_FORMAT could
+       not be reached from the register port.
+     - low
+     - The sign-off of ``dpd_top_eco2`` runs equivalence against the
+       patched RTL and ``+test=dac_format`` on the final netlists before
+       the release. A simulation of the ECO 2 top netlist with the ECO
+       partitions, made for this review, wrote and read DAC_FORMAT on all
+       four channels and read 0 at 0x0030, 0x2034 and 0x5030. Writes to
+       0x2070 and 0x2430 left OFFSET as it was. During a correlation, a
+       channel BIST start was refused at the top and a DAC_FORMAT write was
+       performed.
+     - sign-off of ``dpd_top_eco2`` (equivalence, gate-level runs of
+       ``+test=dac_format`` on the final netlists) and the eqcheck proof of
+       the top's ECO netlist; runs/eco2-01

@@ -782,3 +782,37 @@ Partition:
 Top, outside the partitions:
 
 .. include:: dpd_top_spares_revb.rst
+
+=========================
+Grade 1, ECO 2
+=========================
+
+From release 1.5, grade 1's hand-off is revision B with ECO 2, a metal-only
+change that adds the channel register DAC_FORMAT (Interface Specification,
+section DAC code format). With OFFSET set, a channel's four DAC codes are in
+offset binary. The codes' timing at the pins, ``dac_valid``, the ports, the
+pin order, the outlines, the bump map, the supply grid and the partition's
+abstract are those of revision B, and the abstract is the same file. Its
+views come from ``make eco2-handoff-views`` into ``build/eco2/handoff``,
+with the same file names and grade 1's constraints. Grade 2 and release 1.0
+with ECO 1 keep the function of release 1.1.
+
+The change joins spare cells of revision B on M1 to M5 in the partition and
+on M1 to M7 at the top, so a chip that has taken revision B's base layers
+takes ECO 2 by those masks alone. The DAC_FORMAT register is a spare flop
+that is on no scan chain. Its input comes from registers on the chains, so
+scan shift and capture can change it, and a dsp reset or a DAC_FORMAT write
+must follow any scan test. The channel's reset clears it. The spare cells used are marked in the
+tables below, with the function that each serves, and the groups they
+belong to no longer count as complete. After the change, points in the
+partition from x 35.8 to 85.8 um and y 39.5 to 83.5 um, and at the top from
+x 50.2 to 130.8 um and y 0.5 to 27.5 um, lie more than 30 um from a complete
+group, though the unused cells of the spent groups stay free.
+
+Partition:
+
+.. include:: dpd_channel_spares_eco2.rst
+
+Top, outside the partitions:
+
+.. include:: dpd_top_spares_eco2.rst

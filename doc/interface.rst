@@ -265,7 +265,8 @@ same cycles.
 
 The datapath has a fixed latency. On each channel ``dac_valid`` in cycle
 t + 12 equals ``smp_valid`` in cycle t, and lane p of ``dac_code`` in cycle
-t + 12 is d(4t + p) while ``dac_valid`` is high and 0 otherwise. The value of d
+t + 12 is d(4t + p) while ``dac_valid`` is high and 0 otherwise, or
+d(4t + p) + 8,192 in offset binary (section DAC code format). The value of d
 follows the arithmetic of the Design Specification, section Channel datapath.
 
 TIME is a free-running 32-bit count of dsp_clk cycles that wraps at 2^32. If r
@@ -779,7 +780,8 @@ one register or memory, as listed below.
    * - Top BIST and a channel BIST, or BISTs of two channels
      - Independent, in any order.
    * - Samples and DAC codes during a BIST, capture or register access
-     - Unaffected. The working set changes only at a switch.
+     - Unaffected, except by a DAC_FORMAT write (section DAC code format).
+       The working set changes only at a switch.
    * - DAC_FORMAT write during a capture, a correlation or a BIST of the
        channel or the top
      - Performed and acknowledged at once. The capture takes samples before

@@ -196,7 +196,8 @@ S7     y, round and saturate to 16 bits
 S8     filter partial products, each tap split into nibbles
 S9     filter products complete
 S10    w, filter sum plus off <<< 8
-S11    d, round and saturate to 14 bits, zero when invalid (``dac_code``)
+S11    d, round and saturate to 14 bits, zero when invalid (``dac_code``), bit 13
+       inverted in offset binary (grade 1 from release 1.5)
 =====  ====================================================================
 
 Work may move between stages, but the count of 12 registers and the stages at
@@ -593,6 +594,7 @@ Address                Region
 0x0000 to 0x002C       top registers (ID, STATUS, capture, feedback delay,
                        loop gain, switch, BIST, TIME and stamps)
 0x1000(c+1) to +0x2C   channel c: STAGING0 to 7, COMMIT, LOAD, STATUS, BIST
+0x1000(c+1) + 0x30     channel c: DAC_FORMAT (grade 1 from release 1.5)
 0x8000 to 0x83FC       results, two halves of 64 words of 64 bits
 all other addresses    read 0, writes ignored
 =====================  ===================================================
@@ -648,6 +650,10 @@ every reset.
      - set
      - kept
      - set
+   * - DAC_FORMAT (grade 1 from release 1.5)
+     - cleared
+     - kept
+     - cleared
    * - ``reg_ack``, ``reg_rdata``, cfg-side acknowledge synchronizer
      - kept
      - cleared
@@ -715,7 +721,10 @@ The design is full scan. Each partition has four chains, ``scan_in[k]`` to
 traced on the final netlist of release 1.0. The twelve flag registers of
 release 1.1 join the chains beside their nearest register, which gives
 chains of 1,109, 1,110, 1,105 and 1,105 flops (4,429 in all); the
-integration notes list them by top chain. The top has three chains
+integration notes list them by top chain. From release 1.5 the DAC_FORMAT
+register of grade 1 is a spare flop on no chain. Its input comes from
+registers on the chains, so scan shift and capture can change it, and a dsp
+reset or a DAC_FORMAT write must follow any scan test. The top has three chains
 on dsp_clk and one on cfg_clk, so no chain mixes the two clocks. The 20 top
 scan pins map to the chains as listed below.
 

@@ -163,7 +163,7 @@ signoff-eco2:
 eco2-checks: $(ECO2)/stamps/source.done
 	$(MAKE) --no-print-directory -k $(ECO2_CHECK_VARS) $(ECO2_OWN_CHECKS) \
 	  xcheck-case XCHECK_CASE=$(ECO2_XCHECK_CASE) XCHECK_EXPECT='word 0x0c read' \
-	  eco2-floorplan-checks eco2-spare-checks
+	  eco2-floorplan-checks eco2-spare-checks eco2-equiv eco2-equiv-case
 
 # The spare check on the ECO's layouts: the spares it used are listed, and
 # the reach to a complete group is a reading there.
@@ -195,3 +195,32 @@ eco2-handoff-views:
 	$(MAKE) --no-print-directory GRADE=revb BUILD_ROOT=$(REVB_ROOT) HANDOFF_DIR=$(abspath $(ECO2)/handoff) \
 	  HANDOFF_TOP_NAME=$(ECO2)/dpd_top/views HANDOFF_CHANNEL_NAME=$(ECO2_CHANNEL_VIEWS) \
 	  HANDOFF_TITLE="grade 1 ECO 2, written by make eco2-handoff-views" handoff-views
+
+# The datasheet's spare tables of ECO 2, with the cells it used marked
+ECO2_SPARE_TABLES = doc/dpd_channel_spares_eco2.rst doc/dpd_top_spares_eco2.rst
+
+.PHONY: eco2-spare-tables
+eco2-spare-tables: $(ECO2_SPARE_TABLES)
+
+doc/dpd_channel_spares_eco2.rst: $(ECO2)/dpd_channel/views/dpd_channel.def $(ECO2)/dpd_channel/spares_used.csv verify/spare_cells.py
+	$(MAKE) --no-print-directory LEVEL=dpd_channel spare-check SPARE_DEF=$< SPARE_USED=$(ECO2)/dpd_channel/spares_used.csv \
+	  SPARE_TABLE=$@ SPARE_TARGET=eco2-spare-tables
+
+doc/dpd_top_spares_eco2.rst: $(ECO2)/dpd_top/views/dpd_top.def $(ECO2)/dpd_top/spares_used.csv verify/spare_cells.py
+	$(MAKE) --no-print-directory LEVEL=dpd_top spare-check SPARE_DEF=$< SPARE_USED=$(ECO2)/dpd_top/spares_used.csv \
+	  SPARE_LEFS_dpd_top=$(ECO2_CHANNEL_VIEWS)/dpd_channel.lef SPARE_TABLE=$@ SPARE_TARGET=eco2-spare-tables
+
+# The GDS layers that ECO 2 changed, by comparison with revision B's GDS of
+# each level, for the record
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: eco2-gds-compare
+eco2-gds-compare: $(ECO2)/dpd_channel/gds_layers.txt $(ECO2)/dpd_top/gds_layers.txt
+
+define eco2_gds_compare
+$(ECO2)/$(1)/gds_layers.txt: $(ECO2)/$(1)/views/$(1).gds verify/gds_layers.py
+	$(LAYOUT_PYTHON) verify/gds_layers.py $(REVB_ROOT)/$(1)/views/$(1).gds $$< --top $(1) \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads 4 > $$@.new
+	mv $$@.new $$@
+endef
+$(foreach level,dpd_channel dpd_top,$(eval $(call eco2_gds_compare,$(level))))
