@@ -33,6 +33,23 @@ dpd_channel_eco1,setup_slack_ns,0.016035
 dpd_channel_eco1,synth_cells,22842
 dpd_channel_eco1,timed_endpoints,18960
 dpd_channel_eco1,wire_length_um,120396
+dpd_channel_eco2,bench_corr_cycles,4102
+dpd_channel_eco2,bench_latency_cycles,12
+dpd_channel_eco2,bench_peak_from_ns,3506
+dpd_channel_eco2,bench_peak_to_ns,6738
+dpd_channel_eco2,bench_samples_per_clock,4
+dpd_channel_eco2,cell_area_um2,3760.69
+dpd_channel_eco2,core_area_um2,12515.3
+dpd_channel_eco2,die_area_um2,14192.8
+dpd_channel_eco2,excepted_endpoints,0
+dpd_channel_eco2,exceptions,4
+dpd_channel_eco2,hold_slack_ns,0.008105
+dpd_channel_eco2,period_ns,0.8138
+dpd_channel_eco2,power_mw,20.9177
+dpd_channel_eco2,setup_slack_ns,0.019999
+dpd_channel_eco2,synth_cells,21910
+dpd_channel_eco2,timed_endpoints,18994
+dpd_channel_eco2,wire_length_um,112044
 dpd_channel_grade2,bench_corr_cycles,4102
 dpd_channel_grade2,bench_latency_cycles,12
 dpd_channel_grade2,bench_peak_from_ns,3474
@@ -103,6 +120,24 @@ dpd_top_eco1,setup_slack_ns,0.036263
 dpd_top_eco1,synth_cells,14989
 dpd_top_eco1,timed_endpoints,15042
 dpd_top_eco1,wire_length_um,343203
+dpd_top_eco2,bench_corr_cycles,4102
+dpd_top_eco2,bench_latency_cycles,12
+dpd_top_eco2,bench_peak_from_ns,3506
+dpd_top_eco2,bench_peak_to_ns,6738
+dpd_top_eco2,bench_samples_per_clock,4
+dpd_top_eco2,cell_area_um2,2923.54
+dpd_top_eco2,core_area_um2,87861.4
+dpd_top_eco2,die_area_um2,88277.8
+dpd_top_eco2,excepted_endpoints,340
+dpd_top_eco2,exceptions,10
+dpd_top_eco2,hold_slack_ns,0.00784
+dpd_top_eco2,max_delays_ns,0.8138
+dpd_top_eco2,period_ns,0.8138
+dpd_top_eco2,power_mw,112.479
+dpd_top_eco2,setup_slack_ns,0.016371
+dpd_top_eco2,synth_cells,14744
+dpd_top_eco2,timed_endpoints,15052
+dpd_top_eco2,wire_length_um,352020
 dpd_top_grade2,bench_corr_cycles,4102
 dpd_top_grade2,bench_latency_cycles,12
 dpd_top_grade2,bench_peak_from_ns,3474
