@@ -49,6 +49,14 @@ on, revision B is grade 1's hand-off (`make GRADE=revb handoff-views`);
 the views of 1.0 with ECO 1 stay signed off for a chip that has taken them
 in.
 
+ECO 2 adds the DAC code format select DAC_FORMAT to grade 1 as a metal-only
+change of revision B: it connects spare cells of revision B's routed
+levels and routes them, with every cell and fill cell in place (section
+ECO 2 of grade 1, runs/eco2-01). Both ECO 2 configurations give SIGNOFF
+PASS, and from release 1.5 grade 1's hand-off is revision B with ECO 2
+(`make eco2-handoff-views`). Grade 2 and 1.0 with ECO 1 keep the function
+of release 1.1.
+
 Each release is named by its commit, as below.
 
 | Release | Commit | Change | Signed off by |
@@ -157,6 +165,44 @@ lost their hold multiplexers; the top's repair buffers from 412.2 to
 317.0 um2, since placement keeps none of its own timing-driven buffers.
 The top's clock tree grew from 54.8 to 59.7 um2 and 1.886 to 1.957 mW.
 
+### ECO 2 of grade 1
+
+ECO 2 is the function of revision B with the channel register DAC_FORMAT
+at offset 0x30 (Interface Specification, section DAC code format), made on
+revision B's routed databases of both levels by `flow/eco2/spare_eco.tcl`
+(`make eco2-views`, into `build/eco2`; configurations
+`signoff/dpd_channel_eco2.toml` and `signoff/dpd_top_eco2.toml`). The RTL
+and bench changes are patches in `eco/` applied to a copy of revision B's
+sources. The partition connects 14 spare cells (the format decode and
+write enable, the register on a spare flop, the read-back and an exclusive
+OR in front of each phase's code register) and the top 9 (the channel hit
+of the register engine up to word 12). The figures below come from the
+sign-off runs with `--record` and the own checks on the layouts of commit
+`e3457cb` (runs/eco2-01); revision B's are those of runs/revb-04.
+
+| Figure | Target | Revision B | ECO 2 | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS | SIGNOFF PASS at both levels (29 and 30 checks); every own check passes, eqcheck proves both netlists | eco2-01 |
+| Base layers | every cell and fill cell of revision B in place | | 0 added, removed, moved or resized at both levels; `[frozen]` passes | eco2-01 |
+| Masks changed | listed | | partition V1, M2, V2, M3, V3, M4, V4 and M5 by GDS comparison, M6 to M9 unchanged in `[frozen]`, 34 nets routed again; top V1 to M7, M8 and M9 unchanged in `[frozen]`, 21 nets routed again; M1's geometry unchanged at both levels | eco2-01 |
+| Setup at SS, partition / top / flat | +10 ps or more | +20.0 / +22.1 / +20.0 ps | +20.0 / +16.4 / +16.4 ps | eco2-01 |
+| Hold at SS, TT and FF, partition / top / flat | +3 ps or more | +8.1 / +7.8 / +7.8 ps (FF) | +8.1 / +7.8 / +7.8 ps (FF; flat +22.8 SS, +14.4 TT) | eco2-01 |
+| Static IR drop, partition / top / flat | within the limits | 0.489% / 0.904% / 1.20% | 0.489% / 0.904% / 1.20% | eco2-01 |
+| Revision B | SIGNOFF PASS as released, layout figures unchanged | | its files and layouts untouched by ECO 2, which starts from its final databases | eco2-01 |
+
+The change routes no wire above M5 in the partition and above M6 at the
+top. Every new connection lands a VIA12 on an M1 pin of a spare cell, which
+`[frozen]` counts on M1, so M1 is not listed there; its GDS geometry is
+unchanged, because the via's enclosure lies inside the pin. The top's old
+channel-hit net loses one M7 via as it is routed again, and the top's worst
+setup falls to +16.4 ps on a path that the word decode's pin loads slow
+(review D-1). After the change, the partition's points from x 35.8
+to 85.8 um and y 39.5 to 83.5 um, and the top's from x 50.2 to 130.8 um and
+y 0.5 to 27.5 um, lie more than 30 um from a complete spare group
+(integration datasheet, section Grade 1, ECO 2).
+
+![dpd_channel after ECO 2, with the nets it routed again and the spares it used](doc/images/dpd_channel_eco2_nets.png)
+
 ### Closed
 
 - RTL, reference model and testbench: the twelve bench runs pass on the
@@ -202,16 +248,42 @@ The top's clock tree grew from 54.8 to 59.7 um2 and 1.886 to 1.957 mW.
 - The top's figures in `runs/signoff.csv` were renewed with `--record`
   after top-pins-01 moved them (whole run, SIGNOFF PASS, setup +36.3 ps,
   hold +12.4 ps, runs/top-record-01).
+- ECO 2 (release 1.5): specified before the RTL patch and read by a
+  reviewer (design review D rows), made in metal alone on revision B's
+  routed levels, and signed off at both levels with every own check
+  (runs/eco2-01). The own checks learned to judge a metal change: the
+  floorplan check reads a final DEF and takes a list of flops without scan
+  with their reasons, the scan trace names them, the spare check takes the
+  spares a change used, and the reset check reads DAC_FORMAT after reset.
+  Each was seen to fail on its bad input in `tests/cases/`.
+- Revision B readings (runs/revb-05): the top's clock skew of 44.3 ps is
+  set by spare flops on single-sink leaves at the east end of the tree
+  (30 to 31 ps without them, from the register bus branch that runs east
+  and back) and costs no hold cells; scan hops across clock gates and the
+  gated groups' arrival (review B-7); setup at the partition's SRAM pins
+  after the leaf hookup (review B-10, read after the hookup only).
+- The floorplan check's exclusion of unread spare cells fails on a spare
+  whose output is read (`make GRADE=revb LEVEL=dpd_channel
+  check-floorplan-spare-case`); it had missed a spare that drove only a
+  port, which is now counted.
+- Revision B's survivors 17 and 20 of the sign-off draw (an SRAM chip
+  enable held at 1, `scan_en` held at 1 in the top's test enable) are
+  caught by `make revb-idle-check`, which binds idle monitors to every
+  clock gate and SRAM of a patched copy of the sources; the sign-off bench
+  may not look inside the design, so the draw still lists them.
 
 ### Open
 
 - Grade 1 revision B: smaller drive strengths in the hold ECO and
   OpenROAD's power recovery on the routed levels were tried and not kept
   (runs/revb-04, section 4); 64 of the top's hold cells sit on paths out of
-  the partitions that meet hold without them; the top's clock skew rose
-  from 16.4 to 44.3 ps (port skew 8.7 ps, within its limit). The floorplan
-  check's exclusion of unread spare cells was not seen to fail on a spare
-  cell whose output is read.
+  the partitions that meet hold without them; the spare flops at the east
+  end of the top set its clock skew of 44.3 ps (runs/revb-05), which a tree
+  that skips them would lower to about 31 ps.
+- ECO 2: the spare groups it used leave parts of both cores more than
+  30 um from a complete group (section ECO 2 of grade 1); the scan trace
+  names the listed flop without scan but does not tell a read spare from
+  an unread one, which the floorplan check does.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
@@ -249,7 +321,10 @@ The top's clock tree grew from 54.8 to 59.7 um2 and 1.886 to 1.957 mW.
   are top 14 and 100; two are new at the top. Mutant 17 holds a
   partition capture SRAM's chip enable at 1, and mutant 20 holds
   `scan_en` at 1 in the top's test enable, which only keeps the new clock
-  gates open and changes nothing at the ports.
+  gates open and changes nothing at the ports; `make revb-idle-check`
+  catches both outside the sign-off bench. ECO 2's partition draw leaves 4
+  (the S0 reset), 15 (`rb_addr` bit 4 in the STATUS select), 93 and 103,
+  the same kinds as above; its top draw is in runs/eco2-01.
   The flag logic of release 1.1 has no survivor: top mutant 2, a stuck
   comparator of one lane, survived the first ECO bench and is caught since
   each lane of each channel is saturated alone (runs/eco1-01).
@@ -273,16 +348,16 @@ report, a review or a failing test.
 
 | Folder | Content |
 |---|---|
-| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make (also for grade 2) |
+| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make (also for grade 2), and of ECO 2 (release 1.5), applied to a copy of revision B's sources |
 | `doc/` | specification, interface datasheet, integration datasheet with its generated pin, grid, clock and scan tables, design review table |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model used by the bench |
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO |
-| `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make |
-| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list |
+| `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make, and the idle monitors' bench patch of the idle check |
+| `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class; `revb_readings/`, the scripts of runs/revb-05 |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table (`runs.csv`), recorded sign-off figures and run records |
@@ -302,7 +377,13 @@ command.
 | `make ci` | the test command: bench, coverage and mutants, the patched bench of release 1.1 with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
-| `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`) and the hand-off views of both grades; it exits non-zero while grade 2 has a failing own check |
+| `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`), revision B (`make signoff-revb`) and ECO 2 (`make signoff-eco2`), and the hand-off views of grade 1, grade 2, revision B and ECO 2; it exits non-zero if any configuration or own check fails |
+| `make signoff-revb` | revision B alone: both levels through their hold ECO, the sign-off command on each, and the own checks with the spare and idle checks |
+| `make signoff-eco2` | ECO 2 alone, after revision B's layouts: both levels' spare-cell ECO and views, the sign-off command on each, and the own checks on the ECO's netlists and layouts (`make eco2-checks`) |
+| `make eco2-views` | ECO 2 on revision B's routed levels, into `build/eco2`; `make eco2-spare-tables` and `make eco2-picture` write its datasheet tables and pictures |
+| `make eco2-handoff-views` | grade 1's hand-off from release 1.5 in `build/eco2/handoff` |
+| `make revb-idle-check` | the idle monitors of revision B's clock gates and SRAMs, with both bad inputs |
+| `make LEVEL=dpd_channel check-floorplan-routed CHECK_DEF=FILE [FLOORPLAN_NONSCAN=LIST]` | the partition's floorplan and scan check on a final DEF (`check-floorplan-routed-case` and `check-floorplan-spare-case` run its failing cases) |
 | `make GRADE=2 LEVEL=dpd_channel final channel-views` | grade 2 partition to GDS and its views, in `build/grade2` |
 | `make GRADE=2 LEVEL=dpd_top final views` | grade 2 top to GDS, with its port-path ECO (`top-eco`) |
 | `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each and the own checks |
