@@ -87,3 +87,6 @@ revb-03,dpd_top_revb,signoff,13.6,0.0,3.4,,,2947,revision B top on the b1 partit
 revb-04/ch,dpd_channel_revb,signoff,20.0,0.0,8.1,,0,3733,revision B partition with gated loads (16 gates a channel) and the ECO's hold cells and LVT swaps: SIGNOFF PASS (--record); 595 hold cells (1.1: 1981); standard cells 3732.7 um2 (-5.6%) and 14.012 mW (-16.9%); SLVT 4.2%; IR 0.489%
 revb-04/top,dpd_top_revb,signoff,22.1,0.0,7.8,,0,2883,revision B top with five new gates and no kept placement buffers: SIGNOFF PASS (--record) DRC included; 397 hold cells (1.1: 1326); own cells 2882.7 um2 (-5.4%) and 6.125 mW (-11.1%); SLVT 2.0%; IR 0.904%
 release-1.4,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of 2dbb21e (205.0 min): SIGNOFF PASS at dpd_channel dpd_top dpd_channel_eco1 dpd_top_eco1 dpd_channel_grade2 dpd_top_grade2 dpd_channel_revb dpd_top_revb and every own check; hand-off of grade 1 grade 2 and revision B
+revb-05,dpd_top_revb,reading,,,,,,,readings of revision B's layouts: top clock skew 44.3 ps set by spare flops on single-sink leaves (30-31 ps without them); no hold cell on a spare flop path; 724 partition and 14 top scan hops across gates (shift hold +11.2 and +19.2 ps at FF); SRAM pin setup +155.4 ps at SS (estimate)
+eco2-01/ch,dpd_channel_eco2,signoff,20.0,0.0,8.1,,0,3761,ECO 2 on revision B's routed partition: 14 spares connected, 34 nets routed again, 0 cells added/removed/moved/resized, M6 to M9 unchanged; SIGNOFF PASS (--record); power 20.918 mW; IR 0.489%
+eco2-01/top,dpd_top_eco2,signoff,16.4,0.0,7.8,,0,2924,ECO 2 on revision B's routed top: 9 spares connected, 21 nets routed again, M8 and M9 unchanged; SIGNOFF PASS (--record) DRC included; flat setup +16.37 ps, hold +7.84 ps, flat IR 1.20%
