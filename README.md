@@ -283,7 +283,13 @@ y 0.5 to 27.5 um, lie more than 30 um from a complete spare group
 - ECO 2: the spare groups it used leave parts of both cores more than
   30 um from a complete group (section ECO 2 of grade 1); the scan trace
   names the listed flop without scan but does not tell a read spare from
-  an unread one, which the floorplan check does.
+  an unread one, which the floorplan check does; the top's word decode
+  loads the address register outputs and costs 5.7 ps of the top's setup
+  (review D-1, not reworked); scan shift and capture can change
+  DAC_FORMAT, so a dsp reset or a write must follow a scan test (review
+  D-2). The floorplan check's reading of a final DEF has failing cases for
+  a read spare, a bad list and a wire on a reserved track, but none for
+  fill left out of utilization or for chains traced through hold cells.
 - Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
   setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
   flat timing. The port-path ECO's target for the partitions' lead rests
