@@ -90,3 +90,4 @@ release-1.4,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean 
 revb-05,dpd_top_revb,reading,,,,,,,readings of revision B's layouts: top clock skew 44.3 ps set by spare flops on single-sink leaves (30-31 ps without them); no hold cell on a spare flop path; 724 partition and 14 top scan hops across gates (shift hold +11.2 and +19.2 ps at FF); SRAM pin setup +155.4 ps at SS (estimate)
 eco2-01/ch,dpd_channel_eco2,signoff,20.0,0.0,8.1,,0,3761,ECO 2 on revision B's routed partition: 14 spares connected, 34 nets routed again, 0 cells added/removed/moved/resized, M6 to M9 unchanged; SIGNOFF PASS (--record); power 20.918 mW; IR 0.489%
 eco2-01/top,dpd_top_eco2,signoff,16.4,0.0,7.8,,0,2924,ECO 2 on revision B's routed top: 9 spares connected, 21 nets routed again, M8 and M9 unchanged; SIGNOFF PASS (--record) DRC included; flat setup +16.37 ps, hold +7.84 ps, flat IR 1.20%
+release-1.5,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of e3457cb (250.3 min): SIGNOFF PASS at all ten configurations (grade 1 1.0 and ECO 1 grade 2 revision B and ECO 2) and every own check; hand-off of grade 1 (ECO 2) grade 2 revision B and 1.0 with ECO 1

@@ -55,9 +55,10 @@ levels and routes them, with every cell and fill cell in place (section
 ECO 2 of grade 1, runs/eco2-01). Both ECO 2 configurations give SIGNOFF
 PASS, and from release 1.5 grade 1's hand-off is revision B with ECO 2
 (`make eco2-handoff-views`). Grade 2 and 1.0 with ECO 1 keep the function
-of release 1.1.
+of release 1.1. Release 1.5 (commit `e3457cb`, runs/release-1.5) signs
+off all ten configurations in one run from a clean checkout.
 
-Each release is named by its commit, as below.
+Each release is named by its commit, as below. The figures of this README come from the runs it names, on the files of the commits given there (ECO 2: `e3457cb`).
 
 | Release | Commit | Change | Signed off by |
 |---|---|---|---|
@@ -66,6 +67,7 @@ Each release is named by its commit, as below.
 | 1.2 | `b4c8465` | speed grade 2 at 678.1 ps, both levels, OPEN; own checks with traced scan clocks, read data held at 0, partition bad inputs by make (runs/checks-03); top record renewed (runs/top-record-01) | runs/release-1.2 (`make signoff SIGNOFF_ARGS=--release`, clean checkout, 127 min): grade 1 SIGNOFF PASS at all four configurations and every own check; grade 2 SIGNOFF OPEN at both levels, flat timing fails |
 | 1.3 | `10a12b1` | testbench schedules at any clock ratio (runs/tb-01, review A-5, A-6); grade 2 top: partition clock pins levelled and feedback capture leaves sized by the port-path ECO, flat timing met (runs/g2-top-02); partition clock table with the registers' mean arrival | runs/release-1.3 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 127.5 min): SIGNOFF PASS at all six configurations of both grades and every own check; hand-off of both grades written |
 | 1.4 | `2dbb21e` | grade 1 revision B: clock gates and gated registers without hold multiplexers, hold repaired after routing with hold delay cells, LVT swaps, spare cells, make signoff of revision B (runs/revb-04) | runs/release-1.4 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 205.0 min): SIGNOFF PASS at all eight configurations and every own check; hand-off of grade 1, grade 2 and revision B written |
+| 1.5 | `e3457cb` | grade 1 ECO 2: DAC_FORMAT, offset binary DAC codes, as a metal-only change of revision B on its spare cells (runs/eco2-01, review D-1 to D-5); revision B readings (runs/revb-05); own checks for metal changes; revision B idle check | runs/release-1.5 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 250.3 min): SIGNOFF PASS at all ten configurations and every own check; hand-off of grade 1 (ECO 2), grade 2, revision B and 1.0 with ECO 1 written |
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -182,13 +184,13 @@ sign-off runs with `--record` and the own checks on the layouts of commit
 
 | Figure | Target | Revision B | ECO 2 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS | SIGNOFF PASS at both levels (29 and 30 checks); every own check passes, eqcheck proves both netlists | eco2-01 |
+| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars (30 and 31 checks); every own check passes, eqcheck proves both netlists | release-1.5 |
 | Base layers | every cell and fill cell of revision B in place | | 0 added, removed, moved or resized at both levels; `[frozen]` passes | eco2-01 |
 | Masks changed | listed | | partition V1, M2, V2, M3, V3, M4, V4 and M5 by GDS comparison, M6 to M9 unchanged in `[frozen]`, 34 nets routed again; top V1 to M7, M8 and M9 unchanged in `[frozen]`, 21 nets routed again; M1's geometry unchanged at both levels | eco2-01 |
 | Setup at SS, partition / top / flat | +10 ps or more | +20.0 / +22.1 / +20.0 ps | +20.0 / +16.4 / +16.4 ps | eco2-01 |
 | Hold at SS, TT and FF, partition / top / flat | +3 ps or more | +8.1 / +7.8 / +7.8 ps (FF) | +8.1 / +7.8 / +7.8 ps (FF; flat +22.8 SS, +14.4 TT) | eco2-01 |
 | Static IR drop, partition / top / flat | within the limits | 0.489% / 0.904% / 1.20% | 0.489% / 0.904% / 1.20% | eco2-01 |
-| Revision B | SIGNOFF PASS as released, layout figures unchanged | | its files and layouts untouched by ECO 2, which starts from its final databases | eco2-01 |
+| Revision B | SIGNOFF PASS as released, layout figures unchanged | | SIGNOFF PASS with the release bars, figures equal to revb-04's | release-1.5 |
 
 The change routes no wire above M5 in the partition and above M6 at the
 top. Every new connection lands a VIA12 on an M1 pin of a spare cell, which
