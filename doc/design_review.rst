@@ -658,5 +658,5 @@ The findings are listed below.
        channel BIST start was refused at the top and a DAC_FORMAT write was
        performed.
      - sign-off of ``dpd_top_eco2`` (equivalence, gate-level runs of
-       ``+test=dac_format`` on the final netlists) and the eqcheck proof of
+       ``+test=dac_format`` on the final netlists) and the equivalence proof of
        the top's ECO netlist; runs/eco2-01

@@ -290,7 +290,7 @@ The own checks on the ECO's netlists and layouts (``make eco2-checks``):
    FLAT TIMING PASS (func and shift at SS, TT, FF): setup +16.37 ps (func SS,
      request_addr[5] to capture_half), hold +22.79 / +14.44 / +7.84 ps; partition inputs +13.13 ps
    FLAT IR PASS: VDD 1.18%, VSS 1.20% at 1.25 x workload
-   EQUIV CASE PASS (eqcheck: both ECO netlists EQUIVALENT to the patched RTL, the case NOT-EQUIVALENT)
+   EQUIV CASE PASS (equivalence checker: both ECO netlists EQUIVALENT to the patched RTL, the case NOT-EQUIVALENT)
 
 After the change, 2,314 of the partition's 42,975 sampled points (x 35.8 to
 85.8 um, y 39.5 to 83.5 um) and 7,096 of the top's 100,792 (x 50.2 to

@@ -22,7 +22,7 @@ then grade 2, then revision B (both levels through their hold ECO, sign-off,
 every own check with the spare, floorplan-case and idle checks), then ECO 2
 on revision B's routed levels (the spare-cell ECO of both levels and the
 partition's views, the synthesized references, both sign-off runs, every
-own check on the ECO's netlists and layouts with the eqcheck proofs), and
+own check on the ECO's netlists and layouts with the equivalence proofs), and
 the hand-off views of grade 1, grade 2, revision B and ECO 2. Every
 sign-off run had the release bars, and ``lock`` ran at every configuration
 and passed.
@@ -46,7 +46,7 @@ and passed.
    VT SHARE PASS: SLVT 6.4% / 14.7% (grade 1), 4.2% / 2.0% (revision B and ECO 2)
    SPARE CELLS PASS (revision B; ECO 2 with the spares used), SPARE CASE PASS
    FLOORPLAN CASE PASS, FLOORPLAN ROUTED CASE PASS, IDLE CHECK PASS (revision B)
-   XCHECK CASE PASS, EQUIV CASE PASS, eqcheck EQUIVALENT at both levels (ECO 2)
+   XCHECK CASE PASS, EQUIV CASE PASS, equivalence proofs EQUIVALENT at both levels (ECO 2)
 
 The floorplan checks, the reset X-check on the RTL and on every netlist
 (with the read of DAC_FORMAT after reset), the scan shift through every

@@ -184,7 +184,7 @@ sign-off runs with `--record` and the own checks on the layouts of commit
 
 | Figure | Target | Revision B | ECO 2 | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars (30 and 31 checks); every own check passes, eqcheck proves both netlists | release-1.5 |
+| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS | SIGNOFF PASS at both levels with the release bars (30 and 31 checks); every own check passes, the equivalence checker proves both netlists | release-1.5 |
 | Base layers | every cell and fill cell of revision B in place | | 0 added, removed, moved or resized at both levels; `[frozen]` passes | eco2-01 |
 | Masks changed | listed | | partition V1, M2, V2, M3, V3, M4, V4 and M5 by GDS comparison, M6 to M9 unchanged in `[frozen]`, 34 nets routed again; top V1 to M7, M8 and M9 unchanged in `[frozen]`, 21 nets routed again; M1's geometry unchanged at both levels | eco2-01 |
 | Setup at SS, partition / top / flat | +10 ps or more | +20.0 / +22.1 / +20.0 ps | +20.0 / +16.4 / +16.4 ps | eco2-01 |
