@@ -5,13 +5,18 @@
 LEVEL      ?= dpd_channel
 # Speed grade: 1 is 1.2288 GHz (releases 1.0 and 1.1), 2 is 1.47456 GHz,
 # whose builds go to a folder of their own (mk/grade2.mk), and revb is
-# grade 1's revision B (mk/revb.mk).
+# grade 1's revision B (mk/revb.mk), and mb is the multi-band derivative
+# (mk/mb.mk).
 GRADE      ?= 1
 ifeq ($(GRADE),2)
 BUILD_ROOT ?= build/grade2
 endif
 ifeq ($(GRADE),revb)
 BUILD_ROOT ?= build/revb
+endif
+ifeq ($(GRADE),mb)
+BUILD_ROOT ?= build/mb
+TOP_BUMPS  := signoff/dpd_top_mb.bumps.toml
 endif
 BUILD_ROOT ?= build
 FLOW_HOME  ?= /opt/orfs/flow
@@ -25,6 +30,7 @@ include flow/dpd_channel/dpd_channel.mk
 -include flow/dpd_top/dpd_top.mk
 include mk/grade2.mk
 include mk/revb.mk
+include mk/mb.mk
 -include mk/eco.mk
 -include mk/eco2.mk
 -include mk/eco2_picture.mk
@@ -33,6 +39,7 @@ include mk/revb.mk
 -include mk/handoff.mk
 -include mk/breakdown.mk
 -include mk/spares.mk
+-include mk/mb_checks.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps

@@ -17,6 +17,63 @@ REVB_PATCHES  = $(sort $(wildcard eco/saturation_flags_*.patch)) $(sort $(wildca
 revb-%:
 	$(MAKE) --no-print-directory GRADE=revb BUILD_ROOT=$(REVB_ROOT) $*
 
+# ---------------------------------------------------------------------------
+# Hold ECO of a routed level
+# ---------------------------------------------------------------------------
+
+# The routed level is extracted as sign-off extracts it, its hold buffers
+# are trimmed and its hold repaired on those parasitics (hold_eco.tcl), and
+# a flow of its own runs the final stage on the result. The level's views
+# then come from that flow. These definitions stand outside the revision's
+# block, since the multi-band derivative (mk/mb.mk) uses them too.
+REVB_ECO_SCRIPT = flow/revb/hold_eco.tcl
+
+# $(1) level, $(2) SDC variable of its closing settings, $(3) margins
+define revb_hold_eco
+$(1)_ECO         = $(BUILD_ROOT)/$(1)_eco
+$(1)_ECO_RESULTS = $$($(1)_ECO)/flow/results/asap7/$(1)/base
+$(1)_eco_flow    = $$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC))
+
+$$($(1)_ECO)/start/$(1).def: $(BUILD_ROOT)/$(1)/stamps/final.done
+	@mkdir -p $$(@D)
+	$$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC)) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$$(abspath $$($(1)_RESULTS)/6_final.odb) DEF_FILE=$$(abspath $$@)
+
+$$($(1)_ECO)/start/$(1)_nominal.spef: $$($(1)_ECO)/start/$(1).def flow/write_handoff.tcl
+	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),flow/write_handoff.tcl,eco_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$$(abspath $$<) HANDOFF_DIR=$$(abspath $$(@D)) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$$$(command -v openroad)
+
+$$($(1)_ECO)/stamps/layout.sum: FORCE $$($(1)_ECO)/start/$(1)_nominal.spef
+	$$(call content_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/start/$(1)_nominal.spef $(REVB_ECO_SCRIPT) \
+	  $$($(1)_FINAL_CONFIG) $$($(1)_FINAL_HOOKS),$$($(1)_eco_flow) $(3))
+
+$$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
+	rm -rf $$($(1)_ECO)/flow
+	mkdir -p $$($(1)_ECO_RESULTS)
+	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
+	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),$(REVB_ECO_SCRIPT),6_0_hold_eco) \
+	  ECO_START_ODB=$$(abspath $$($(1)_RESULTS)/6_final.odb) ECO_SPEF=$$(abspath $$($(1)_ECO)/start/$(1)_nominal.spef) \
+	  ECO_SDC_VAR=$(2) $(3)
+	$$($(1)_eco_flow) do-6_final.sdc do-6_report do-gds
+	touch $$@
+
+.PHONY: $(1)-hold-eco
+$(1)-hold-eco: $$($(1)_ECO)/stamps/layout.done
+endef
+
+# Every hold buffer of the routed level comes out, and hold is repaired
+# afresh with the kit's hold delay cells, one of which does the work of
+# several buffers: on the first revision B layouts this took the top from
+# 936 to 463 hold cells and the partition from 662 to 595.
+REVB_HOLD_CELLS = HB*_ASAP7_75t_R
+
+# SLVT cells with 40 ps of setup slack or more take the LVT cell of the same
+# footprint in the ECO: on the same layouts the SLVT share fell from 8.5% to
+# 4.2% in the partition (release 1.1: 6.4%) and from 14.6% to 3.0% at the top.
+REVB_VT_SLACK = 40
+
 ifeq ($(GRADE),revb)
 
 # ---------------------------------------------------------------------------
@@ -84,62 +141,6 @@ dpd_top_ROUTE_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 
 $(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
-
-# ---------------------------------------------------------------------------
-# Hold ECO of a routed level
-# ---------------------------------------------------------------------------
-
-# The routed level is extracted as sign-off extracts it, its hold buffers
-# are trimmed and its hold repaired on those parasitics (hold_eco.tcl), and
-# a flow of its own runs the final stage on the result. The level's views
-# then come from that flow.
-REVB_ECO_SCRIPT = $(REVB_FLOW)/hold_eco.tcl
-
-# $(1) level, $(2) SDC variable of its closing settings, $(3) margins
-define revb_hold_eco
-$(1)_ECO         = $(BUILD_ROOT)/$(1)_eco
-$(1)_ECO_RESULTS = $$($(1)_ECO)/flow/results/asap7/$(1)/base
-$(1)_eco_flow    = $$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC))
-
-$$($(1)_ECO)/start/$(1).def: $(BUILD_ROOT)/$(1)/stamps/final.done
-	@mkdir -p $$(@D)
-	$$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC)) run \
-	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-	  ODB_FILE=$$(abspath $$($(1)_RESULTS)/6_final.odb) DEF_FILE=$$(abspath $$@)
-
-$$($(1)_ECO)/start/$(1)_nominal.spef: $$($(1)_ECO)/start/$(1).def flow/write_handoff.tcl
-	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),flow/write_handoff.tcl,eco_parasitics) \
-	  HANDOFF_STEP=parasitics HANDOFF_DEF=$$(abspath $$<) HANDOFF_DIR=$$(abspath $$(@D)) \
-	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$$$(command -v openroad)
-
-$$($(1)_ECO)/stamps/layout.sum: FORCE $$($(1)_ECO)/start/$(1)_nominal.spef
-	$$(call content_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/start/$(1)_nominal.spef $(REVB_ECO_SCRIPT) \
-	  $$($(1)_FINAL_CONFIG) $$($(1)_FINAL_HOOKS),$$($(1)_eco_flow) $(3))
-
-$$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
-	rm -rf $$($(1)_ECO)/flow
-	mkdir -p $$($(1)_ECO_RESULTS)
-	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
-	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),$(REVB_ECO_SCRIPT),6_0_hold_eco) \
-	  ECO_START_ODB=$$(abspath $$($(1)_RESULTS)/6_final.odb) ECO_SPEF=$$(abspath $$($(1)_ECO)/start/$(1)_nominal.spef) \
-	  ECO_SDC_VAR=$(2) $(3)
-	$$($(1)_eco_flow) do-6_final.sdc do-6_report do-gds
-	touch $$@
-
-.PHONY: $(1)-hold-eco
-$(1)-hold-eco: $$($(1)_ECO)/stamps/layout.done
-endef
-
-# Every hold buffer of the routed level comes out, and hold is repaired
-# afresh with the kit's hold delay cells, one of which does the work of
-# several buffers: on the first revision B layouts this took the top from
-# 936 to 463 hold cells and the partition from 662 to 595.
-REVB_HOLD_CELLS = HB*_ASAP7_75t_R
-
-# SLVT cells with 40 ps of setup slack or more take the LVT cell of the same
-# footprint in the ECO: on the same layouts the SLVT share fell from 8.5% to
-# 4.2% in the partition (release 1.1: 6.4%) and from 14.6% to 3.0% at the top.
-REVB_VT_SLACK = 40
 
 REVB_CHANNEL_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_CHANNEL_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_CHANNEL_HOLD_MARGIN) \
                            ECO_SETUP_MARGIN=$(REVB_CHANNEL_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)" \

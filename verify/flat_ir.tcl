@@ -59,7 +59,7 @@ proc read_typical_liberty { } {
       read_liberty [file join $library asap7sc7p5t_[string map [list % ${vt}_$::power_corner] $group]]
     }
   }
-  foreach sram { fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
+  foreach sram { fakeram7_64x256 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
     read_liberty [file join $library $sram.lib]
   }
   set handle [open [file join $library asap7sc7p5t_SEQ_RVT_${::power_corner}_nldm_220123.lib]]
@@ -332,7 +332,7 @@ puts "Flat layout: [llength $components] instances, partitions [dict keys $origi
 
 read_lef [file join $platform lef asap7_tech_1x_201209.lef]
 foreach lef { asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a
-              fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
+              fakeram7_64x256 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
   read_lef [file join $platform lef $lef.lef]
 }
 set supply [read_typical_liberty]
@@ -356,11 +356,15 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 1.0E-10
 # specification's figures in place of Liberty's, and all is scaled to
 # 1.25 times the workload.
 set scale 1.25
+# The requirements give no figure for the 256x256 bank of the multi-band
+# derivative. The project takes 6 mW, twice the 256x128 by width, the
+# higher of the two readings of the requirements' figures.
 set sram_watts {
-  fakeram7_64x256 0.003
-  fakeram_256x128 0.003
-  fakeram_256x64  0.0015
-  fakeram7_128x64 0.0015
+  fakeram7_64x256  0.003
+  fakeram7_256x256 0.006
+  fakeram_256x128  0.003
+  fakeram_256x64   0.0015
+  fakeram7_128x64  0.0015
 }
 
 proc read_power { path } {
@@ -435,6 +439,7 @@ set total 0.0
 set level_watts {}
 set missing 0
 set missing_watts 0.0
+set sram_count {}
 dict for { name watts } $power {
   if { ![dict exists $instances $name] } {
     incr missing
@@ -445,6 +450,7 @@ dict for { name watts } $power {
   set master [[$inst getMaster] getName]
   if { [dict exists $sram_watts $master] } {
     set watts [dict get $sram_watts $master]
+    dict incr sram_count $master
   }
   set watts [expr { $watts * $scale }]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
@@ -459,6 +465,9 @@ if { $missing_watts > 0.001 * $total } {
   fail [format "%d instances with %.3f mW of power are not in the layout" $missing [expr { $missing_watts * 1e3 }]]
 }
 puts [format "Power at %.2f x, SRAMs at the specified figures: %.2f mW (%s)" $scale [expr { $total * 1e3 }] $power_label]
+dict for { master count } $sram_count {
+  puts [format "  SRAM load %-16s %2d x %.1f mW before scaling" $master $count [expr { [dict get $sram_watts $master] * 1e3 }]]
+}
 foreach level [lsort [dict keys $level_watts]] {
   puts [format "  %-6s %8.2f mW" $level [expr { [dict get $level_watts $level] * 1e3 }]]
 }

@@ -84,7 +84,7 @@ proc read_corner_liberty { corner work } {
     read_liberty $copy
   }
   # Typical views only; they stand in at every corner.
-  foreach sram { fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
+  foreach sram { fakeram7_64x256 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64 } {
     read_liberty [file join $library $sram.lib]
   }
 }
@@ -173,7 +173,7 @@ foreach partition $partitions {
 set ::clock_tree_built [expr { $stage eq "final" }]
 source $sdc
 
-set partition_srams [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set partition_srams [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x256 */fakeram_256x128}]
 set_timing_derate -early -cell_delay 0.90 $partition_srams
 set_timing_derate -late  -cell_delay 1.10 $partition_srams
 

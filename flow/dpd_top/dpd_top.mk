@@ -59,11 +59,16 @@ $(TOP_VIEWS)/dpd_top.%: $(BUILD_ROOT)/dpd_top/stamps/final.done
 # ---------------------------------------------------------------------------
 
 # The sign-off feed points follow the outline, and so the partition's size.
-signoff/dpd_top.bumps.toml: $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/outline.tcl $(CHANNEL_VIEWS)/dpd_channel.lef
+# A build whose outline differs from grade 1's names a file of its own
+# (TOP_BUMPS, set in the root Makefile).
+TOP_BUMPS ?= signoff/dpd_top.bumps.toml
+
+$(TOP_BUMPS): $(TOP_FLOW)/bumps.tcl $(TOP_FLOW)/outline.tcl $(CHANNEL_VIEWS)/dpd_channel.lef
 	CHANNEL_LEF=$(abspath $(CHANNEL_VIEWS)/dpd_channel.lef) tclsh $(TOP_FLOW)/bumps.tcl $@
+	sed -i '2s/dpd_top.bumps.toml/$(notdir $@)/' $@
 
 .PHONY: top-bumps
-top-bumps: signoff/dpd_top.bumps.toml
+top-bumps: $(TOP_BUMPS)
 
 # ---------------------------------------------------------------------------
 # Floorplan check
@@ -74,6 +79,6 @@ TOP_CHECK_ODB   ?= $(dpd_top_RESULTS)/$(RESULT_$(TOP_CHECK_STAGE)).odb
 
 # Holds the placed top to its floorplan targets; exits non-zero on a miss.
 .PHONY: check-top-floorplan
-check-top-floorplan: $(BUILD_ROOT)/dpd_top/stamps/$(TOP_CHECK_STAGE).done signoff/dpd_top.bumps.toml
+check-top-floorplan: $(BUILD_ROOT)/dpd_top/stamps/$(TOP_CHECK_STAGE).done $(TOP_BUMPS)
 	$(call flow_script,$(dpd_top_CONFIG),$(BUILD_ROOT)/dpd_top/flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(TOP_FLOW)/check_top_floorplan.tcl,check_top_floorplan) \
-	  CHECK_ODB=$(abspath $(TOP_CHECK_ODB)) BUMPS_TOML=$(abspath signoff/dpd_top.bumps.toml)
+	  CHECK_ODB=$(abspath $(TOP_CHECK_ODB)) BUMPS_TOML=$(abspath $(TOP_BUMPS))
