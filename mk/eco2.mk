@@ -157,7 +157,7 @@ signoff-eco2:
 	$(MAKE) --no-print-directory revb-dpd_channel-hold-eco revb-dpd_top-hold-eco
 	$(MAKE) --no-print-directory eco2-views eco2-synth
 	$(signoff_run) signoff/dpd_channel_eco2.toml $(ECO2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel_eco2
-	$(signoff_run) signoff/dpd_top_eco2.toml $(ECO2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco2
+	$(signoff_run_top) signoff/dpd_top_eco2.toml $(ECO2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco2
 	$(MAKE) --no-print-directory -k eco2-checks
 
 eco2-checks: $(ECO2)/stamps/source.done
@@ -224,3 +224,13 @@ $(ECO2)/$(1)/gds_layers.txt: $(ECO2)/$(1)/views/$(1).gds verify/gds_layers.py
 	mv $$@.new $$@
 endef
 $(foreach level,dpd_channel dpd_top,$(eval $(call eco2_gds_compare,$(level))))
+
+# ---------------------------------------------------------------------------
+# Bench of grade 1's hand-off
+# ---------------------------------------------------------------------------
+
+# ECO 2 on revision B is grade 1's hand-off from release 1.5, so CI runs its
+# bench and coverage on the patched RTL, as it does for ECO 1.
+.PHONY: bench-eco2
+bench-eco2: $(ECO2)/stamps/source.done
+	$(signoff_run) signoff/dpd_top_eco2.toml --only design,bench,coverage --out $(SIGNOFF_OUT)/ci_bench_top_eco2

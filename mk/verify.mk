@@ -108,34 +108,65 @@ ci:
 # Whole sign-off of every level
 # ---------------------------------------------------------------------------
 
+# Top sign-off lock
+# Every top run of the release takes this lock first. A top run peaks near
+# 20 GB and a partition run near 13 GB, so on the 48 GB machine a partition
+# run may go beside anything, but two top runs never together. The lock lies
+# in the calling build and is exported, so that the sub-builds of every
+# grade share it. flock writes its wait into the log after the run's lines.
+TOP_SIGNOFF_LOCK ?= $(abspath $(SIGNOFF_OUT))/top.lock
+export TOP_SIGNOFF_LOCK
+signoff_run_top   = mkdir -p $(dir $(TOP_SIGNOFF_LOCK)) && flock --verbose $(TOP_SIGNOFF_LOCK) $(signoff_run)
+
 # Every level is built to GDS and its views first, the partition before the
-# top, then the sign-off command runs on each level in turn (one whole run at
-# a time), and the project's own checks follow. A failure stops the chain.
+# top, then the sign-off command runs on each level in turn, and the
+# project's own checks follow. A failure stops the chain.
 OWN_CHECKS = check-floorplan check-top-floorplan xcheck-rtl xcheck-netlist-dpd_channel xcheck-netlist-dpd_top \
              scan-shift-dpd_channel scan-shift-dpd_top bist-netlist bist-netlist-fault \
              vt-share-dpd_channel vt-share-dpd_top flat-timing flat-ir
 
 # Release 1.1 follows: the ECO on the routed partition, the sign-off of
 # both ECO configurations, and the own checks again on the ECO's netlists
-# and parasitics. Grade 2, revision B of grade 1 and ECO 2 on revision B
-# come after in the same way, and the hand-off views of each close the
-# chain.
-.PHONY: signoff signoff-grade2 signoff-revb handoff
-signoff:
+# and parasitics.
+.PHONY: signoff-grade1
+signoff-grade1:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
 	$(signoff_run) signoff/dpd_channel.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
-	$(signoff_run) signoff/dpd_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
+	$(signoff_run_top) signoff/dpd_top.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory $(OWN_CHECKS)
 	$(MAKE) --no-print-directory eco1-views eco1-top
 	$(signoff_run) signoff/dpd_channel_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel_eco1
-	$(signoff_run) signoff/dpd_top_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco1
+	$(signoff_run_top) signoff/dpd_top_eco1.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_eco1
 	$(MAKE) --no-print-directory eco1-checks
-	status=0; $(MAKE) --no-print-directory signoff-grade2 || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
-	$(MAKE) --no-print-directory handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views || exit 1; \
-	exit $$status
+
+# Two queues run side by side, each with the caller's NUM_CORES,
+# SIGNOFF_CORES and FLAT_THREADS. Queue A holds grade 1, then grade 2 and
+# the multi-band derivative, queue B revision B, then ECO 2 on its layouts.
+# A failure of grade 1 ends queue A with status 3, and the release then
+# stops without hand-off. Any other failure lets the queue run on, and the
+# hand-off views of every grade are still written after both queues before
+# make signoff reports it.
+RELEASE_DIR     = $(BUILD_ROOT)/release
+SIGNOFF_QUEUE_A = $(MAKE) --no-print-directory signoff-grade1 || exit 3; status=0; \
+                  $(MAKE) --no-print-directory signoff-grade2 || status=1; \
+                  $(MAKE) --no-print-directory signoff-mb || status=1; exit $$status
+SIGNOFF_QUEUE_B = status=0; $(MAKE) --no-print-directory signoff-revb || status=1; \
+                  $(MAKE) --no-print-directory signoff-eco2 || status=1; exit $$status
+SIGNOFF_HANDOFF = handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views
+
+# Each queue's output goes to RELEASE_DIR/NAME.log, its wall time and peak
+# memory to RELEASE_DIR/NAME.txt.
+release_queue = $(PYTHON) verify/release_queue.py --name $(1) --log $(RELEASE_DIR)/$(1).log --figures $(RELEASE_DIR)/$(1).txt --
+
+.PHONY: signoff signoff-grade2 signoff-revb handoff
+signoff:
+	$(call release_queue,queue_a) bash -c '$(SIGNOFF_QUEUE_A)' & queue_a=$$!; \
+	$(call release_queue,queue_b) bash -c '$(SIGNOFF_QUEUE_B)' & queue_b=$$!; \
+	wait $$queue_a; status_a=$$?; wait $$queue_b; status_b=$$?; \
+	test $$status_a -ne 3 || exit 1; \
+	$(call release_queue,handoff) $(MAKE) --no-print-directory $(SIGNOFF_HANDOFF) || exit 1; \
+	test $$status_a -eq 0 -a $$status_b -eq 0
 
 # Grade 2 alone, into build/grade2/signoff. Its layout stages take the
 # caller's NUM_CORES. Every own check of the grade runs even after one has
@@ -149,7 +180,7 @@ signoff-grade2:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final channel-views
 	$(signoff_run) $(SIGNOFF_CHANNEL) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
-	$(signoff_run) $(SIGNOFF_TOP) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
+	$(signoff_run_top) $(SIGNOFF_TOP) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 else
 signoff-grade2:
@@ -167,7 +198,7 @@ signoff-revb:
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final dpd_channel-hold-eco channel-views
 	$(signoff_run) signoff/dpd_channel_revb.toml $(REVB_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_channel
 	$(MAKE) --no-print-directory LEVEL=dpd_top final dpd_top-hold-eco views
-	$(signoff_run) signoff/dpd_top_revb.toml $(REVB_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
+	$(signoff_run_top) signoff/dpd_top_revb.toml $(REVB_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory -k $(REVB_OWN_CHECKS)
 else
 signoff-revb:

@@ -1,0 +1,148 @@
+.. ---------------------------------------------------------------------------
+.. release-plan-01.rst   Plan of make signoff in two queues
+.. ---------------------------------------------------------------------------
+
+==========================================================
+release-plan-01: make signoff in two queues side by side
+==========================================================
+
+1. Aim
+======
+
+Release 1.5 ran its ten configurations one after another in 250.3 min
+(runs/release-1.5). The multi-band derivative adds two more full levels
+(``make signoff-mb``), and the whole release must still end within 4.5 h
+(270 min) of a clean clone. ``make signoff`` therefore runs two queues side
+by side on the 15 cores and 48 GB of the release machine, each at 8 threads
+as before, which gives 16 threads on 15 cores for this run alone.
+
+.. code-block:: text
+
+   make signoff NUM_CORES=8 SIGNOFF_CORES=8 FLAT_THREADS=8 SIGNOFF_ARGS=--release
+
+2. Queues
+=========
+
+Queue A runs grade 1 (both 1.0 levels, their sign-off runs and own checks,
+then ECO 1 with both of its sign-off runs and ``eco1-checks``), then grade 2
+(``make signoff-grade2``) and the derivative (``make signoff-mb``). Queue B
+runs revision B (``make signoff-revb``), then ECO 2 (``make signoff-eco2``).
+The hand-off views of grade 1 and grade 2 need queue A's layouts, so all
+four hand-offs are written after both queues have ended.
+
+A failure in grade 1 stops queue A, and the release then ends without
+hand-off once queue B has ended, as before. A failure in any other configuration is noted and its
+queue runs on, the hand-off views are still written, and ``make signoff``
+exits non-zero.
+
+Only totals have been measured, so the minutes of each configuration below
+are estimates. They come from the differences between the release records,
+all on 8 threads from clean clones. Grade 1 with ECO 1 took 83 min in
+release 1.2 (runs/release-1.2, section 5), and the hand-off of one grade
+4.7 min (runs/release-1.0, section 3). Grade 2 is release 1.3 less grade 1
+and two hand-offs. Revision B and ECO 2 are what releases 1.4 and 1.5 added,
+less one hand-off each. The own checks grew from release to release, which these
+differences do not separate. The derivative has not yet been timed. It runs
+the same steps as revision B on a larger coefficient bank, so revision B's
+time stands in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Step
+     - Configurations
+     - Estimate (min)
+   * - Queue A
+     - grade 1 with ECO 1, grade 2, derivative
+     - 83 + 35 + 73 = 191
+   * - Queue B
+     - revision B, ECO 2
+     - 73 + 41 = 114
+   * - Hand-off
+     - grade 1, grade 2, revision B, ECO 2, after both queues
+     - 4 x 4.7 = 19
+   * - Release
+     - longer queue, then the hand-off
+     - 210
+
+By these estimates queue A sets the release time and queue B ends about
+77 min earlier. With grade 2 in queue B instead, the queues would take about
+156 and 149 min.
+
+3. Memory and the top sign-off lock
+===================================
+
+A top sign-off run peaks near 20 GB and a partition run near 13 GB. Two top
+runs together would leave too little of the 48 GB for the rest of both
+queues, so every top run of the release (``dpd_top``, ``dpd_top_eco1``,
+``dpd_top_grade2``, ``dpd_top_mb``, ``dpd_top_revb`` and ``dpd_top_eco2``)
+waits for ``build/signoff/top.lock`` under ``flock``. The partition runs take
+no lock, so at most one top and one partition run at once, about 33 GB. The
+lock only orders the runs, and the sign-off command and its checks are
+unchanged. It is a lock of make's own and has nothing to do with the
+sign-off command's ``lock`` check.
+
+A top run takes about 25 min (``dpd_top_eco1`` took 24.8 min on 8 threads,
+runs/eco1-01, section 5). Queue A waits only while one of queue B's two top
+runs holds the lock, which adds at most about 50 min and would put the
+release near 260 min before any slowing from the shared cores.
+
+4. Figures of each queue
+========================
+
+``verify/release_queue.py`` runs each queue and the hand-off. It sends the
+output to ``build/release/NAME.log`` and, every 5 s, sums the resident memory
+of all processes of the queue. At the end it writes the exit status, the
+wall time, the peak of that sum and the machine's peak memory in use to
+``build/release/NAME.txt``, for ``queue_a``, ``queue_b`` and ``handoff``.
+Each wait for the lock is a ``flock: getting lock took`` line in the queue's
+log, written after the run's own lines.
+
+The mechanism was tried in a copy of the working tree, with a stand-in for
+the sign-off command that holds 600 MB for 12 s at a top and 400 MB for 8 s
+at a partition, and with each configuration of both queues replaced by one
+partition and one top run of it. The stand-ins of grade 2 and revision B ran
+in sub-builds with build folders of their own, as the real ones do, and took
+the same lock. The five top runs followed one another, and each partition
+run went beside the other queue's top run:
+
+.. code-block:: text
+
+   queue_a.log
+   04:45:49 start fake_grade1_top.toml (600 MB, 12 s)
+   04:46:02 end   fake_grade1_top.toml status 0
+
+   queue_b.log
+   04:45:49 end   fake_revb_channel.toml status 0
+   04:46:02 start fake_revb_top.toml (600 MB, 12 s)
+   04:46:14 end   fake_revb_top.toml status 0
+   flock: getting lock took 12.727370 seconds
+
+   queue_a.txt
+   queue    queue_a
+   status   0
+   wall     73 s (1.2 min)
+   peak     0.6 GiB at 0.7 min, resident sum of the queue's processes sampled every 5 s
+
+A failing grade 1 top ended queue A with status 3 and the release without
+hand-off, once queue B had ended. A failing revision B partition let both
+queues run on and the hand-off be written, and ``make signoff`` exited 2.
+Ctrl-C (SIGINT to make's process group) stopped both queues, and their
+figures were written with status 130.
+
+The dry runs show the six top runs under ``flock`` and the four partition
+runs without it. On an empty build ``make -n signoff`` stops at grade 1's own
+checks, which read layout files that only a real run writes, so the rest of
+queue A was shown by dry runs of ``signoff-grade1``, ``signoff-grade2`` and
+``signoff-mb`` on their own.
+
+5. Not yet measured
+===================
+
+The release itself has not run in two queues. Its record will give each
+queue's wall time and peak memory, the lock waits, the derivative's own
+time, and how far 16 threads on 15 cores slow each queue. The memory of
+layout stages, flat timing and flat drop beside the other queue's top run is
+unknown. So is whether the sign-off command's ``--record`` can renew
+``runs/signoff.csv`` from both queues at once. The release runs without it.

@@ -385,7 +385,7 @@ command.
 | `make ci` | the test command: bench, coverage and mutants, the patched bench of release 1.1 with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
-| `make signoff` | every level of 1.0 from a clean checkout, the sign-off command on each, the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`), revision B (`make signoff-revb`) and ECO 2 (`make signoff-eco2`), and the hand-off views of grade 1, grade 2, revision B and ECO 2; it exits non-zero if any configuration or own check fails |
+| `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`) and the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), then ECO 2 (`make signoff-eco2`). The hand-off views of grade 1, grade 2, revision B and ECO 2 follow both queues. Each queue's log, wall time and peak memory go to `build/release/`. It exits non-zero if any configuration or own check fails |
 | `make signoff-revb` | revision B alone: both levels through their hold ECO, the sign-off command on each, and the own checks with the spare and idle checks |
 | `make signoff-eco2` | ECO 2 alone, after revision B's layouts: both levels' spare-cell ECO and views, the sign-off command on each, and the own checks on the ECO's netlists and layouts (`make eco2-checks`) |
 | `make eco2-views` | ECO 2 on revision B's routed levels, into `build/eco2`; `make eco2-spare-tables` and `make eco2-picture` write its datasheet tables and pictures |
