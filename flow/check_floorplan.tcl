@@ -49,17 +49,25 @@ set height [um [$die dy]]
 # ---------------------------------------------------------------------------
 
 # A 2:1 rectangle of whole rows (0.27 um), its width on the 0.432 um grid,
-# and no smaller than 312 rows.
+# and no smaller than the flow settings' row count (PARTITION_ROWS).
+set planned_rows 0
+if { [info exists ::env(PARTITION_ROWS)] && [string is integer -strict $::env(PARTITION_ROWS)] } {
+  set planned_rows $::env(PARTITION_ROWS)
+}
 set rows [expr { $height / 0.27 }]
 set ok [expr { [near $width [expr { 2 * $height }]] && [on_grid $height 0.27]
-               && [on_grid $width 0.432] && round($rows) >= 312 }]
-result outline $ok [format "%.3f x %.3f um, %d rows" $width $height [expr { round($rows) }]]
+               && [on_grid $width 0.432] && $planned_rows > 0 && round($rows) >= $planned_rows }]
+result outline $ok [format "%.3f x %.3f um, %d rows (flow settings: %s)" $width $height \
+  [expr { round($rows) }] [expr { $planned_rows ? $planned_rows : "no PARTITION_ROWS" }]]
 
 # Cells, taps and memories over the outline. The outline was fixed at 48%
 # of the first synthesis; placement with scan and repair must stay under
-# 55%, and an outline above the minimum must not fall below 40%. Fill and
-# decap cells (class CORE SPACER) only take the sites that a routed layout
-# leaves free, so they are left out and counted in the line.
+# 55%, and an outline above the flow settings' row count must not fall
+# below 40%. Fill and decap cells (class CORE SPACER) only take the sites
+# that a routed layout leaves free, so they are left out and counted in the
+# line. They are told by their class alone, never by name or source: a
+# figure that left out more than fill would pass a crowded layout, where
+# one that counted fill could only fail.
 set cell_area 0
 set macro_area 0
 set macros {}
@@ -77,7 +85,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($width * $height) }]
-set ok [expr { $utilization <= 55.0 && (round($rows) == 312 || $utilization >= 40.0) }]
+set ok [expr { $utilization <= 55.0 && (round($rows) == $planned_rows || $utilization >= 40.0) }]
 set detail [format "%.1f%% (cells %.0f um2, memories %.0f um2)" $utilization $cell_area $macro_area]
 if { $fill } {
   append detail ", $fill fill and decap cells left out"
@@ -114,16 +122,44 @@ proc pin_side { inst } {
   return [list $side $off_track]
 }
 
-set coefficient [$block findInst u_coef_bank/u_sram/u_macro]
-set capture     [$block findInst u_capture/u_sram/u_macro]
+# Memories by master, each with the height at which it stands: grade 1's
+# 64-row bank at mid-height, the derivative's 256-row bank flush south, as
+# the capture memory is in both.
+set memory_plan {
+  fakeram7_64x256   { coefficient  middle }
+  fakeram7_256x256  { coefficient  south  }
+  fakeram_256x128   { capture      south  }
+}
+
+# Memory at its planned height: flush south, or within 1.08 um of mid-height
+proc at_height { inst } {
+  global memory_plan die height
+  set box [$inst getBBox]
+  if { [lindex [dict get $memory_plan [[$inst getMaster] getName]] 1] eq "south" } {
+    return [expr { [$box yMin] == [$die yMin] }]
+  }
+  set centre [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  return [expr { abs($centre - $height / 2) <= 1.08 }]
+}
+
+set roles [dict create coefficient {} capture {}]
+foreach macro $macros {
+  set master [[$macro getMaster] getName]
+  if { [dict exists $memory_plan $master] } {
+    dict lappend roles [lindex [dict get $memory_plan $master] 0] $macro
+  }
+}
+set banks    [dict get $roles coefficient]
+set captures [dict get $roles capture]
+set coefficient [expr { [llength $banks] == 1 ? [lindex $banks 0] : "NULL" }]
+set capture     [expr { [llength $captures] == 1 ? [lindex $captures 0] : "NULL" }]
 result memories [expr { $coefficient ne "NULL" && $capture ne "NULL" && [llength $macros] == 2 }] \
-  "[llength $macros] macros"
+  "[llength $macros] macros ([join [lmap macro $macros { [$macro getMaster] getName }] {, }])"
 
 if { $coefficient ne "NULL" } {
   set box [$coefficient getBBox]
   lassign [pin_side $coefficient] side off_track
-  set centre [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-  set ok [expr { [$box xMin] == [$die xMin] && abs($centre - $height / 2) <= 1.08
+  set ok [expr { [$box xMin] == [$die xMin] && [at_height $coefficient]
                  && $side eq "east" && $off_track == 0 && [$coefficient isFixed] }]
   result coefficient_memory $ok [format "(%.3f, %.3f) %s, pins %s, %d pins off M4 tracks, %s" \
     [um [$box xMin]] [um [$box yMin]] [$coefficient getOrient] $side $off_track [$coefficient getPlacementStatus]]
@@ -132,7 +168,7 @@ if { $coefficient ne "NULL" } {
 if { $capture ne "NULL" } {
   set box [$capture getBBox]
   lassign [pin_side $capture] side off_track
-  set ok [expr { [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin]
+  set ok [expr { [$box xMax] == [$die xMax] && [at_height $capture]
                  && $side eq "west" && $off_track == 0 && [$capture isFixed] }]
   result capture_memory $ok [format "(%.3f, %.3f) %s, pins %s, %d pins off M4 tracks, %s" \
     [um [$box xMin]] [um [$box yMin]] [$capture getOrient] $side $off_track [$capture getPlacementStatus]]
@@ -235,6 +271,46 @@ foreach port [$block getBTerms] {
 }
 result pin_sides [expr { [llength $misplaced] == 0 }] \
   "$count ports, [llength $misplaced] misplaced[expr { [llength $misplaced] ? ": [lrange $misplaced 0 4]" : "" }]"
+
+# No signal pin within a memory's keep-out: its box grown by the pin-side
+# keep-out on the side its pins face and by the narrow one elsewhere. On a
+# side flush with the die the grown box passes the die edge, and so takes
+# in the edge's pins along the memory.
+set keepout_boxes {}
+foreach macro $macros {
+  set box  [$macro getBBox]
+  set side [lindex [pin_side $macro] 0]
+  lappend keepout_boxes [list [[$macro getMaster] getName] \
+    [expr { [$box xMin] - ($side eq "east" ? $side_keepout : $pin_keepout) }] \
+    [expr { [$box yMin] - $side_keepout }] \
+    [expr { [$box xMax] + ($side eq "west" ? $side_keepout : $pin_keepout) }] \
+    [expr { [$box yMax] + $side_keepout }]]
+}
+set signal_pins 0
+set fenced {}
+foreach port [$block getBTerms] {
+  if { [$port getSigType] in { POWER GROUND } } {
+    continue
+  }
+  incr signal_pins
+  set inside ""
+  foreach pin [$port getBPins] {
+    foreach shape [$pin getBoxes] {
+      foreach keepout $keepout_boxes {
+        lassign $keepout master x1 y1 x2 y2
+        if { [$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2 } {
+          set inside [format "%s (%.2f, %.2f) by %s" [$port getName] \
+            [um [expr { ([$shape xMin] + [$shape xMax]) / 2 }]] [um [expr { ([$shape yMin] + [$shape yMax]) / 2 }]] $master]
+        }
+      }
+    }
+  }
+  if { $inside ne "" } {
+    lappend fenced $inside
+  }
+}
+result pin_keepouts [expr { [llength $fenced] == 0 && [llength $keepout_boxes] > 0 }] \
+  "$signal_pins signal pins, [llength $fenced] inside the keep-outs of [llength $keepout_boxes] memories[expr { [llength $fenced] ? ": [join [lrange $fenced 0 4] {, }]" : "" }]"
 
 # ---------------------------------------------------------------------------
 # Routing layers and flow settings
@@ -392,10 +468,11 @@ proc repeater { inst } {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 
-# Net behind repeaters, walking toward the driver, and the number of
-# inverters passed
+# Net behind repeaters, walking toward the driver, and the numbers of
+# inverters and hold cells passed
 proc source_net { net } {
   set inversions 0
+  set holds 0
   while { $net ne "NULL" } {
     set driver ""
     foreach term [$net getITerms] {
@@ -409,9 +486,12 @@ proc source_net { net } {
     if { [string match INV* [[$driver getMaster] getName]] } {
       incr inversions
     }
+    if { [string match HB* [[$driver getMaster] getName]] } {
+      incr holds
+    }
     set net [[$driver findITerm A] getNet]
   }
-  return [list $net $inversions]
+  return [list $net $inversions $holds]
 }
 
 # Every flip-flop is a scan flop, with its enable on scan_en. A spare
@@ -511,10 +591,14 @@ result scan_flops [expr { [llength $scan] > 0 && [llength $plain] == 0 && $loose
 
 # Four chains from scan_in[k] to scan_out[k], each flop in one chain
 set next {}
+set behind_holds 0
 foreach inst $scan {
-  set from [lindex [source_net [[$inst findITerm SI] getNet]] 0]
+  lassign [source_net [[$inst findITerm SI] getNet]] from inversions holds
   if { $from ne "NULL" } {
     dict lappend next [$from getName] $inst
+    if { $holds } {
+      incr behind_holds
+    }
   }
 }
 set lengths {}
@@ -537,13 +621,13 @@ for { set chain 0 } { $chain < 4 } { incr chain } {
   }
   set out [lindex [source_net [[$block findBTerm scan_out\[$chain\]] getNet]] 0]
   if { $out eq "NULL" || [$out getName] ne $net } {
-    lappend broken "chain $chain does not reach scan_out\[$chain\]"
+    lappend broken "chain $chain ends at '$net' short of scan_out\[$chain\]"
   }
   lappend lengths $length
 }
 set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
 result scan_chains [expr { [llength $broken] == 0 && $visited == [llength $scan] && $spread <= 1 }] \
-  "lengths $lengths, $visited of [llength $scan] flops[expr { [llength $broken] ? ", [join $broken {, }]" : "" }]"
+  "lengths $lengths, $visited of [llength $scan] flops, $behind_holds behind hold cells[expr { [llength $broken] ? ", [join $broken {, }]" : "" }]"
 
 # ---------------------------------------------------------------------------
 # Verdict

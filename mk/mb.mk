@@ -160,7 +160,7 @@ endif
 # Each level through its hold ECO, then its sign-off run, then every own
 # check of the derivative, into build/mb/signoff.
 MB_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-MB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks
+MB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks check-floorplan-def-cases
 
 .PHONY: signoff-mb
 ifeq ($(GRADE),mb)
