@@ -13,6 +13,9 @@ of the release 1.0 hand-off. Findings E-1 to E-5 come from a review of the
 release 1.1 change (saturation flags in the channel STATUS), made in the
 same way on the change request and the plan of the change before its RTL
 patch, and findings D-1 to D-5 from a review of ECO 2 of release 1.5.
+Findings MB-1 to MB-13 come from a review of the multi-band derivative's
+plan, first synthesis and first layout. MB-1 to MB-5 are the faults that
+the plan's own review found, which the plan numbers E-1 to E-5.
 
 The findings are listed below. A testbench run is named by its ``+test``
 name, and "pending" marks a run that has not been made yet. The bench runs
@@ -660,3 +663,237 @@ The findings are listed below.
      - sign-off of ``dpd_top_eco2`` (equivalence, gate-level runs of
        ``+test=dac_format`` on the final netlists) and the equivalence proof of
        the top's ECO netlist; runs/eco2-01
+
+Multi-band derivative
+=====================
+
+The plan of the multi-band derivative was read against the requirements by a
+reviewer who had no part in it. The review covered the plan, the derivative's
+RTL patch, flow settings, pin and memory scripts, constraints and sign-off
+configurations, the LEF and Liberty views of the 256x256 bank, the first
+synthesis and the first partition layout (run mb-01), and the testbenches and
+own checks that the derivative takes over from grade 1. Cases were worked
+through the outline and the pins against the macros' keep-outs, the bank's
+read and write paths, the row field, ID and aliasing on grade 1 and on the
+derivative, the BIST and reset rules, the SRAM loads of the drop analyses and
+the time plan of the release run.
+
+The following was checked and holds. The width of 177.12 um is 410 steps of
+0.432 um and the height of 88.56 um is 328 rows, and the partition origins at
+x = 248.40, 436.32 and 624.24 um are 575, 1,010 and 1,445 steps. The lanes run
+between the keep-outs from x = 35.41 to 158.24 um, four columns of 30.71 um
+against 28.55 um in grade 1, and 3.21 um of rows remain above both SRAMs.
+Global placement found 10,930.7 um2 of free area for 3,646.4 um2 of cells. The
+first layout places the 292 south pins between x = 35.96 and 155.68 um and the
+57 north pins between 36.40 and 156.73 um, clear of both keep-outs. All 523
+signal pins of the bank lie on M4 tracks with its lower edge at y = 0. The
+bank has the 64x256's clock-to-data of 218 ps and its setup and hold of
+50 ps, its clock has a leaf buffer of its own 27.8 um from the next leaf, and
+in the flow's timing of the first routed layout, before the hold ECO, the
+worst setup at SS is +19.4 ps on a lane path and the worst hold at FF
++1.5 ps, so no path to or from the bank is worse. The patch carries the 8-bit
+row through COMMIT, LOAD, the request address and the BIST address. The
+channel BIST keeps its 2,560 accesses, so COMMIT, LOAD and capture commands
+are refused in the same windows as in grade 1. Liberty's clock energy of
+2 x 1.345 pJ a cycle at 1.2288 GHz and its 0.129 mW of leakage give 3.43 mW,
+and the added 2.6 mW bring the level checks to 6.03 mW, at or above the
+6 mW assumed. The flat load grows by 4 x 3 mW x 1.25 = 15 mW, and even if
+the drop of flat-01 (1.40% at 129 mW) grew with the whole load, it would
+read about 1.56% at 144 mW (estimate). The time plan's figures follow from
+the release records: grade 1 took 83 min, grade 2 44.5 min, revision B
+77.5 min and ECO 2 45.3 min, so queue A takes about 205 min, or 219 min if
+16 threads on 15 cores slow it by 16/15, within 270 min. The first layout
+has four chains of 1,109 flops, 6.4% SLVT cells and 22 spare groups of
+220 cells (0.94%).
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 31 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - MB-1
+     - Grade 1's pin order puts ``scan_*`` and every ``rb_*`` pin (83 pins)
+       at x = 1.26 to 31.98 um of the south edge. The full-height bank and
+       its keep-out cover x = 0 to 35.41 um over 84 of the 88.56 um, so
+       these ports could not be registered beside their pins.
+     - medium
+     - Every south pin moves east of the bank's keep-out. The shadow
+       register stands beside ``rd_out`` (the bank's lower 37 um) and the
+       staging register beside ``wd_in`` (its middle).
+     - the first layout (mb-01) places the 83 pins at x = 35.96 to
+       48.83 um; the floorplan check with a pin keep-out test (MB-7) and
+       early sign-off of the partition's port budgets, pending
+   * - MB-2
+     - Liberty gives the 256x256 the 64x256's power, about 3.4 mW at
+       1.2288 GHz, while the flat analysis takes 6 mW. The partition's 0.8%
+       check, and the top's, which loads each partition from the
+       partition's run, would run 2.6 mW a partition under that load, next
+       to the SRAM clock buffer where grade 1's worst flat drop lay. Scaled
+       from the required figures, a 256x256 draws 3 mW by depth and 6 mW by
+       width.
+     - medium
+     - The flat analysis takes 6 mW, the higher reading, as the project's
+       stated assumption. The partition's configuration adds 2.6 mW of
+       ``macro_mw`` to the bank, so both level checks run at 6 mW or more.
+     - partition and top sign-off drop of the derivative, each with the
+       SRAM load it used, and the flat IR check at 6 mW a bank; pending
+   * - MB-3
+     - Partitions of 176 um with 10.8 um channels put ``u_ch1`` to
+       ``u_ch3`` at x = 247.28, 434.08 and 620.88 um, none a multiple of
+       0.432 um, and 88 um is 325.9 rows.
+     - low
+     - A 2:1 outline of whole rows with its width on the 0.432 um grid needs
+       a row count divisible by four: 328 rows, 177.12 x 88.56 um, a die of
+       805.68 x 118.80 um and origins at x = 60.48, 248.40, 436.32 and
+       624.24 um.
+     - top floorplan check of the origins on the derivative's top; pending
+   * - MB-4
+     - Release 1.5 took 250.3 min with one configuration after another, and
+       a pair of levels built with revision B's methods adds about 78 min,
+       some 328 min against 270 min. Two queues at 8 threads run 16 threads
+       on 15 cores, and a top sign-off peaks near 20 GB and a partition's
+       near 13 GB on a machine of 48 GB.
+     - medium
+     - Two queues side by side at 8 threads: grade 1, ECO 1, grade 2 and the
+       derivative (about 205 min), and revision B, ECO 2 and the hand-off
+       views (about 125 min). The top sign-offs of the two queues never
+       overlap.
+     - the release run from a clean clone, with wall time and peak memory
+       in its record; pending
+   * - MB-5
+     - The derivative kept grade 1's ID. On grade 1 a COMMIT of row 100
+       keeps bits [5:0] and overwrites row 36, and a LOAD of row 100 loads
+       row 36, so a firmware image shared between the parts could not tell
+       which one it runs on.
+     - medium
+     - The derivative has an ID of its own (0x4450_4D01), and the register
+       table gives the row field of COMMIT and LOAD for each part.
+     - ``+test=firmware_id``: ID read, different sets committed to rows 36
+       and 100, each loaded and switched in turn, codes against the model;
+       pending, see MB-6
+   * - MB-6
+     - The derivative has no testbench patch, so its bench is grade 1's. It
+       expects ID 0x4450_4401, so ``coefficients``, ``reset_dsp`` and
+       ``reset_cfg`` fail on 0x4450_4D01. ``bist_fault`` looks for a
+       coefficient fault under the 64x256's name, while the derivative's run
+       gives ``+fakeram7_256x256_fault=255:255:0``, so it expects 0xA in the
+       channel BIST register and reads 0xE. The bench models 64 rows a
+       channel, so no run commits or loads rows 64 to 255, and the run that
+       is to cover MB-5 does not exist. The derivative's runs also leave out
+       ``reset_both``, as ECO 2's do.
+     - high
+     - A bench patch beside the RTL patch, applied to the same copy: ID by
+       part, 256 rows a channel in the bench's model and the bank's name in
+       ``bist_fault``. Run ``rows`` commits different sets to rows 0, 36,
+       100 and 255 of every channel, loads and switches to each with every
+       code checked against the model, and after a channel BIST loads row
+       200 and gets zeros. Run ``firmware_id`` takes the row field from ID
+       as in MB-5. ``reset_both`` returns to the list.
+     - sign-off bench check of ``dpd_channel_mb`` and ``dpd_top_mb`` with
+       ``+test=rows``, ``+test=firmware_id`` and ``+test=bist``; pending
+   * - MB-7
+     - The floorplan check is grade 1's. It requires the bank's centre
+       within 1.08 um of mid-height, and the derivative's bank, flush south
+       as planned, has its centre at y = 42.00 um against 44.28 um, so
+       ``coefficient_memory`` fails by 1.20 um. Its pin rule accepts any
+       ``rb_*`` or ``scan_*`` pin on the south edge west of the middle plus
+       3 um (x = 99.83 um), so a pin at x = 1.26 um, under the bank, would
+       pass and MB-1 would go unchecked.
+     - medium
+     - The check takes the bank's place from the flow settings (flush west
+       and south in the derivative, mid-height in grade 1) and fails any
+       pin inside a macro or its keep-out. A failing case in
+       ``tests/cases/`` moves ``rb_req`` to x = 1.26 um.
+     - floorplan check on the first layout (mb-01) and its failing case;
+       pending
+   * - MB-8
+     - The netlist BIST checks are grade 1's too. ``bist-netlist`` expects
+       ID 0x4450_4401 after reset. ``bist-netlist-fault`` faults the
+       coefficient SRAM only through the 64x256's plusargs (read fault
+       13:25:0, stuck cell 40:201:1), which no instance of the derivative's
+       netlist reads, so the bench expects the coefficient fail bit and the
+       design reports a pass. Both checks fail, and the bank's BIST is not
+       shown on the final netlist.
+     - medium
+     - ID and the bank's name by part, and fault sets that name
+       ``fakeram7_256x256``, one of them in a row above 63.
+     - ``bist-netlist`` and ``bist-netlist-fault`` on the derivative's
+       final netlists; pending
+   * - MB-9
+     - The derivative's top configuration sets no ``macro_mw`` for
+       ``dpd_channel``, so the top's drop check gives each partition no
+       current, the fault of R2-3 again. Run top-ir-01 read 0.734% that way
+       and 0.867% with 24 mW a partition. The derivative's partition draws
+       at least 23.5 mW (ECO 2's 20.918 mW and the bank's 2.6 mW), so grade
+       1's 24 mW would leave 0.5 mW, and only if its logic draws no more
+       than ECO 2's.
+     - medium
+     - Each ``dpd_channel`` is loaded with the derivative partition's own
+       workload power from its sign-off run, rounded up. Its power table
+       must show the bank at 6.03 mW, and if it shows 3.43 mW, 2.6 mW is
+       added to the figure.
+     - top sign-off of ``dpd_top_mb``, drop with the partition load it
+       used, and the flat IR check; pending
+   * - MB-10
+     - Queue B reaches the hand-off views after about 123 min (revision B
+       77.5 min, ECO 2 45.3 min), while queue A builds the derivative from
+       about 127.5 min to about 205 min. The hand-off rules never start a
+       layout and stop on a missing view, so the derivative's views cannot
+       be written in queue B. The derivative also has no hand-off rule of
+       its own. With ``GRADE=mb`` make falls to grade 1's rule, which takes
+       ECO 1 views under the derivative's build directory that no step
+       builds.
+     - medium
+     - The derivative gets a hand-off rule for the views of its hold ECO,
+       and the views of all five parts are written once both queues have
+       ended. At 4.7 min a part (release 1.0) they add at most 23.5 min to
+       queue A, about 229 min in all, or 242 min with the slowdown of
+       16/15, within 270 min.
+     - the release run from a clean clone, with the time of each queue and
+       of the hand-off in its record; pending
+   * - MB-11
+     - The derivative's outline table counts the memories at 4,196 um2 and
+       the standard cells at 3,158 um2, and gives the capture SRAM
+       1,444 um2. Synthesis counts the SRAMs at their Liberty areas (2,751.9
+       and 1,375.9 um2), so its 7,353.7 um2 hold 3,225.9 um2 of standard
+       cells. On the footprints that grade 1's column uses (2,793.0 and
+       1,404.5 um2), cells and memories take 7,423.4 um2, as the floorplan
+       also reports, which is 47.3% of the outline, not 46.9%.
+     - low
+     - The table gives the standard cells and both SRAMs on footprints, as
+       for grade 1. The outline stands, because 7,423.4 um2 at 48% need
+       15,465 um2, a 2:1 height of 87.94 um or 325.7 rows, and the next
+       count divisible by four is still 328.
+     - floorplan check of utilization on the first layout (mb-01); pending
+   * - MB-12
+     - Both channel BIST engines are now alike (256 words, gated read
+       register) and start in the same cycle, so their busy and done flags
+       are equal in every cycle. In BIST[0], the OR of both busy flags, and
+       BIST[1], the AND of both done flags, a mutant that drops either
+       engine's term changes nothing at any port. M-4 found this only for
+       the coefficient engine's busy term.
+     - low
+     - None. The engines start together by specification, and neither term
+       can decide the bits while both SRAMs have 256 words. The survivors
+       are listed with M-4.
+     - mutant check in the derivative's sign-off, survivors compared with
+       this row; pending
+   * - MB-13
+     - In the derivative DAC_FORMAT is synthesized and every flop is swapped
+       for a scan flop, so it lies on a chain. The first layout has four
+       chains of 1,109 flops (4,436), seven more than grade 1's 4,429, for
+       the wider row and address registers and DAC_FORMAT. The Design
+       Specification, section Scan, gives grade 1's chains alone and its
+       DAC_FORMAT on no chain.
+     - low
+     - The Scan section gives the derivative's chains and the chain that
+       holds DAC_FORMAT. A dsp reset or a DAC_FORMAT write must still follow
+       any scan test, now because shift loads the register.
+     - ``scan-shift-dpd_channel`` on the derivative's netlist and its scan
+       table; pending

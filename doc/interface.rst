@@ -372,8 +372,9 @@ The top registers are listed below.
    * - 0x0000
      - ID
      - R
-     - 0x4450_4401
-     - identification
+     - by part
+     - identification, 0x4450_4401 in grade 1 and grade 2 (every release)
+       and 0x4450_4D01 in the multi-band derivative
    * - 0x0004
      - STATUS
      - R, W1C
@@ -546,12 +547,15 @@ bits [9:2] of the address. Its registers are listed below.
      - COMMIT
      - W
      - 0
-     - [5:0] row: writes the staging image to that SRAM row
+     - writes the staging image to the SRAM row in the row field, [5:0]
+       in grade 1 and grade 2 and [7:0] in the multi-band derivative. The
+       bits above the field are ignored.
    * - 0x24
      - LOAD
      - W
      - 0
-     - [5:0] row: reads that row into the shadow register
+     - reads the SRAM row in the row field, as for COMMIT, into the
+       shadow register
    * - 0x28
      - STATUS
      - R, W1C
@@ -709,6 +713,15 @@ flight and then reads the row into the shadow. A write to CF_SWITCH moves the
 shadow into the working set of all four channels from SWITCH_STAMP on, and the
 shadow keeps its contents.
 
+The coefficient bank of a channel holds 64 rows in grade 1 and grade 2 and
+256 rows in the multi-band derivative, and the row field of COMMIT and LOAD
+is as wide as the bank needs. The bits above the field are ignored, not
+checked, so in grade 1 and grade 2 row r + 64k is row r. A COMMIT of row 100
+there writes row 36, and a LOAD of row 100 loads row 36. The derivative takes
+rows 64 to 255 exactly as rows 0 to 63, under every rule of this document.
+A firmware image that serves more than one part must read ID before it uses
+a row above 63.
+
 BIST
 ----
 
@@ -720,6 +733,14 @@ the channel's CMD_REFUSED while a capture runs, and it is ignored while the
 channel BIST already runs. A write of 0 to either register does nothing. A
 start clears done and the fail bits, and done is set when the last engine
 ends. A passing BIST leaves its SRAMs all zeros.
+
+Each engine makes one access a cycle, ten to a word, so the channel BIST
+lasts as long as the engine of its longer SRAM. The capture SRAM has 256
+words, and so has the coefficient bank in the multi-band derivative (64 in
+grade 1 and grade 2), so in every part the channel BIST makes 2,560 accesses.
+Its busy bit (BIST[0]) stays high for 2,560 dsp_clk cycles and at most 16
+more, for the start register, the engines' status registers and their read
+check. The testbench run ``bist`` measures it on each part.
 
 ===================
 Requests that meet
@@ -767,6 +788,38 @@ one register or memory, as listed below.
        stands, and CF_SWITCH takes the shadow as it stands.
    * - COMMIT or LOAD while the channel BIST runs
      - Refused, channel CMD_REFUSED set.
+   * - COMMITs of two row numbers with equal bits [5:0] in grade 1 or
+       grade 2 (rows 36 and 100, for example)
+     - Both write the same row, so the later image stays, and a LOAD of
+       either number loads it. In the multi-band derivative rows 36 and 100
+       are two rows, and only numbers with equal bits [7:0] share one.
+   * - COMMIT or LOAD of a row from 64 to 255 during a capture (multi-band
+       derivative)
+     - Independent, as for any row.
+   * - COMMIT or LOAD of a row from 64 to 255 while the channel BIST runs
+       (multi-band derivative)
+     - Refused, channel CMD_REFUSED set, as for any row.
+   * - LOAD of a row from 64 to 255 while a switch marker is in flight
+       (multi-band derivative)
+     - The LOAD waits as for any row, then loads that row into the shadow.
+   * - COMMIT or LOAD of a row from 64 to 255 that waits for or is cut by a
+       dsp reset (multi-band derivative)
+     - As for any row, phase by phase as in section Reset during a
+       transfer. The reset clears the staging, its mask and the shadow and
+       keeps all 256 rows of the SRAM, so a COMMIT performed after the
+       release is refused with COMMIT_REFUSED, a cut COMMIT leaves its row
+       with its old contents or the committed image, and a LOAD performed
+       after the release loads that row.
+   * - COMMIT or LOAD of a row from 64 to 255 that meets a cfg reset alone
+       (multi-band derivative)
+     - As for any row. The staging, the shadow and the SRAM are unaffected,
+       and the access is performed once and acknowledged once after the
+       release.
+   * - COMMIT or LOAD of a row from 64 to 255 that meets both resets
+       (multi-band derivative)
+     - As for any row. The staging, its mask and the shadow are cleared as
+       for a dsp reset alone, no acknowledge is given, and a request still
+       high after the release is taken as new.
    * - Channel BIST start during a correlation
      - Refused at the top, top CMD_REFUSED set, not sent to the channel.
    * - Channel BIST start while that channel BIST runs
@@ -939,3 +992,24 @@ after the top drives it.
        does not make one.
    * - ``rst_n``
      - Synchronous, the same cycle on all four channels.
+
+=====================
+Multi-band derivative
+=====================
+
+The multi-band derivative keeps 256 coefficient sets in each channel instead
+of 64, for a radio unit that hops between bands. Its ports, port timing,
+register map, commands, handshakes and resets are those of grade 1 from
+release 1.5, DAC_FORMAT included, and every rule that this document gives for
+grade 1 from release 1.5 holds for the derivative too. It differs in the ID
+value (section Top registers), in the row field of COMMIT and LOAD (section
+Channel registers) and in the number of rows that they reach (section
+Coefficients). Rows 64 to 255 meet other requests exactly as rows 0 to 63 do
+(section Requests that meet), and the channel BIST is as long as in grade 1
+(section BIST).
+
+In the derivative the DAC_FORMAT register is ordinary logic, synthesized with
+the rest of the channel, not a spare flip-flop connected in metal. The
+paragraph of section DAC code format on the spare flip-flop therefore
+describes grade 1 alone. The register's function, its reset and its cycle
+figures are the same in both parts.

@@ -42,8 +42,11 @@ Top        ``dpd_top``      14,984 of its own           2 x 256x64, 128x64
 =========  ===============  ==========================  ======================
 
 A second speed grade runs dsp_clk at 1.47456 GHz for a DAC of 5.89824 GS/s
-(section `Speed grade 2`_). The kit is ASAP7. The memory depth per branch is D = 2 taps (the sample and its
-preceding sample), sized in section `Memory depth`_.
+(section `Speed grade 2`_), and a multi-band derivative keeps 256
+coefficient sets in each partition in a 256x256 SRAM (section
+`Multi-band derivative`_). The kit is ASAP7. The memory depth per branch is
+D = 2 taps (the sample and its preceding sample), sized in section
+`Memory depth`_.
 
 =======
 Targets
@@ -197,7 +200,8 @@ S8     filter partial products, each tap split into nibbles
 S9     filter products complete
 S10    w, filter sum plus off <<< 8
 S11    d, round and saturate to 14 bits, zero when invalid (``dac_code``), bit 13
-       inverted in offset binary (grade 1 from release 1.5)
+       inverted in offset binary (grade 1 from release 1.5 and the
+       multi-band derivative)
 =====  ====================================================================
 
 Work may move between stages, but the count of 12 registers and the stages at
@@ -257,7 +261,9 @@ register engine from words 0 to 11 to words 0 to 12 of a channel window.
 No cell is added, removed, moved or resized, and the path from each code
 register to its DAC pin is unchanged. Grade 2 and release 1.0 with ECO 1
 keep the release 1.1 function. The spare cells used and the timing before
-and after are given in the ECO record of release 1.5.
+and after are given in the ECO record of release 1.5. The multi-band
+derivative has the same function, with the register and its gates built
+from the RTL as ordinary logic.
 
 Ranges and widths
 ------------------
@@ -340,8 +346,9 @@ Coefficient bank and switch
 Coefficient row
 ---------------
 
-A coefficient set is one 256-bit row of the 64x256 SRAM and one 256-bit staging
-image. At D = 2 the row is full. Its layout is given below.
+A coefficient set is one 256-bit row of the coefficient SRAM (64x256, or
+256x256 in the multi-band derivative) and one 256-bit staging image. At
+D = 2 the row is full. Its layout is given below.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +580,10 @@ up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0) and up(r0), on solid all-0 and
 all-1 words. The engine registers the read data before comparing, sets its
 fail flag on any mismatch and leaves the SRAM all zeros. It makes one access
 per clock, 10 per word, so a 256-word SRAM takes about 2,560 dsp_clk cycles
-and a 64-word SRAM about 640. The two engines of a partition start together
-from the channel BIST register, and the three top engines from BIST_CTRL. The
+and a 64-word SRAM about 640. The channel BIST lasts as long as its capture
+SRAM's engine in every part, because the multi-band derivative's bank has
+256 words too. The two engines of a partition start together from the
+channel BIST register, and the three top engines from BIST_CTRL. The
 BIST is refused while it would disturb a correlation or a capture, and a
 partition's LOAD and COMMIT are refused while its BIST runs. The testbench runs
 the BIST on the final netlists.
@@ -593,8 +602,15 @@ Address                Region
 =====================  ===================================================
 0x0000 to 0x002C       top registers (ID, STATUS, capture, feedback delay,
                        loop gain, switch, BIST, TIME and stamps)
+0x0000                 ID, 0x4450_4401 in grade 1 and grade 2, 0x4450_4D01
+                       in the multi-band derivative
 0x1000(c+1) to +0x2C   channel c: STAGING0 to 7, COMMIT, LOAD, STATUS, BIST
-0x1000(c+1) + 0x30     channel c: DAC_FORMAT (grade 1 from release 1.5)
+0x1000(c+1) + 0x20     channel c: COMMIT, and LOAD at + 0x24, with the row
+                       in bits [5:0] in grade 1 and grade 2 and in bits
+                       [7:0] in the multi-band derivative, bits above
+                       ignored
+0x1000(c+1) + 0x30     channel c: DAC_FORMAT (grade 1 from release 1.5 and
+                       the multi-band derivative)
 0x8000 to 0x83FC       results, two halves of 64 words of 64 bits
 all other addresses    read 0, writes ignored
 =====================  ===================================================
@@ -650,7 +666,7 @@ every reset.
      - set
      - kept
      - set
-   * - DAC_FORMAT (grade 1 from release 1.5)
+   * - DAC_FORMAT (grade 1 from release 1.5 and the multi-band derivative)
      - cleared
      - kept
      - cleared
@@ -745,6 +761,9 @@ chains. A scan shift simulation passes a pattern through each chain.
 =========
 Floorplan
 =========
+
+This section gives grade 1's floorplan, which grade 2 shares. The multi-band
+derivative's is given in section `Multi-band derivative`_.
 
 Partition
 ---------
@@ -867,10 +886,11 @@ coefficient switch and the correlator running. The flat analysis loads each
 24 mW in the four partitions and 4.5 mW at the top. The level checks take SRAM
 power from Liberty, about 3.3 mW per clocked macro whatever its size, which is
 at or above the required figure because the SRAM clocks run in the workload.
-No extra macro power is added, since it would count each SRAM twice. At the
-top, each ``dpd_channel`` instance is loaded with its partition's own workload
-power, not with the Liberty figure of a clocked macro, which would be far below
-the current of its two SRAMs and its logic. The top's drop run top-ir-01
+No extra macro power is added, since it would count each SRAM twice, except
+for the multi-band derivative's bank (section `SRAM loads for IR drop`_). At
+the top, each ``dpd_channel`` instance is loaded with its partition's own
+workload power, not with the Liberty figure of a clocked macro, which would
+be far below the current of its two SRAMs and its logic. The top's drop run top-ir-01
 loaded each partition with 24 mW (its 23.67 mW in ch-signoff-04, rounded up)
 and read 0.867% on VDD, against 0.734% with the partitions at zero.
 
@@ -1024,3 +1044,381 @@ clock. The top loads each ``dpd_channel`` instance with the grade 2
 partition's own workload power, rounded up, and the flat analysis takes
 1.25 times the grade 2 workload with the SRAM loads of grade 1. The drop
 limits of both levels and the flat 3% per rail stand.
+
+=====================
+Multi-band derivative
+=====================
+
+The multi-band derivative keeps 256 coefficient sets in each channel instead
+of 64 (four bands, sixteen power steps and four temperature points), for a
+radio unit that hops between bands. It is a new tapeout of all layers at
+grade 1's 813.8 ps (1.2288 GHz). Its function is that of grade 1's hand-off
+of release 1.5 (the release 1.1 function with revision B's clock gating and
+ECO 2's DAC_FORMAT) with one change. Each partition's coefficient bank is
+one ``fakeram7_256x256``, COMMIT and LOAD take the row in bits [7:0] and
+ignore bits [31:8], and ID has a value of its own (section
+`Register map summary`_). Everything else is unchanged: the ports and their
+budgets, the rest of the register map, latency, throughput, both capture
+paths, the correlator, the top's three SRAMs, BIST of all eleven SRAMs, scan,
+clocks, modes, the drop shares, the layers, the bump pitch and the Vt rule.
+The behaviour at the ports is given in the Interface Specification, section
+Multi-band derivative.
+
+Revision B's implementation methods carry over: clock gates without hold
+multiplexers, hold repaired after routing with delay cells, LVT swaps, and
+groups of spare cells within 30 um of every point of each core. The
+DAC_FORMAT register and its gates are built from the RTL as ordinary logic,
+not connected from spare cells.
+
+Build and sign-off
+------------------
+
+Make builds the derivative with ``GRADE=mb`` into ``build/mb``. Its sources
+are grade 1's with the patches of revision B, of ECO 2 and of the derivative
+applied to a copy, and the levels keep their modules ``dpd_channel`` and
+``dpd_top``. The released configurations and their files do not change. The
+derivative's sign-off configurations and their locked limits are listed
+below.
+
+=========  ================================  ========================================
+Level      Configuration                     Limits
+=========  ================================  ========================================
+Partition  ``signoff/dpd_channel_mb.toml``   ``signoff/dpd_channel_mb.limits.toml``
+Top        ``signoff/dpd_top_mb.toml``       ``signoff/dpd_top_mb.limits.toml``
+=========  ================================  ========================================
+
+The limits are grade 1's without the outline, which joins them at the
+derivative's RTL freeze.
+
+Coefficient bank
+----------------
+
+The derivative's bank is compared with grade 1's bank and with the capture
+SRAM below. All three have their pins on M4 along the west edge and the same
+read timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Macro
+     - Words x bits
+     - Size (um)
+     - Liberty area (um2)
+     - Used in
+   * - ``fakeram7_64x256``
+     - 64 x 256
+     - 33.25 x 46.80
+     - 1,517
+     - grade 1 and grade 2 bank
+   * - ``fakeram7_256x256``
+     - 256 x 256
+     - 33.25 x 84.00
+     - 2,752
+     - derivative bank
+   * - ``fakeram_256x128``
+     - 256 x 128
+     - 16.72 x 84.00
+     - 1,444
+     - capture, every part
+
+The 256x256's pins lie in three groups along its west edge. The read data
+(``rd_out``) occupy y = 0.05 to 36.77 um of the macro, the write data
+(``wd_in``) y = 39.74 to 76.46 um, and the address, the controls and the
+clock the top 5 um.
+
+Partition outline
+-----------------
+
+The outline is the 2:1 rectangle that 48% utilization gives at the
+derivative's first synthesis, and never smaller than the two full-height
+SRAMs need. It is made of whole 0.27 um rows, and its width lies on the
+0.432 um grid so that every partition origin at the top stays on the track
+grid (section `Top`_). A width of 2 x 0.27 n um is a multiple of 0.432 um
+only when the row count n is divisible by four. The first synthesis (run
+mb-01) is compared with grade 1's below.
+
+===============================  ===================  ======================
+Item                             Grade 1              Multi-band derivative
+===============================  ===================  ======================
+Cells at first synthesis         22,482               22,100
+Standard cells                   3,234 um2            3,226 um2
+Memories (footprints)            2,961 um2            4,197 um2
+Cells and memories               6,195 um2            7,423 um2
+Rows                             312                  328
+Outline                          168.48 x 84.24 um    177.12 x 88.56 um
+Utilization at first synthesis   43.7%                47.3%
+Bound by                         capture SRAM height  48% utilization
+===============================  ===================  ======================
+
+The memories count by their footprints, as sign-off counts them: the
+256x256 bank (33.25 x 84.0 um, 2,793 um2) and the capture SRAM
+(16.72 x 84.0 um, 1,404 um2). The outline follows from them and the
+standard cells.
+
+.. code-block:: text
+
+   area at 48%   = 7,423 / 0.48            = 15,465 um2
+   2:1 height    = sqrt(15,465 / 2)        = 87.94 um = 325.7 rows
+   rows          = 328, the next count divisible by four
+   height        = 328 x 0.27              = 88.56 um
+   width         = 2 x 88.56               = 177.12 um = 410 x 0.432 um
+   utilization   = 7,423 / (177.12 x 88.56) = 47.3%
+
+Both SRAMs are 84.0 um tall, so they fit within the 88.56 um height.
+
+Memory placement
+----------------
+
+The two SRAMs stand the full height on either side of the four lanes, each
+with its pins facing the lanes, as listed below. The data flow sets their
+places. Coefficient rows leave the bank for the shadow register and move
+from there to the working registers in the lanes, the staging register
+writes the bank, and the lanes write the capture SRAM, whose read data go
+south to the ``cap_*`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Object
+     - Place
+     - Orientation
+   * - Coefficient bank (33.25 x 84.00 um)
+     - origin at (0, 0), flush with the west and south edges
+     - MY, pins facing east
+   * - Capture SRAM (16.72 x 84.00 um)
+     - flush with the east and south edges, origin x = 160.40 um
+     - R0, pins facing west
+   * - Lanes 0 to 3
+     - columns between the SRAMs' pin-side keep-outs, x = 35.41 to
+       158.24 um, west to east
+     -
+   * - Shadow register
+     - beside ``rd_out``, the bank's lower 37 um
+     - placed by the placer
+   * - Staging register
+     - beside ``wd_in``, the middle of the bank
+     - placed by the placer
+
+The pin-side keep-out is 2.16 um and the other sides' 1.08 um, as in grade
+1. The working registers stay in their lanes, where the stages that read
+them stand.
+
+Partition pins
+--------------
+
+Grade 1 placed ``scan_*`` and every ``rb_*`` pin (83 pins) at x = 1.26 to
+31.98 um of the south edge. The derivative's bank and its keep-out cover the
+south edge up to x = 35.41 um (33.25 um of macro and 2.16 um of keep-out)
+over 84 of the 88.56 um height, so a pin there could not be registered beside
+it. No pin therefore lies west of x = 35.41 um. The groups are listed below
+from west to east along each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 8 34
+
+   * - Edge
+     - Group
+     - Pins
+     - Place
+   * - south
+     - ``scan_in``, ``scan_out`` and every ``rb_*`` pin
+     - 83
+     - from 0.5 um east of the bank's keep-out (x = 35.91 um)
+   * - south
+     - ``smp_data`` of lanes 0 and 1
+     - 32
+     - under their lanes, lane 0 east of the group above
+   * - south
+     - ``smp_valid``, ``dsp_clk``, ``rst_n``, ``cf_switch``, ``scan_en``,
+       ``scan_mode``
+     - 6
+     - middle of the lane region, within 1.5 um of x = 96.83 um
+   * - south
+     - ``smp_data`` of lanes 2 and 3
+     - 32
+     - under their lanes
+   * - south
+     - ``cap_*``
+     - 139
+     - beside the capture SRAM's keep-out
+   * - north
+     - ``dac_code`` of each lane, ``dac_valid`` at the middle
+     - 57
+     - over the lanes, as in grade 1
+
+The middle group keeps the clock pin at the middle of the lanes as grade 1
+does, because the clock tree's root then sits at the centre of its sinks.
+Every pin is on M5, at least three free M5 tracks from the next pin and clear
+of the M5 straps.
+
+Partition power grid
+--------------------
+
+The grid is grade 1's (section `Power grid and IR drop`_). Its shapes are
+listed below.
+
+=========  ==================================================================
+Layer      Shapes
+=========  ==================================================================
+M1, M2     rails on every row
+M5         vertical straps of 0.120 um in VDD and VSS pairs, pitch 5.184 um,
+           offset 2.700 um
+M6         minimum-width horizontal supply lines at a pitch of 5.760 um,
+           which are the partition's supply pins
+=========  ==================================================================
+
+The SRAMs block M1 to M4 only. The M5 straps therefore keep their pitch and
+offset over the whole width, run over both SRAMs, and take vias onto the
+SRAMs' M4 supply pins wherever they cross them. The rows beside each SRAM
+keep their rails up to its supply halo, which equals the narrow keep-out of
+1.08 um. Every third M6 track (y = 0.016 + k x 0.192 um) is
+blocked in the partition over the SRAMs as over the lanes, shown free in the
+abstract and left to the top, and the M6 supply lines stand beside the
+reserved tracks as in grade 1.
+
+Top floorplan
+-------------
+
+The top keeps grade 1's plan around the larger partitions: a west block of
+60.48 um, the four partitions in a row with channels of 10.8 um (the limit is
+12 um), a south strip of 25.92 um with the correlator under ``u_ch1``, a
+north margin of 4.32 um and an east margin of 4.32 um. The die measures
+
+.. code-block:: text
+
+   width  = 60.48 + 4 x 177.12 + 3 x 10.8 + 4.32 = 805.68 um
+   height = 25.92 + 88.56 + 4.32                  = 118.80 um
+
+The partition width of 177.12 um is 410 steps of 0.432 um and a channel is
+25, so every origin lies on the 0.432 um grid in x, and y = 25.92 um is
+three steps of 8.64 um. The origins are listed below.
+
+===========  ============  ============
+Instance     x (um)        y (um)
+===========  ============  ============
+``u_ch0``    60.48         25.92
+``u_ch1``    248.40        25.92
+``u_ch2``    436.32        25.92
+``u_ch3``    624.24        25.92
+===========  ============  ============
+
+The layers are grade 1's. The partition routes on M1 to M6 with one M6
+track in three left to the top, the top routes signals on M1 to M7, and M8
+and M9 carry power only.
+
+Bumps and top grid
+------------------
+
+The bump array is laid out again on the new die by grade 1's rule: a 50 um
+pitch, centred on the die, VDD and VSS alternating in a checkerboard, every
+bump whose 14 um pad lies wholly inside the die, landing on M9. On the
+805.68 x 118.80 um die this gives 16 columns by 3 rows, as on grade 1's die,
+at new positions. The top grid is grade 1's, with M9 vertical straps under
+each bump column, M8 horizontal straps and M7 vertical straps. Over each
+partition the M7 straps lie directly over the partition's M5 straps of the
+same net, at their pitch and offset from the partition's origin, with a via
+stack at each crossing with a partition M6 supply line.
+
+SRAM loads for IR drop
+----------------------
+
+The requirements give no power figure for a 256x256. Their figures double
+with the word width at equal depth (256x64 at 1.5 mW, 256x128 at 3 mW) and
+do not change with depth at equal width (128x64 and 256x64 at 1.5 mW). By
+width the 256x256 draws as two 256x128, 6 mW, and by depth as the 64x256,
+3 mW. The flat analysis takes the higher reading, 6 mW, as the project's
+assumption, and the other SRAMs keep their figures. The loads are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 18 46
+
+   * - SRAM
+     - Count
+     - Flat analysis
+     - Level checks
+   * - 256x256, coefficient bank
+     - 4
+     - 6 mW each
+     - Liberty, about 3.4 mW at 1.2288 GHz, plus 2.6 mW of ``macro_mw``
+   * - 256x128, capture
+     - 4
+     - 3 mW each
+     - Liberty
+   * - 256x64, feedback capture
+     - 2
+     - 1.5 mW each
+     - Liberty
+   * - 128x64, results
+     - 1
+     - 1.5 mW
+     - Liberty
+
+The flat analysis thus takes 36 mW of SRAM load in the four partitions and
+4.5 mW at the top. Liberty gives the 256x256 the 64x256's power, so without
+an addition the partition's check would run 2.6 mW under the assumed load,
+and so would the top's, which loads each partition from the partition's run.
+The partition's sign-off configuration therefore adds ``macro_mw`` of 2.6 mW
+to each ``fakeram7_256x256``. It is the one exception to the rule of section
+`Power grid and IR drop`_, and it holds for this macro alone. The top loads
+each ``dpd_channel`` instance with the workload power of the derivative
+partition's own sign-off run. Each analysis, flat and at each level, reports
+the SRAM load that it used. The drop limits are grade 1's.
+
+Scan
+----
+
+The derivative's DAC_FORMAT register is synthesized with the rest of the
+channel, so it is a scan flop on a chain like every other register. The
+8-bit row field adds two bits to the load row, the request address and the
+bank BIST's address counter. The partition's four chains hold 1,109 flops
+each (4,436 in all, against grade 1's 4,429), as traced on its first layout. Scan
+shift and capture change DAC_FORMAT as they change every register, so a dsp
+reset or a DAC_FORMAT write must follow any scan test, as in grade 1.
+
+Derivative targets
+------------------
+
+The derivative is held to grade 1's targets with the margins of grade 1's
+hand-off, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Target
+     - Value
+     - Checked by
+   * - Sign-off
+     - SIGNOFF PASS with the release bars at both levels, and every own
+       check passing
+     - sign-off command, project scripts
+   * - Setup slack
+     - +10 ps or more at SS, at each level and flat
+     - sign-off timing, flat timing
+   * - Hold slack
+     - +3 ps or more at SS, TT and FF, at each level and flat
+     - sign-off timing, flat timing
+   * - Static IR drop
+     - 0.8% in the partition and 1.6% at the top at the workload's power,
+       3% flat at 1.25 times it
+     - sign-off, flat IR analysis
+   * - SLVT share
+     - 35% of cells or less
+     - project script
+   * - Latency
+     - 12 dsp_clk cycles, equal on all channels
+     - testbench run ``workload``
+   * - Throughput
+     - 4 samples per clock on every channel, no stall
+     - testbench run ``workload``
+   * - Correlation time
+     - 4,200 clocks or fewer
+     - testbench run ``workload``
+
+Hold cells, standard-cell area and workload power are reported against
+grade 1's hand-off (ECO 2), with the cause of each difference over 5%.

@@ -17,6 +17,9 @@ SIGNOFF_ARGS ?=
 ifeq ($(GRADE),2)
 SIGNOFF_CHANNEL = signoff/dpd_channel_grade2.toml
 SIGNOFF_TOP     = signoff/dpd_top_grade2.toml
+else ifeq ($(GRADE),mb)
+SIGNOFF_CHANNEL = signoff/dpd_channel_mb.toml
+SIGNOFF_TOP     = signoff/dpd_top_mb.toml
 else
 SIGNOFF_CHANNEL = signoff/dpd_channel.toml
 SIGNOFF_TOP     = signoff/dpd_top.toml
@@ -81,10 +84,12 @@ endif
 
 # Each step runs even after an earlier one failed, so that one landing shows
 # every failure. The tally is the last line of build/ci/summary.txt. Grade
-# 2's steps build under build/grade2 with the same NUM_CORES.
+# 2's steps build under build/grade2 and the derivative's under build/mb,
+# with the same NUM_CORES.
 EQUIV_TARGET ?= equiv
-CI_STEPS      = bench bench-eco1 bench-schedule-case place $(EQUIV_TARGET) early-dpd_channel early-dpd_top \
-                check-floorplan grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel
+CI_STEPS      = bench bench-eco1 bench-eco2 bench-schedule-case place $(EQUIV_TARGET) early-dpd_channel early-dpd_top \
+                check-floorplan grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel \
+                bench-mb mb-place mb-early-dpd_channel
 CI_SUMMARY    = $(BUILD_ROOT)/ci/summary.txt
 
 .PHONY: ci
