@@ -40,6 +40,7 @@ include mk/mb.mk
 -include mk/breakdown.mk
 -include mk/spares.mk
 -include mk/mb_checks.mk
+-include mk/mb_bench.mk
 
 # ---------------------------------------------------------------------------
 # Content stamps
