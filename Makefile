@@ -172,8 +172,8 @@ check-floorplan-routed:
 # level has a list, and with a signal wire put on a reserved track
 # (FLOORPLAN_ROUTED_CASE) it must fail on reserved_tracks alone and name the
 # net.
-FLOORPLAN_ROUTED_CASE      = tests/cases/floorplan_routed_track.sed
-FLOORPLAN_ROUTED_CASE_NET  = net1689
+FLOORPLAN_ROUTED_CASE     ?= tests/cases/floorplan_routed_track.sed
+FLOORPLAN_ROUTED_CASE_NET ?= net1689
 FLOORPLAN_ROUTED_CASE_DEF ?= $(CHANNEL_VIEWS)/dpd_channel.def
 
 .PHONY: check-floorplan-routed-case

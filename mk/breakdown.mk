@@ -17,7 +17,7 @@ BREAKDOWN_CASES   = func:FF shift:FF func:SS
 breakdown_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
-                 $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib) \
+                 $(foreach ram,fakeram7_64x256 fakeram7_256x256 fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib) \
                  $(if $(filter dpd_top,$(BREAKDOWN_LEVEL)),$(abspath $(BREAKDOWN_VIEWS))/dpd_channel_$(2).lib)
 
 .PHONY: breakdown

@@ -142,6 +142,11 @@ bist-netlist bist-netlist-fault: $(BUILD_ROOT)/stamps/source.done
 
 FLAT_BUMP_MAP  := $(TOP_BUMPS)
 
+# The routed floorplan case puts a wire of one of the derivative's nets on a
+# reserved M6 track.
+FLOORPLAN_ROUTED_CASE     := tests/cases/floorplan_routed_track_mb.sed
+FLOORPLAN_ROUTED_CASE_NET := net100
+
 VT_NETLIST_dpd_top       := $(TOP_VIEWS)/dpd_top.v
 VT_NETLIST_dpd_channel   := $(CHANNEL_VIEWS)/dpd_channel.v
 SCAN_NETLIST_dpd_channel := $(CHANNEL_VIEWS)/dpd_channel.v
@@ -160,7 +165,7 @@ endif
 # Each level through its hold ECO, then its sign-off run, then every own
 # check of the derivative, into build/mb/signoff.
 MB_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-MB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks check-floorplan-def-cases
+MB_OWN_CHECKS    = $(OWN_CHECKS) spare-checks check-floorplan-def-cases idle-check-mb bench-cases-mb
 
 .PHONY: signoff-mb
 ifeq ($(GRADE),mb)
@@ -174,6 +179,25 @@ else
 signoff-mb:
 	$(MAKE) --no-print-directory mb-signoff-mb
 endif
+
+# ---------------------------------------------------------------------------
+# Idle check of the derivative
+# ---------------------------------------------------------------------------
+
+# Revision B's idle monitors on a copy of the derivative's sources, with the
+# bank's monitor bound to the 256-row macro. A capture SRAM enable or the
+# top's scan enable held at 1 only wastes power, which no port of the bench
+# shows, and the monitors catch both.
+MB_IDLE_PATCH = $(MB_ROOT)_idle_patch/idle_gates_bench.patch
+
+.PHONY: idle-check-mb
+idle-check-mb:
+	$(MAKE) --no-print-directory mb-source
+	mkdir -p $(dir $(MB_IDLE_PATCH))
+	sed 's/^+bind fakeram7_64x256 /+bind fakeram7_256x256 /' revb/idle_gates_bench.patch > $(MB_IDLE_PATCH)
+	@! cmp -s revb/idle_gates_bench.patch $(MB_IDLE_PATCH) || { echo "error: the bank's monitor is not bound"; exit 1; }
+	$(MAKE) --no-print-directory revb-idle-check IDLE_ROOT=$(MB_ROOT)_idle \
+	  IDLE_FROM=$(MB_ROOT)/src IDLE_DESIGN=designs/dpd_top_mb.json IDLE_PATCH=$(MB_IDLE_PATCH)
 
 # ---------------------------------------------------------------------------
 # Bench of the derivative
