@@ -146,18 +146,19 @@ signoff-grade1:
 	$(MAKE) --no-print-directory eco1-checks
 
 # Two queues run side by side, each with the caller's NUM_CORES,
-# SIGNOFF_CORES and FLAT_THREADS. Queue A holds grade 1, then grade 2 and
-# the multi-band derivative, queue B revision B, then ECO 2 on its layouts.
+# SIGNOFF_CORES and FLAT_THREADS. Queue A holds grade 1, then the
+# multi-band derivative, queue B revision B, ECO 2 on its layouts and then
+# grade 2, which balances the two queues' estimated times.
 # A failure of grade 1 ends queue A with status 3, and the release then
 # stops without hand-off. Any other failure lets the queue run on, and the
 # hand-off views of every grade are still written after both queues before
 # make signoff reports it.
 RELEASE_DIR     = $(BUILD_ROOT)/release
 SIGNOFF_QUEUE_A = $(MAKE) --no-print-directory signoff-grade1 || exit 3; status=0; \
-                  $(MAKE) --no-print-directory signoff-grade2 || status=1; \
                   $(MAKE) --no-print-directory signoff-mb || status=1; exit $$status
 SIGNOFF_QUEUE_B = status=0; $(MAKE) --no-print-directory signoff-revb || status=1; \
-                  $(MAKE) --no-print-directory signoff-eco2 || status=1; exit $$status
+                  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
+                  $(MAKE) --no-print-directory signoff-grade2 || status=1; exit $$status
 SIGNOFF_HANDOFF = handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views
 
 # Each queue's output goes to RELEASE_DIR/NAME.log, its wall time and peak

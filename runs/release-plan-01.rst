@@ -24,10 +24,12 @@ as before, which gives 16 threads on 15 cores for this run alone.
 =========
 
 Queue A runs grade 1 (both 1.0 levels, their sign-off runs and own checks,
-then ECO 1 with both of its sign-off runs and ``eco1-checks``), then grade 2
-(``make signoff-grade2``) and the derivative (``make signoff-mb``). Queue B
-runs revision B (``make signoff-revb``), then ECO 2 (``make signoff-eco2``).
-The hand-off views of grade 1 and grade 2 need queue A's layouts, so all
+then ECO 1 with both of its sign-off runs and ``eco1-checks``), then the
+derivative (``make signoff-mb``). Queue B runs revision B (``make
+signoff-revb``), then ECO 2 (``make signoff-eco2``) and grade 2 (``make
+signoff-grade2``). Grade 2 first stood in queue A, which by the estimates
+below gave 191 and 114 min; in queue B it gives 156 and 149 min.
+The hand-off views of grade 1 and grade 2 need layouts of both queues, so all
 four hand-offs are written after both queues have ended.
 
 A failure in grade 1 stops queue A, and the release then ends without
@@ -54,21 +56,24 @@ time stands in for it.
      - Configurations
      - Estimate (min)
    * - Queue A
-     - grade 1 with ECO 1, grade 2, derivative
-     - 83 + 35 + 73 = 191
+     - grade 1 with ECO 1, derivative
+     - 83 + 73 = 156
    * - Queue B
-     - revision B, ECO 2
-     - 73 + 41 = 114
+     - revision B, ECO 2, grade 2
+     - 73 + 41 + 35 = 149
    * - Hand-off
      - grade 1, grade 2, revision B, ECO 2, after both queues
      - 4 x 4.7 = 19
    * - Release
      - longer queue, then the hand-off
-     - 210
+     - 175
 
-By these estimates queue A sets the release time and queue B ends about
-77 min earlier. With grade 2 in queue B instead, the queues would take about
-156 and 149 min.
+The derivative's own parts were timed on their first pass (runs/mb-01): the
+partition's layout with its hold ECO and views took 1.6 min, the top's
+2.7 min, the partition's sign-off run 11.7 min and the top's 23.1 min, all
+at 8 threads (or 6 for the partition run) with other work beside them. That
+is about 40 min before the own checks, so revision B's 73 min stands as an
+upper estimate.
 
 3. Memory and the top sign-off lock
 ===================================
@@ -84,9 +89,10 @@ unchanged. It is a lock of make's own and has nothing to do with the
 sign-off command's ``lock`` check.
 
 A top run takes about 25 min (``dpd_top_eco1`` took 24.8 min on 8 threads,
-runs/eco1-01, section 5). Queue A waits only while one of queue B's two top
-runs holds the lock, which adds at most about 50 min and would put the
-release near 260 min before any slowing from the shared cores.
+runs/eco1-01, section 5, and ``dpd_top_mb`` 23.1 min, runs/mb-01). Each
+queue waits only while a top run of the other holds the lock, which adds at
+most about 75 min to the longer queue (three top runs of queue B) and would
+put the release near 250 min before any slowing from the shared cores.
 
 4. Figures of each queue
 ========================
@@ -99,7 +105,8 @@ wall time, the peak of that sum and the machine's peak memory in use to
 Each wait for the lock is a ``flock: getting lock took`` line in the queue's
 log, written after the run's own lines.
 
-The mechanism was tried in a copy of the working tree, with a stand-in for
+The mechanism was tried, with grade 2 still in queue A, in a copy of the
+working tree, with a stand-in for
 the sign-off command that holds 600 MB for 12 s at a top and 400 MB for 8 s
 at a partition, and with each configuration of both queues replaced by one
 partition and one top run of it. The stand-ins of grade 2 and revision B ran
