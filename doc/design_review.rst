@@ -726,9 +726,10 @@ The findings are listed below.
      - Every south pin moves east of the bank's keep-out. The shadow
        register stands beside ``rd_out`` (the bank's lower 37 um) and the
        staging register beside ``wd_in`` (its middle).
-     - the first layout (mb-01) places the 83 pins at x = 35.96 to
-       48.83 um; the floorplan check with a pin keep-out test (MB-7) and
-       early sign-off of the partition's port budgets, pending
+     - the first layout places the 83 pins at x = 35.96 to 48.83 um; the
+       floorplan check's ``pin_keepouts`` passes on it and fails on
+       ``tests/cases/floorplan_pin_in_keepout.sed``; the partition's port
+       budgets pass at sign-off (mb-01) and in CI's early run
    * - MB-2
      - Liberty gives the 256x256 the 64x256's power, about 3.4 mW at
        1.2288 GHz, while the flat analysis takes 6 mW. The partition's 0.8%
@@ -741,8 +742,9 @@ The findings are listed below.
      - The flat analysis takes 6 mW, the higher reading, as the project's
        stated assumption. The partition's configuration adds 2.6 mW of
        ``macro_mw`` to the bank, so both level checks run at 6 mW or more.
-     - partition and top sign-off drop of the derivative, each with the
-       SRAM load it used, and the flat IR check at 6 mW a bank; pending
+     - partition sign-off at 23.577 mW with the bank at 6.03 mW, drop
+       0.486%; top 0.851% with each partition at its run's 23.58 mW; flat
+       1.22% with the loads it printed (4 x 6.0 mW); mb-01
    * - MB-3
      - Partitions of 176 um with 10.8 um channels put ``u_ch1`` to
        ``u_ch3`` at x = 247.28, 434.08 and 620.88 um, none a multiple of
@@ -752,7 +754,8 @@ The findings are listed below.
        a row count divisible by four: 328 rows, 177.12 x 88.56 um, a die of
        805.68 x 118.80 um and origins at x = 60.48, 248.40, 436.32 and
        624.24 um.
-     - top floorplan check of the origins on the derivative's top; pending
+     - top floorplan check on the derivative's top: origins on both grids,
+       channels of 10.800 um; mb-01
    * - MB-4
      - Release 1.5 took 250.3 min with one configuration after another, and
        a pair of levels built with revision B's methods adds about 78 min,
@@ -764,8 +767,10 @@ The findings are listed below.
        derivative (about 205 min), and revision B, ECO 2 and the hand-off
        views (about 125 min). The top sign-offs of the two queues never
        overlap.
-     - the release run from a clean clone, with wall time and peak memory
-       in its record; pending
+     - ``make signoff`` in two queues with one lock on the top runs
+       (runs/release-plan-01, where grade 2 moved to the second queue to
+       balance them); the release run with each queue's time and peak
+       memory is open
    * - MB-5
      - The derivative kept grade 1's ID. On grade 1 a COMMIT of row 100
        keeps bits [5:0] and overwrites row 36, and a LOAD of row 100 loads
@@ -774,9 +779,9 @@ The findings are listed below.
      - medium
      - The derivative has an ID of its own (0x4450_4D01), and the register
        table gives the row field of COMMIT and LOAD for each part.
-     - ``+test=firmware_id``: ID read, different sets committed to rows 36
-       and 100, each loaded and switched in turn, codes against the model;
-       pending, see MB-6
+     - test ``part_id`` in the ``coefficients`` run, passing at both levels;
+       it fails on grade 1's ID and with row bit 6 dropped (``make
+       bench-cases-mb``); mb-01
    * - MB-6
      - The derivative has no testbench patch, so its bench is grade 1's. It
        expects ID 0x4450_4401, so ``coefficients``, ``reset_dsp`` and
@@ -790,13 +795,17 @@ The findings are listed below.
      - high
      - A bench patch beside the RTL patch, applied to the same copy: ID by
        part, 256 rows a channel in the bench's model and the bank's name in
-       ``bist_fault``. Run ``rows`` commits different sets to rows 0, 36,
-       100 and 255 of every channel, loads and switches to each with every
-       code checked against the model, and after a channel BIST loads row
-       200 and gets zeros. Run ``firmware_id`` takes the row field from ID
-       as in MB-5. ``reset_both`` returns to the list.
-     - sign-off bench check of ``dpd_channel_mb`` and ``dpd_top_mb`` with
-       ``+test=rows``, ``+test=firmware_id`` and ``+test=bist``; pending
+       ``bist_fault``. New tests commit, load and switch rows 0, 63, 64,
+       127, 128, 255 and random rows with distinct images r + 64k
+       (``bank_rows``), ignore bits [31:8] (``row_upper``), take ID and rows
+       36 and 100 as in MB-5 (``part_id``), and run the March over 256 rows
+       with zeros read back from rows 64, 255 and a random row above 64
+       (``bank_bist``).
+     - tests ``bank_rows``, ``row_upper``, ``part_id`` and ``bank_bist``,
+       run inside ``coefficients`` and ``bist`` because the design check
+       allows twelve runs, which also keeps ``reset_both`` out; bench 15
+       and 16 items pass at sign-off and each test fails on its bad input
+       (``make bench-cases-mb``); mb-01
    * - MB-7
      - The floorplan check is grade 1's. It requires the bank's centre
        within 1.08 um of mid-height, and the derivative's bank, flush south
@@ -810,8 +819,9 @@ The findings are listed below.
        and south in the derivative, mid-height in grade 1) and fails any
        pin inside a macro or its keep-out. A failing case in
        ``tests/cases/`` moves ``rb_req`` to x = 1.26 um.
-     - floorplan check on the first layout (mb-01) and its failing case;
-       pending
+     - floorplan check on the first layout and on its final DEF, and its
+       failing case, which fails on ``pin_keepouts`` alone (rb_req moved to
+       x = 20 um); mb-01
    * - MB-8
      - The netlist BIST checks are grade 1's too. ``bist-netlist`` expects
        ID 0x4450_4401 after reset. ``bist-netlist-fault`` faults the
@@ -823,8 +833,8 @@ The findings are listed below.
      - medium
      - ID and the bank's name by part, and fault sets that name
        ``fakeram7_256x256``, one of them in a row above 63.
-     - ``bist-netlist`` and ``bist-netlist-fault`` on the derivative's
-       final netlists; pending
+     - ``bist-netlist`` and ``bist-netlist-fault`` pass on the derivative's
+       final netlists with faults in bank rows 200 and 130; mb-01
    * - MB-9
      - The derivative's top configuration sets no ``macro_mw`` for
        ``dpd_channel``, so the top's drop check gives each partition no
@@ -835,11 +845,12 @@ The findings are listed below.
        than ECO 2's.
      - medium
      - Each ``dpd_channel`` is loaded with the derivative partition's own
-       workload power from its sign-off run, rounded up. Its power table
-       must show the bank at 6.03 mW, and if it shows 3.43 mW, 2.6 mW is
-       added to the figure.
-     - top sign-off of ``dpd_top_mb``, drop with the partition load it
-       used, and the flat IR check; pending
+       workload power from its sign-off run, the bank's 2.6 mW of
+       ``macro_mw`` included, which the sign-off command takes for a
+       hardened block when no ``macro_mw`` is given.
+     - the sign-off command loads each hardened block with its own run's
+       power: ``dpd_top_mb`` counts each ``dpd_channel`` at 23.58 mW, with
+       the bank's 2.6 mW, and drops 0.851%; mb-01
    * - MB-10
      - Queue B reaches the hand-off views after about 123 min (revision B
        77.5 min, ECO 2 45.3 min), while queue A builds the derivative from
@@ -855,8 +866,8 @@ The findings are listed below.
        ended. At 4.7 min a part (release 1.0) they add at most 23.5 min to
        queue A, about 229 min in all, or 242 min with the slowdown of
        16/15, within 270 min.
-     - the release run from a clean clone, with the time of each queue and
-       of the hand-off in its record; pending
+     - open: the four released hand-offs are written after both queues
+       (runs/release-plan-01); the derivative has no hand-off rule yet
    * - MB-11
      - The derivative's outline table counts the memories at 4,196 um2 and
        the standard cells at 3,158 um2, and gives the capture SRAM
@@ -870,7 +881,8 @@ The findings are listed below.
        for grade 1. The outline stands, because 7,423.4 um2 at 48% need
        15,465 um2, a 2:1 height of 87.94 um or 325.7 rows, and the next
        count divisible by four is still 328.
-     - floorplan check of utilization on the first layout (mb-01); pending
+     - Design Specification corrected; the floorplan check reads 50.4% on
+       the placed partition (cells 3,711 um2, memories 4,197 um2); mb-01
    * - MB-12
      - Both channel BIST engines are now alike (256 words, gated read
        register) and start in the same cycle, so their busy and done flags
@@ -882,8 +894,9 @@ The findings are listed below.
      - None. The engines start together by specification, and neither term
        can decide the bits while both SRAMs have 256 words. The survivors
        are listed with M-4.
-     - mutant check in the derivative's sign-off, survivors compared with
-       this row; pending
+     - the bench's second mutant draw proved the coefficient engine's busy
+       term equivalent; the sign-off draws of mb-01 hold no survivor of
+       this kind
    * - MB-13
      - In the derivative DAC_FORMAT is synthesized and every flop is swapped
        for a scan flop, so it lies on a chain. The first layout has four
@@ -895,5 +908,6 @@ The findings are listed below.
      - The Scan section gives the derivative's chains and the chain that
        holds DAC_FORMAT. A dsp reset or a DAC_FORMAT write must still follow
        any scan test, now because shift loads the register.
-     - ``scan-shift-dpd_channel`` on the derivative's netlist and its scan
-       table; pending
+     - Design Specification, section Multi-band derivative, Scan;
+       ``scan-shift-dpd_channel`` passes through four chains of 1,109
+       flops; mb-01

@@ -91,3 +91,7 @@ revb-05,dpd_top_revb,reading,,,,,,,readings of revision B's layouts: top clock s
 eco2-01/ch,dpd_channel_eco2,signoff,20.0,0.0,8.1,,0,3761,ECO 2 on revision B's routed partition: 14 spares connected, 34 nets routed again, 0 cells added/removed/moved/resized, M6 to M9 unchanged; SIGNOFF PASS (--record); power 20.918 mW; IR 0.489%
 eco2-01/top,dpd_top_eco2,signoff,16.4,0.0,7.8,,0,2924,ECO 2 on revision B's routed top: 9 spares connected, 21 nets routed again, M8 and M9 unchanged; SIGNOFF PASS (--record) DRC included; flat setup +16.37 ps, hold +7.84 ps, flat IR 1.20%
 release-1.5,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of e3457cb (250.3 min): SIGNOFF PASS at all ten configurations (grade 1 1.0 and ECO 1 grade 2 revision B and ECO 2) and every own check; hand-off of grade 1 (ECO 2) grade 2 revision B and 1.0 with ECO 1
+mb-01/ch-place,dpd_channel_mb,place,-46.0,-738.6,-6.3,0,,,multi-band partition 177.12 x 88.56 um (328 rows) from its first synthesis (22100 cells 47.3%); placed before the tree: 43 lane endpoints short at SS (u_lane2 cube to cube_own_high4); trial global route no overflow tightest 72% beside the bank's write data
+mb-01/top-place,dpd_top_mb,place,31.0,0.0,8.0,39,,,multi-band top 805.68 x 118.80 um; placed; trial global route 39 tracks over reserve on 39 edges none short (tightest under u_ch1's pins)
+mb-01/ch,dpd_channel_mb,signoff,22.6,0.0,8.4,,0,3727,multi-band partition after its hold ECO: SIGNOFF PASS (--record; no release bars); 636 hold cells (hand-off 595: 115 more at the bank's write data); power 23.577 mW with the bank at 6.03 mW; IR 0.486%; SLVT 4.7%
+mb-01/top,dpd_top_mb,signoff,25.4,0.0,7.0,,0,2904,multi-band top after its hold ECO: SIGNOFF PASS (--record; no release bars) DRC included; 408 hold cells (hand-off 397); IR 0.851%; flat setup +22.56 ps hold +21.87/+12.86/+3.94 ps SS/TT/FF; flat IR 1.22% with 6 mW banks
