@@ -237,7 +237,10 @@ mutants caught 28 of 30 and 18 of 20 (partition) and 27 of 30 and 19 of 20
 9. Not checked
 ==============
 
-The sign-off runs had no release bars, and ``make signoff-mb`` has not run
+The outlines joined both configurations as goals at the RTL freeze, after
+these runs; ``--only placement,goals`` passed them on the same layouts
+(``die_area_um2`` 15,686 and 95,715 um2). The sign-off runs had no release
+bars, and ``make signoff-mb`` has not run
 as one command from a clean clone. Revision B's layouts were not rebuilt
 here, so every hand-off figure above is read from runs/revb-04 and
 runs/eco2-01. Timing paths through the SRAMs and the SRAMs' power rest on

@@ -16,7 +16,9 @@ solve, the results memory, and memory BIST for all eleven SRAMs.
 
 The routed subsystem is 771.12 x 114.48 um: the west block with the top
 SRAMs, the four partitions in a row with plain channels between them, and
-the south strip with the correlator under u_ch1.
+the south strip with the correlator under u_ch1. The multi-band derivative
+keeps 256 coefficient sets a channel on a larger partition, in a die of
+805.68 x 118.80 um (section Multi-band derivative).
 
 ## Status
 
@@ -57,6 +59,14 @@ PASS, and from release 1.5 grade 1's hand-off is revision B with ECO 2
 (`make eco2-handoff-views`). Grade 2 and 1.0 with ECO 1 keep the function
 of release 1.1. Release 1.5 (commit `e3457cb`, runs/release-1.5) signs
 off all ten configurations in one run from a clean checkout.
+
+The multi-band derivative (`make GRADE=mb`, into `build/mb`) has had its
+first full pass: a 256-row coefficient bank on `fakeram7_256x256`, an 8-bit
+row field in COMMIT and LOAD and an ID of its own, on grade 1's hand-off
+function. Both of its levels give SIGNOFF PASS without the release bars
+and every own check passes (runs/mb-01). Its RTL is frozen at commit
+`0b4df4e`. Its release with the release bars, and the release run in two
+queues, are still to come (section Multi-band derivative).
 
 Each release is named by its commit, as below. The figures of this README come from the runs it names, on the files of the commits given there (ECO 2: `e3457cb`).
 
@@ -205,6 +215,58 @@ y 0.5 to 27.5 um, lie more than 30 um from a complete spare group
 
 ![dpd_channel after ECO 2, with the nets it routed again and the spares it used](doc/images/dpd_channel_eco2_nets.png)
 
+### Multi-band derivative
+
+The multi-band derivative is grade 1's hand-off of release 1.5 (revision B
+with ECO 2's DAC_FORMAT as ordinary logic) with 256 coefficient sets a
+channel: its bank is one `fakeram7_256x256`, COMMIT and LOAD take the row
+in bits [7:0] with bits [31:8] ignored, and ID reads 0x4450_4D01 (Interface
+Specification, section Multi-band derivative). Its sources are revision B's
+and ECO 2's patched sources with the patches of `mb/` applied to a copy, its
+flow settings start from revision B's (`flow/mb/`), and its configurations
+are `signoff/dpd_channel_mb.toml` and `signoff/dpd_top_mb.toml` with the
+locked limits of the derivative. The partition's outline follows from its
+first synthesis: 7,423 um2 of cells and SRAM footprints at 48% asks for
+325.7 rows of a 2:1 outline, and the next row count divisible by four gives
+328 rows, 177.12 x 88.56 um (Design Specification, section Multi-band
+derivative). The bank stands flush west with its pins facing the lanes, the
+capture SRAM flush east, and every south pin east of the bank's keep-out.
+
+RTL freeze of the derivative is declared at commit `0b4df4e`, with the
+partition outline of 177.12 x 88.56 um (328 rows) and the die of
+805.68 x 118.80 um. Both outlines stand as goals in the derivative's
+configurations. A later RTL change of the derivative needs a reason from a
+report, a review or a failing test.
+
+The figures below come from the sign-off runs with `--record` and the own
+checks of runs/mb-01, on the layouts of commit `0b4df4e`, and are held
+against grade 1's hand-off (revision B with ECO 2, runs/revb-04 and
+runs/eco2-01).
+
+| Figure | Target | Hand-off (ECO 2) | Derivative | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels without the release bars (27 and 29 checks); every own check passes | mb-01 |
+| Setup at SS, partition / top / flat | +10 ps or more | +20.0 / +16.4 / +16.37 ps | +22.6 / +25.4 / +22.56 ps | mb-01 |
+| Hold at SS, TT and FF, partition / top / flat | +3 ps or more | +8.1 / +7.8 / +7.84 ps (FF) | +8.4 / +7.0 / +3.94 ps (FF; flat +21.87 SS, +12.86 TT) | mb-01 |
+| Static IR drop, partition / top / flat | 0.8% / 1.6% / 3% | 0.489% / 0.904% / 1.20% | 0.486% / 0.851% / 1.22% (bank at 6 mW) | mb-01 |
+| SLVT share, partition / top | 35% or less | 4.2% / 2.0% | 4.7% / 2.0% | mb-01 |
+| Hold cells, partition / top | reported | 595 / 397 | 636 (+6.9%) / 408 (+2.8%) | mb-01 |
+| Standard-cell area, partition / top's own | reported | 3,732.7 / 2,882.7 um2 | 3,726.7 (-0.2%) / 2,904.0 um2 (+0.7%) | mb-01 |
+| Workload power, partition / top's own without SRAMs | reported | 20.918 / 6.125 mW | 23.577 (+12.7%) / 6.239 mW (+1.9%) | mb-01 |
+| Latency, throughput, correlation time | 12, 4 samples, 4,200 clocks | 12, 4, 4,102 | 12, 4, 4,102 | mb-01 |
+| Outline, partition / die | at RTL freeze | 168.48 x 84.24 / 771.12 x 114.48 um | 177.12 x 88.56 / 805.68 x 118.80 um | mb-01 |
+
+The partition's power is higher because the bank counts at 6 mW, the
+project's assumption for the 256x256 (Liberty's 3.43 mW and 2.6 mW added by
+`macro_mw`); without the SRAMs it is 0.5% above the hand-off's. The 41 extra
+hold cells sit at the SRAMs' write data (115 at the bank's, 35 at the
+capture SRAM's, against 36 for both in the hand-off), which runs/mb-01
+traces to the bank's clock leaf and which the next run takes up. The flat
+hold at FF, +3.94 ps on the feedback input `fb_data[19]`, is grade 1's thin
+input and meets the target by 0.94 ps.
+
+![Routed multi-band partition: the bank west, the capture SRAM east, the lanes between](doc/images/dpd_channel_mb_route.png)
+
 ### Closed
 
 - RTL, reference model and testbench: the twelve bench runs pass on the
@@ -274,7 +336,41 @@ y 0.5 to 27.5 um, lie more than 30 um from a complete spare group
   clock gate and SRAM of a patched copy of the sources; the sign-off bench
   may not look inside the design, so the draw still lists them.
 
+- Multi-band derivative, first pass (runs/mb-01): specified in both
+  specifications and reviewed before the layout (design review MB-1 to
+  MB-13), with its own RTL, bench and model patches, both levels laid out
+  with revision B's methods and signed off without the release bars, and
+  every own check passing. The bench's four new tests (rows across all
+  eight address bits, bits [31:8] ignored, ID with rows 36 and 100, the
+  March over 256 rows) each fail on a bad input (`make bench-cases-mb`) and
+  on ECO 2's RTL. The netlist BIST faults the bank in rows 200 and 130.
+  Revision B's idle monitors catch the derivative's idle survivors (`make
+  idle-check-mb`).
+- The floorplan check reads the derivative (row count from the flow
+  settings, memories by master) and fails a pin inside a memory's keep-out;
+  its reading of a final DEF now has failing cases for logic counted as
+  fill and for a chain cut behind a hold cell (`make GRADE=mb
+  LEVEL=dpd_channel check-floorplan-def-cases`).
+- CI runs the bench and coverage of grade 1's hand-off (ECO 2 on revision
+  B), the derivative's top bench and coverage, and its partition through
+  placement with its early sign-off.
+
 ### Open
+
+- Multi-band derivative: its sign-off runs had no release bars, and `make
+  signoff-mb` has not run as one command from a clean clone. The release
+  run in two queues (runs/release-plan-01) has not run, so each queue's
+  time and peak memory are estimates; the derivative has no hand-off rule
+  yet (review MB-10). Its partition has 41 more hold cells than the
+  hand-off, at the SRAMs' write data, read but not yet worked at the bank's
+  clock leaf (runs/mb-01). Its flat hold at FF is +3.94 ps, on grade 1's
+  thin feedback input. The sign-off draws leave partition mutants 3, 15, 93
+  and 103 (the kinds of M-1 to M-3) and top mutants 14 (M-5), 18 and 20
+  (caught by `make idle-check-mb`) and 112 (the register engine's DECODE
+  condition for its target registers, which reload every cycle outside
+  DECODE, so no port shows it). The floorplan cases on its final DEF name
+  nets and cells of the current layout (`net100`, `hold2593`, `_03964_`)
+  and must follow a new layout.
 
 - Grade 1 revision B: smaller drive strengths in the hold ECO and
   OpenROAD's power recovery on the routed levels were tried and not kept
@@ -363,7 +459,8 @@ report, a review or a failing test.
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
+| `mb/` | patches of the multi-band derivative (RTL, bench and model, netlist BIST bench), applied by make to a copy of revision B's and ECO 2's patched sources |
 | `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make, and the idle monitors' bench patch of the idle check |
 | `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class; `revb_readings/`, the scripts of runs/revb-05 |
 | `signoff/` | sign-off configurations, locked limits, bump feed points, open items |
@@ -382,10 +479,13 @@ command.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the patched bench of release 1.1 with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off |
+| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 13.5 min on a clean clone of commit `996d025` |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
-| `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then grade 2 (`make signoff-grade2`) and the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), then ECO 2 (`make signoff-eco2`). The hand-off views of grade 1, grade 2, revision B and ECO 2 follow both queues. Each queue's log, wall time and peak memory go to `build/release/`. It exits non-zero if any configuration or own check fails |
+| `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), ECO 2 (`make signoff-eco2`) and grade 2 (`make signoff-grade2`). The hand-off views of grade 1, grade 2, revision B and ECO 2 follow both queues. Each queue's log, wall time and peak memory go to `build/release/`. It exits non-zero if any configuration or own check fails |
+| `make signoff-mb` | the multi-band derivative alone: both levels through their hold ECO into `build/mb`, the sign-off command on each, and its own checks with the spare, floorplan-case, idle and bench-case checks |
+| `make GRADE=mb LEVEL=dpd_channel final dpd_channel-hold-eco channel-views` | the derivative's partition to GDS, its hold ECO and its views (the top: `LEVEL=dpd_top final dpd_top-hold-eco views`) |
+| `make bench-mb`, `make bench-cases-mb`, `make idle-check-mb` | the derivative's top bench and coverage; its bench tests on their bad inputs; the idle monitors on its sources |
 | `make signoff-revb` | revision B alone: both levels through their hold ECO, the sign-off command on each, and the own checks with the spare and idle checks |
 | `make signoff-eco2` | ECO 2 alone, after revision B's layouts: both levels' spare-cell ECO and views, the sign-off command on each, and the own checks on the ECO's netlists and layouts (`make eco2-checks`) |
 | `make eco2-views` | ECO 2 on revision B's routed levels, into `build/eco2`; `make eco2-spare-tables` and `make eco2-picture` write its datasheet tables and pictures |
