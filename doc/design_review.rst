@@ -767,10 +767,11 @@ The findings are listed below.
        derivative (about 205 min), and revision B, ECO 2 and the hand-off
        views (about 125 min). The top sign-offs of the two queues never
        overlap.
-     - ``make signoff`` in two queues with one lock on the top runs
-       (runs/release-plan-01, where grade 2 moved to the second queue to
-       balance them); the release run with each queue's time and peak
-       memory is open
+     - ``make signoff`` in two queues with one lock on the top runs, grade
+       2 moved to the second queue to balance them; from a clean clone it
+       took 155.5 min, queues of 121.0 and 139.5 min with peaks of 12.8 and
+       14.0 GiB, and gave SIGNOFF PASS at all twelve configurations
+       (runs/release-plan-01)
    * - MB-5
      - The derivative kept grade 1's ID. On grade 1 a COMMIT of row 100
        keeps bits [5:0] and overwrites row 36, and a LOAD of row 100 loads

@@ -232,7 +232,6 @@ mutants caught 28 of 30 and 18 of 20 (partition) and 27 of 30 and 19 of 20
   114 extra hold cells at its inputs, and measure its arrival.
 - Read the feedback inputs' flat hold at FF (+3.94 ps) against the
   partitions' new insertion.
-- Run both configurations with the release bars.
 
 9. Not checked
 ==============
@@ -240,8 +239,8 @@ mutants caught 28 of 30 and 18 of 20 (partition) and 27 of 30 and 19 of 20
 The outlines joined both configurations as goals at the RTL freeze, after
 these runs; ``--only placement,goals`` passed them on the same layouts
 (``die_area_um2`` 15,686 and 95,715 um2). The sign-off runs had no release
-bars, and ``make signoff-mb`` has not run
-as one command from a clean clone. Revision B's layouts were not rebuilt
-here, so every hand-off figure above is read from runs/revb-04 and
-runs/eco2-01. Timing paths through the SRAMs and the SRAMs' power rest on
+bars, and ``make signoff-mb`` had not run as one command from a clean
+clone; the release run of runs/release-plan-01 later did both with the
+same figures, and rebuilt revision B and ECO 2 with theirs. The hand-off
+figures above are read from runs/revb-04 and runs/eco2-01. Timing paths through the SRAMs and the SRAMs' power rest on
 their typical-only views and are estimates.

@@ -95,3 +95,4 @@ mb-01/ch-place,dpd_channel_mb,place,-46.0,-738.6,-6.3,0,,,multi-band partition 1
 mb-01/top-place,dpd_top_mb,place,31.0,0.0,8.0,39,,,multi-band top 805.68 x 118.80 um; placed; trial global route 39 tracks over reserve on 39 edges none short (tightest under u_ch1's pins)
 mb-01/ch,dpd_channel_mb,signoff,22.6,0.0,8.4,,0,3727,multi-band partition after its hold ECO: SIGNOFF PASS (--record; no release bars); 636 hold cells (hand-off 595: 115 more at the bank's write data); power 23.577 mW with the bank at 6.03 mW; IR 0.486%; SLVT 4.7%
 mb-01/top,dpd_top_mb,signoff,25.4,0.0,7.0,,0,2904,multi-band top after its hold ECO: SIGNOFF PASS (--record; no release bars) DRC included; 408 hold cells (hand-off 397); IR 0.851%; flat setup +22.56 ps hold +21.87/+12.86/+3.94 ps SS/TT/FF; flat IR 1.22% with 6 mW banks
+release-plan-01,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of f28b35a (155.5 min: queues 121.0 and 139.5 min peaks 12.8 and 14.0 GiB; hand-off 16.0 min): SIGNOFF PASS at all twelve configurations (grade 1 ECO 1 derivative; revision B ECO 2 grade 2) and every own check

@@ -63,10 +63,12 @@ off all ten configurations in one run from a clean checkout.
 The multi-band derivative (`make GRADE=mb`, into `build/mb`) has had its
 first full pass: a 256-row coefficient bank on `fakeram7_256x256`, an 8-bit
 row field in COMMIT and LOAD and an ID of its own, on grade 1's hand-off
-function. Both of its levels give SIGNOFF PASS without the release bars
-and every own check passes (runs/mb-01). Its RTL is frozen at commit
-`0b4df4e`. Its release with the release bars, and the release run in two
-queues, are still to come (section Multi-band derivative).
+function (runs/mb-01). Its RTL is frozen at commit `0b4df4e`. `make signoff`
+now runs in two queues, and from a clean clone of commit `f28b35a` it gave
+SIGNOFF PASS with the release bars at all twelve configurations, the
+derivative's two included, and every own check, in 155.5 min
+(runs/release-plan-01). The derivative's closure and its release are still
+to come (section Multi-band derivative).
 
 Each release is named by its commit, as below. The figures of this README come from the runs it names, on the files of the commits given there (ECO 2: `e3457cb`).
 
@@ -245,7 +247,7 @@ runs/eco2-01).
 
 | Figure | Target | Hand-off (ECO 2) | Derivative | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels without the release bars (27 and 29 checks); every own check passes | mb-01 |
+| Sign-off | SIGNOFF PASS with the release bars, every own check | SIGNOFF PASS with the release bars | SIGNOFF PASS at both levels with the release bars (29 and 30 checks) and every own check, figures equal to mb-01's | release-plan-01 |
 | Setup at SS, partition / top / flat | +10 ps or more | +20.0 / +16.4 / +16.37 ps | +22.6 / +25.4 / +22.56 ps | mb-01 |
 | Hold at SS, TT and FF, partition / top / flat | +3 ps or more | +8.1 / +7.8 / +7.84 ps (FF) | +8.4 / +7.0 / +3.94 ps (FF; flat +21.87 SS, +12.86 TT) | mb-01 |
 | Static IR drop, partition / top / flat | 0.8% / 1.6% / 3% | 0.489% / 0.904% / 1.20% | 0.486% / 0.851% / 1.22% (bank at 6 mW) | mb-01 |
@@ -354,14 +356,17 @@ input and meets the target by 0.94 ps.
 - CI runs the bench and coverage of grade 1's hand-off (ECO 2 on revision
   B), the derivative's top bench and coverage, and its partition through
   placement with its early sign-off.
+- `make signoff` runs in two queues with one lock on the top sign-off runs.
+  From a clean clone of commit `f28b35a` it took 155.5 min (queues of 121.0
+  and 139.5 min, peaks of 12.8 and 14.0 GiB, hand-off 16.0 min) and gave
+  SIGNOFF PASS with the release bars at all twelve configurations and every
+  own check (runs/release-plan-01).
 
 ### Open
 
-- Multi-band derivative: its sign-off runs had no release bars, and `make
-  signoff-mb` has not run as one command from a clean clone. The release
-  run in two queues (runs/release-plan-01) has not run, so each queue's
-  time and peak memory are estimates; the derivative has no hand-off rule
-  yet (review MB-10). Its partition has 41 more hold cells than the
+- Multi-band derivative: it has no hand-off rule yet (review MB-10), and
+  the release run timed each queue, not each configuration in it
+  (runs/release-plan-01). Its partition has 41 more hold cells than the
   hand-off, at the SRAMs' write data, read but not yet worked at the bank's
   clock leaf (runs/mb-01). Its flat hold at FF is +3.94 ps, on grade 1's
   thin feedback input. The sign-off draws leave partition mutants 3, 15, 93
