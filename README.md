@@ -70,7 +70,7 @@ derivative's two included, and every own check, in 155.5 min
 (runs/release-plan-01). The derivative's closure and its release are still
 to come (section Multi-band derivative).
 
-Each release is named by its commit, as below. The figures of this README come from the runs it names, on the files of the commits given there (ECO 2: `e3457cb`).
+Each release is named by its commit, as below. The figures of this README come from the runs it names, on the files of the commits given there (ECO 2: `e3457cb`; multi-band derivative: `0b4df4e`, and its release bars from the run of `f28b35a`).
 
 | Release | Commit | Change | Signed off by |
 |---|---|---|---|
