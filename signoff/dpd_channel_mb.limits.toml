@@ -36,9 +36,11 @@ top_layer        = "M6"
 top_supply_layer = "M6"
 
 # ---------------------------------------------------------------------------
-# Outline
+# Outline fixed at RTL freeze
 # ---------------------------------------------------------------------------
 
-# The multi-band partition's outline is set at its own RTL freeze, a 2:1
-# rectangle at 48% starting utilization unless its SRAMs bind, and joins
-# these limits then.
+# 177.12 x 88.56 um (328 rows): the 2:1 outline that 48% utilization gives
+# at the derivative's first synthesis, cells and SRAM footprints included.
+[[goal]]
+figure = "die_area_um2"
+max    = 15686

@@ -13,17 +13,6 @@ design  = "designs/dpd_channel_mb.json"
 synth = "build/mb/dpd_channel/synth/dpd_channel.v"
 def   = "build/mb/dpd_channel/views/dpd_channel.def"
 gds   = "build/mb/dpd_channel/views/dpd_channel.gds"
-# ---------------------------------------------------------------------------
-# Outline fixed at RTL freeze
-# ---------------------------------------------------------------------------
-
-# The locked limits leave the outline to the derivative's RTL freeze. It is
-# the 2:1 outline of 328 rows, 177.12 x 88.56 um, that 48% utilization
-# gives at the first synthesis (Design Specification, section Multi-band
-# derivative).
-[[goal]]
-figure = "die_area_um2"
-max    = 15686
 
 # ---------------------------------------------------------------------------
 # Modes

@@ -88,8 +88,11 @@ figure = "bench_corr_cycles"
 max    = 4200
 
 # ---------------------------------------------------------------------------
-# Outline
+# Outline fixed at RTL freeze
 # ---------------------------------------------------------------------------
 
-# The outline follows the multi-band partitions and joins these limits at
-# the subsystem's RTL freeze.
+# 805.68 x 118.80 um: the west block, four multi-band partitions with
+# 10.8 um channels, the south strip and the north and east margins.
+[[goal]]
+figure = "die_area_um2"
+max    = 95715

@@ -24,17 +24,6 @@ def   = "$top_views/dpd_top.def"
 gds   = "$top_views/dpd_top.gds"
 
 # ---------------------------------------------------------------------------
-# Outline fixed at RTL freeze
-# ---------------------------------------------------------------------------
-
-# The locked limits leave the outline to the derivative's RTL freeze:
-# 805.68 x 118.80 um, the west block, four derivative partitions with
-# 10.8 um channels, the south strip and the north and east margins.
-[[goal]]
-figure = "die_area_um2"
-max    = 95715
-
-# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
