@@ -68,7 +68,7 @@ MB_CHANNEL_CLOSE = $(MB_CHANNEL_BASE) flow/dpd_channel/closure.mk flow/revb/dpd_
 dpd_channel_FLOORPLAN_HOOKS := $(filter-out flow/dpd_channel/pins.tcl flow/dpd_channel/macros.tcl,$(dpd_channel_FLOORPLAN_HOOKS)) \
                                $(MB_CHANNEL_BASE) $(MB_FLOW)/dpd_channel/pins.tcl $(MB_FLOW)/dpd_channel/macros.tcl
 dpd_channel_PLACE_HOOKS     += $(MB_CHANNEL_BASE) flow/revb/post_global_place.tcl flow/revb/spare_cells.tcl
-dpd_channel_CTS_HOOKS       += $(MB_CHANNEL_CLOSE) flow/revb/dpd_channel/cts_repair.tcl
+dpd_channel_CTS_HOOKS       += $(MB_CHANNEL_CLOSE) $(MB_FLOW)/dpd_channel/cts_repair.tcl
 dpd_channel_ROUTE_HOOKS     += $(MB_CHANNEL_CLOSE)
 dpd_channel_FINAL_HOOKS     += $(MB_CHANNEL_CLOSE)
 
