@@ -142,11 +142,6 @@ bist-netlist bist-netlist-fault: $(BUILD_ROOT)/stamps/source.done
 
 FLAT_BUMP_MAP  := $(TOP_BUMPS)
 
-# The routed floorplan case puts a wire of one of the derivative's nets on a
-# reserved M6 track.
-FLOORPLAN_ROUTED_CASE     := tests/cases/floorplan_routed_track_mb.sed
-FLOORPLAN_ROUTED_CASE_NET := net100
-
 VT_NETLIST_dpd_top       := $(TOP_VIEWS)/dpd_top.v
 VT_NETLIST_dpd_channel   := $(CHANNEL_VIEWS)/dpd_channel.v
 SCAN_NETLIST_dpd_channel := $(CHANNEL_VIEWS)/dpd_channel.v
