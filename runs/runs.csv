@@ -96,3 +96,6 @@ mb-01/top-place,dpd_top_mb,place,31.0,0.0,8.0,39,,,multi-band top 805.68 x 118.8
 mb-01/ch,dpd_channel_mb,signoff,22.6,0.0,8.4,,0,3727,multi-band partition after its hold ECO: SIGNOFF PASS (--record; no release bars); 636 hold cells (hand-off 595: 115 more at the bank's write data); power 23.577 mW with the bank at 6.03 mW; IR 0.486%; SLVT 4.7%
 mb-01/top,dpd_top_mb,signoff,25.4,0.0,7.0,,0,2904,multi-band top after its hold ECO: SIGNOFF PASS (--record; no release bars) DRC included; 408 hold cells (hand-off 397); IR 0.851%; flat setup +22.56 ps hold +21.87/+12.86/+3.94 ps SS/TT/FF; flat IR 1.22% with 6 mW banks
 release-plan-01,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of f28b35a (155.5 min: queues 121.0 and 139.5 min peaks 12.8 and 14.0 GiB; hand-off 16.0 min): SIGNOFF PASS at all twelve configurations (grade 1 ECO 1 derivative; revision B ECO 2 grade 2) and every own check
+mb-02/ch,dpd_channel_mb,signoff,19.7,0.0,7.4,,0,3729,multi-band partition with each memory's leaf on the earliest tree net within 72 um (two buffers from the port): bank 31.2 ps and capture SRAM 25.2 ps ahead of their write data registers at FF (mb-01 9.9 and 8.2); SIGNOFF PASS (--record); 570 hold cells (hand-off 595; 0 at the SRAM inputs); IR 0.492%; SLVT 4.4%
+mb-02/top,dpd_top_mb,signoff,32.6,0.0,7.3,,0,2988,multi-band top on the mb-02 partition: SIGNOFF PASS (--record) DRC included; 586 hold cells (hand-off 397; new tree against the partition's shorter min clock path); IR 0.899%; flat setup +19.67 ps hold +21.58/+13.05/+7.27 ps SS/TT/FF; feedback inputs +10.74 ps at FF (mb-01 +3.94); flat IR 1.25%
+mb-02/fb-trial,dpd_top_mb,eco,27.1,0.0,7.8,,,,trial (hold ECO timing of the flow): feedback capture leaves one stage nearer the root; fb_data +19.98 ps but fb_valid +8.12 ps flat at FF (worst feedback input +10.74 without it); not kept

@@ -72,18 +72,18 @@ dpd_channel_mb,bench_latency_cycles,12
 dpd_channel_mb,bench_peak_from_ns,3506
 dpd_channel_mb,bench_peak_to_ns,6738
 dpd_channel_mb,bench_samples_per_clock,4
-dpd_channel_mb,cell_area_um2,3752.37
+dpd_channel_mb,cell_area_um2,3754.95
 dpd_channel_mb,core_area_um2,15580.6
 dpd_channel_mb,die_area_um2,15685.7
 dpd_channel_mb,excepted_endpoints,0
 dpd_channel_mb,exceptions,4
-dpd_channel_mb,hold_slack_ns,0.008354
+dpd_channel_mb,hold_slack_ns,0.007435
 dpd_channel_mb,period_ns,0.8138
-dpd_channel_mb,power_mw,23.5773
-dpd_channel_mb,setup_slack_ns,0.022565
+dpd_channel_mb,power_mw,23.5897
+dpd_channel_mb,setup_slack_ns,0.019668
 dpd_channel_mb,synth_cells,22098
 dpd_channel_mb,timed_endpoints,19024
-dpd_channel_mb,wire_length_um,116746
+dpd_channel_mb,wire_length_um,116630
 dpd_channel_revb,bench_corr_cycles,4102
 dpd_channel_revb,bench_latency_cycles,12
 dpd_channel_revb,bench_peak_from_ns,3506
@@ -178,19 +178,19 @@ dpd_top_mb,bench_latency_cycles,12
 dpd_top_mb,bench_peak_from_ns,3506
 dpd_top_mb,bench_peak_to_ns,6738
 dpd_top_mb,bench_samples_per_clock,4
-dpd_top_mb,cell_area_um2,2947.14
+dpd_top_mb,cell_area_um2,3031.17
 dpd_top_mb,core_area_um2,95279.7
 dpd_top_mb,die_area_um2,95714.8
 dpd_top_mb,excepted_endpoints,340
 dpd_top_mb,exceptions,10
-dpd_top_mb,hold_slack_ns,0.007021
+dpd_top_mb,hold_slack_ns,0.007274
 dpd_top_mb,max_delays_ns,0.8138
 dpd_top_mb,period_ns,0.8138
-dpd_top_mb,power_mw,110.905
-dpd_top_mb,setup_slack_ns,0.025361
-dpd_top_mb,synth_cells,14641
+dpd_top_mb,power_mw,111.318
+dpd_top_mb,setup_slack_ns,0.032573
+dpd_top_mb,synth_cells,14675
 dpd_top_mb,timed_endpoints,15052
-dpd_top_mb,wire_length_um,367931
+dpd_top_mb,wire_length_um,369139
 dpd_top_revb,bench_corr_cycles,4102
 dpd_top_revb,bench_latency_cycles,12
 dpd_top_revb,bench_peak_from_ns,3506
