@@ -816,3 +816,212 @@ Partition:
 Top, outside the partitions:
 
 .. include:: dpd_top_spares_eco2.rst
+
+=========================
+Multi-band derivative
+=========================
+
+The multi-band derivative keeps 256 coefficient sets in each channel, in
+one ``fakeram7_256x256`` a partition, for a radio unit that hops between
+bands. Its function is that of grade 1's hand-off of release 1.5 with a
+deeper bank, an 8-bit row field in COMMIT and LOAD and an ID of its own
+(Interface Specification, section Multi-band derivative). It is a new layout
+of all layers at 813.8 ps. Its ports, port budgets, resets, clocks, modes,
+memory BIST, layers and drop limits are grade 1's, so the sections above
+hold for it except where this section gives other figures. Its outlines,
+pins, grid, bumps, clock tree, scan chains and spare cells are its own.
+
+The tables of this section are generated from the derivative's final views,
+its sign-off runs and its flat drop analysis by ``make GRADE=mb
+integration-tables``, which takes the run and the commit of the layouts
+(``MB_RUN``, ``MB_COMMIT``) and writes both into every table's header. The
+static drop table also shows them.
+
+Outlines and macros
+-------------------
+
+The subsystem measures 805.68 x 118.80 um and the partition 177.12 x
+88.56 um. The top keeps grade 1's plan around the larger partitions, with a
+west block of 60.48 um, a south strip of 25.92 um, north and east margins of
+4.32 um and channels of 10.80 um between the partitions. Every partition
+stands in R0, and its origin lies on the grids of section `Outlines`_. The
+origins of the placed macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_ch0``
+     - ``dpd_channel``
+     - 60.480, 25.920
+     - R0
+   * - ``u_ch1``
+     - ``dpd_channel``
+     - 248.400, 25.920
+     - R0
+   * - ``u_ch2``
+     - ``dpd_channel``
+     - 436.320, 25.920
+     - R0
+   * - ``u_ch3``
+     - ``dpd_channel``
+     - 624.240, 25.920
+     - R0
+   * - ``u_fb_capture/u_sram0/u_macro``
+     - ``fakeram_256x64``
+     - 41.904, 32.400
+     - R0
+   * - ``u_fb_capture/u_sram1/u_macro``
+     - ``fakeram_256x64``
+     - 41.904, 75.600
+     - R0
+   * - ``u_results/u_sram/u_macro``
+     - ``fakeram7_128x64``
+     - 41.904, 2.160
+     - R0
+   * - ``u_coef_bank/u_sram/u_macro`` (a)
+     - ``fakeram7_256x256``
+     - 0.000, 0.000
+     - MY
+   * - ``u_capture/u_sram/u_macro`` (a)
+     - ``fakeram_256x128``
+     - 160.400, 0.000
+     - R0
+
+(a) Inside each partition, from the partition's origin.
+
+The keep-outs are grade 1's. The bank and its pin-side keep-out cover the
+partition's south edge up to x = 35.41 um, so no partition pin lies west of
+it.
+
+Pin order
+---------
+
+The pins of both levels are placed afresh on the derivative's outlines by
+the rules of section `Pins`_, so their positions are not grade 1's. The
+subsystem's buses are listed below, the ``smp_*`` and ``dac_*`` buses by
+channel.
+
+.. include:: dpd_top_buses_mb.rst
+
+The partition's buses are listed below by lane. Its scan and register pins
+start at x = 35.964 um, east of the bank's keep-out, and its ``dsp_clk`` pin
+stands at x = 96.444 um on the south edge. The full order of each level is
+in its pin list, which is generated with these tables and is part of the
+hand-off.
+
+.. include:: dpd_channel_buses_mb.rst
+
+Routing over the partitions follows section `Routing over partitions`_,
+with the reserved M6 tracks counted from each partition's origin. Counted in
+the top's final DEF, the top's use of the layers over the partitions is as
+follows.
+
+.. include:: power_grid_tables_mb.rst
+   :start-after: .. reservation
+   :end-before: .. bumps
+
+Grid, bumps and static drop
+---------------------------
+
+The grid follows section `Power grid`_. The partition's M5 straps keep
+their pitch over both SRAMs, and the top's M7 straps over each partition
+lie over the partition's M5 straps of the same net. The tables below are
+generated from the final DEFs of both levels and from the top's bump
+script.
+
+.. include:: power_grid_tables_mb.rst
+   :end-before: .. reservation
+
+The bump array is laid out again on the derivative's die by grade 1's
+rule.
+
+.. include:: power_grid_tables_mb.rst
+   :start-after: .. bumps
+   :end-before: .. static drop
+
+The drop limits are those of section `Static IR drop`_. The requirements
+give no power figure for the 256x256, so the bank counts at 6 mW, the
+project's assumption (Design Specification, section SRAM loads for IR
+drop). Its Liberty gives it about 3.4 mW, and the partition's sign-off run
+adds the rest. The top loads each partition with the partition's own run,
+and the flat analysis takes each SRAM at its specified figure. The figures
+rest on the SRAMs' typical-only Liberty and on the bank's assumed power, so
+they are estimates. Package and bump resistance are not included.
+
+.. include:: power_grid_tables_mb.rst
+   :start-after: .. static drop
+
+Clock insertion
+---------------
+
+``dsp_clk`` enters each partition at its ``dsp_clk`` pin. The partition's
+clock insertion delay, from its timing views, and its registers' mean clock
+arrival, from its clock table, are listed below. The top's tree builder
+reads the minimum and maximum clock tree paths from these views and starts
+each partition's branch earlier by that much, as in grade 1.
+
+.. include:: dpd_channel_clock_mb.rst
+
+Scan chains
+-----------
+
+The derivative has grade 1's twenty chains on the same pins. The
+DAC_FORMAT register is synthesized with the rest of the channel and stands
+on a chain, so scan shift and capture change it, and a dsp reset or a
+DAC_FORMAT write must follow any scan test. The chains are listed below, as
+traced on the final netlists.
+
+.. include:: dpd_top_scan_mb.rst
+
+Spare groups
+------------
+
+Each level holds revision B's groups of ten spare cells, named and tied as
+section `Spare cells`_ gives. The groups' positions, as the mean centre of
+each group's cells from the level's origin, are listed below.
+
+Partition:
+
+.. include:: dpd_channel_spares_mb.rst
+
+Top, outside the partitions:
+
+.. include:: dpd_top_spares_mb.rst
+
+Hand-off of the derivative
+--------------------------
+
+``make GRADE=mb handoff-views`` writes the derivative's views into
+``build/mb/handoff`` from the views of both levels after their hold ECO, the
+files that the derivative's sign-off runs judge, without starting a layout
+stage. ``make GRADE=mb handoff`` builds both levels and their hold ECO
+first, and ``make signoff`` writes the derivative's views after both
+queues, with those of the other parts. The files and their ``MANIFEST``
+are those of section `Hand-off views`_, with the differences listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Derivative
+   * - Partition SDC, modes func and shift
+     - ``dpd_channel/dpd_channel.{func,shift}.sdc``
+     - from the derivative's own partition constraints, which its
+       partition sign-off reads
+   * - Top SDC, modes func and shift
+     - ``dpd_top/dpd_top.{func,shift}.sdc``
+     - from grade 1's top constraints, as for revision B
+   * - Top LEF and Liberty
+     - ``dpd_top/dpd_top.lef``, ``dpd_top_{slow,typical,fast}.lib``
+     - written with the derivative's partition views
+   * - Pin order of each level
+     - ``dpd_channel/dpd_channel_pins.csv``, ``dpd_top/dpd_top_pins.csv``
+     - added, since the pins are not grade 1's
+
+The pin lists of the hand-off are read from the same DEFs as the tables of
+this section.

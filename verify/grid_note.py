@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# grid_note.py   Supply grid tables of both levels from the DEFs
+# grid_note.py   Supply grid and static drop tables of both levels
 # ---------------------------------------------------------------------------
 
 import argparse
+import csv
+import hashlib
+import json
+import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import Counter, defaultdict
 
 NETS = ("VDD", "VSS")
@@ -357,6 +362,177 @@ def read_bumps(script, channel_lef):
 
 
 # ---------------------------------------------------------------------------
+# Static drop
+# ---------------------------------------------------------------------------
+
+LEVEL_DROP = re.compile(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+) mV at (\S+)")
+FLAT_POWER = re.compile(r"^Power at ([\d.]+) x, SRAMs at the specified figures: ([\d.]+) mW \((.*)\)$")
+FLAT_SRAM  = re.compile(r"^\s*SRAM load (\S+)\s+(\d+) x ([\d.]+) mW before scaling$")
+FLAT_LIMIT = re.compile(r"^Supply [\d.]+ V at the \w+ corner, limit ([\d.]+)% per rail$")
+FLAT_WORST = re.compile(r"^\s*(VDD|VSS) worst\s+([\d.]+) mV\s+([\d.]+)%\s+at (\S+)")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def judged_input(report, folder, path):
+    """The sign-off run must have read this very file."""
+    wanted = os.path.realpath(path)
+    named = [value for key, value in report["inputs"].items() if os.path.realpath(key) == wanted]
+    if not named:
+        raise GridError(f"{folder}/report.json names no input {path}")
+    if named[0] != digest(path):
+        raise GridError(f"the run in {folder} judged another {os.path.basename(path)} than {path}")
+
+
+def sram_loads(folder):
+    """Liberty power (mW) of each SRAM instance in a run's power table."""
+    loads = defaultdict(list)
+    with open(os.path.join(folder, "power", "instances.tsv")) as handle:
+        for row in csv.DictReader(handle, delimiter="\t"):
+            if row["cell"].startswith("fakeram"):
+                loads[row["cell"]].append(float(row["total_w"]) * 1e3)
+    if not loads:
+        raise GridError(f"{folder}/power/instances.tsv lists no SRAM")
+    return loads
+
+
+def level_drop(folder, def_path):
+    """Worst drop of each rail in one level's sign-off run, its limit and
+    the run's workload power."""
+    with open(os.path.join(folder, "report.json")) as handle:
+        report = json.load(handle)
+    judged_input(report, folder, def_path)
+    ir = report.get("checks", {}).get("ir")
+    if not ir or ir.get("status") != "pass":
+        raise GridError(f"the drop check of the run in {folder} did not pass")
+    rails = {}
+    for item in ir["items"]:
+        match = LEVEL_DROP.match(item["text"])
+        net = item["name"].rsplit("/", 1)[-1]
+        if not item["name"].startswith("drop/") or not match:
+            raise GridError(f"{folder}/report.json: drop item {item['name']} not read: {item['text']}")
+        rails[net] = (float(match.group(1)), float(match.group(3)), match.group(4), float(match.group(2)))
+    if set(rails) != set(NETS):
+        raise GridError(f"{folder}/report.json: drop of {', '.join(sorted(rails)) or 'no rail'}, VDD and VSS expected")
+    return report, rails, report["figures"]["power_mw"]
+
+
+def flat_drop(path, newer_than):
+    """Worst flat drop of each rail, the loads and the limit."""
+    # The log names none of its inputs, so only its date ties it to them.
+    for other in newer_than:
+        if os.path.getmtime(path) < os.path.getmtime(other):
+            raise GridError(f"{path} is older than {other}; run the flat drop analysis again")
+    power = limit = None
+    srams = {}
+    rails = {}
+    verdict = None
+    with open(path) as handle:
+        for line in handle:
+            line = line.rstrip("\n")
+            for pattern, found in ((FLAT_POWER, "power"), (FLAT_SRAM, "sram"), (FLAT_LIMIT, "limit"),
+                                   (FLAT_WORST, "worst")):
+                match = pattern.match(line)
+                if not match:
+                    continue
+                if found == "power":
+                    power = (float(match.group(1)), float(match.group(2)), match.group(3))
+                elif found == "sram":
+                    srams[match.group(1)] = (int(match.group(2)), float(match.group(3)))
+                elif found == "limit":
+                    limit = float(match.group(1))
+                else:
+                    rails[match.group(1)] = (float(match.group(3)), float(match.group(2)), match.group(4), None)
+            if line.startswith("FLAT IR "):
+                verdict = line
+    if verdict != "FLAT IR PASS":
+        raise GridError(f"{path}: the flat drop analysis ended with {verdict or 'no verdict'}, FLAT IR PASS expected")
+    if power is None or limit is None or set(rails) != set(NETS) or not srams:
+        raise GridError(f"{path}: no power, SRAM loads, limit or worst drop of both rails")
+    if power[2] != "top: workload, partitions: workload":
+        raise GridError(f"{path}: the flat load is not the workload of both levels ({power[2]})")
+    return power, srams, limit, rails
+
+
+def mw(values):
+    shown = sorted({f"{value:.2f}" for value in values})
+    return f"{shown[0]} mW" if len(shown) == 1 else f"{shown[0]} to {shown[-1]} mW"
+
+
+def words(items):
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def liberty_sentences(groups):
+    return [f"Each {words(masters)} counts {load} from Liberty." for load, masters in sorted(groups.items())]
+
+
+def drop_cell(rail):
+    pct, millivolts, where, _ = rail
+    digits = 3 if pct < 1 else 2
+    return f"{pct:.{digits}f}% ({millivolts:.2f} mV) at ``{where}``"
+
+
+def drop_rows(arguments):
+    channel_folder, top_folder = arguments.channel_signoff, arguments.top_signoff
+    _, channel_rails, channel_mw = level_drop(channel_folder, arguments.channel_def)
+    top_report, top_rails, top_mw = level_drop(top_folder, arguments.top_def)
+    judged_input(top_report, top_folder, os.path.join(channel_folder, "report.json"))
+    flat_power, flat_srams, flat_limit, flat_rails = flat_drop(
+        arguments.flat_ir, [arguments.channel_def, arguments.top_def,
+                            os.path.join(channel_folder, "report.json"), os.path.join(top_folder, "report.json")])
+    with open(arguments.channel_signoff_config, "rb") as handle:
+        added = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+
+    # An SRAM with an addition in the partition's run is brought to the
+    # project's assumption for it, which the flat analysis takes as its figure.
+    channel_load = [f"Workload, {channel_mw:.2f} mW."]
+    liberty = defaultdict(list)
+    for master, loads in sorted(sram_loads(channel_folder).items()):
+        if master in added:
+            assumed = flat_srams.get(master)
+            channel_load.append(
+                f"Each {master} counts {mw(load + added[master] for load in loads)}, {mw(loads)} from Liberty and "
+                f"{added[master]:g} mW added"
+                + (f" to reach the project's assumption of {assumed[1]:g} mW." if assumed else "."))
+        else:
+            liberty[mw(loads)].append(master)
+    channel_load += liberty_sentences(liberty)
+
+    top_load = [f"Workload, {top_mw:.2f} mW.",
+                f"Each partition counts {channel_mw:.2f} mW, the workload power of its own run, at its supply pads."]
+    liberty = defaultdict(list)
+    for master, loads in sorted(sram_loads(top_folder).items()):
+        liberty[mw(loads)].append(master)
+    top_load += liberty_sentences(liberty)
+
+    scale, flat_mw, _ = flat_power
+    figures = defaultdict(list)
+    for master, (_, figure) in flat_srams.items():
+        figures[figure].append(master + (" (the project's assumption)" if master in added else ""))
+    flat_load = [f"{scale:g} x the workload, {flat_mw:.2f} mW.",
+                 f"Each SRAM counts {scale:g} x its specified figure, "
+                 + words([f"{figure:g} mW for {words(sorted(masters))}"
+                          for figure, masters in sorted(figures.items(), reverse=True)]) + "."]
+
+    run = arguments.run
+    return [
+        ["Partition alone, fed at its M6 pins", " ".join(channel_load),
+         drop_cell(channel_rails["VDD"]), drop_cell(channel_rails["VSS"]), f"{channel_rails['VDD'][3]:.1f}%", run],
+        ["Top, partitions as abstracts, fed at the bumps", " ".join(top_load),
+         drop_cell(top_rails["VDD"]), drop_cell(top_rails["VSS"]), f"{top_rails['VDD'][3]:.1f}%", run],
+        ["Flat, partitions merged into the top", " ".join(flat_load),
+         drop_cell(flat_rails["VDD"]), drop_cell(flat_rails["VSS"]), f"{flat_limit:.1f}%", run],
+    ]
+
+
+# ---------------------------------------------------------------------------
 # Note
 # ---------------------------------------------------------------------------
 
@@ -382,7 +558,18 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--target", default="grid-note")
     parser.add_argument("--source-name", help="names of the inputs as the header gives them")
+    parser.add_argument("--channel-signoff", help="the partition's sign-off folder, for the static drop")
+    parser.add_argument("--top-signoff", help="the top's sign-off folder")
+    parser.add_argument("--channel-signoff-config", help="the partition's sign-off configuration")
+    parser.add_argument("--flat-ir", help="log of the flat drop analysis")
+    parser.add_argument("--run", help="run and commit that the drop figures come from")
     arguments = parser.parse_args()
+    drop_inputs = [arguments.channel_signoff, arguments.top_signoff, arguments.channel_signoff_config,
+                   arguments.flat_ir, arguments.run]
+    drop = any(drop_inputs)
+    if drop and not all(drop_inputs):
+        parser.error("the static drop needs --channel-signoff, --top-signoff, --channel-signoff-config, "
+                     "--flat-ir and --run together")
     grade2_inputs = [arguments.grade2_channel_def, arguments.grade2_top_def, arguments.grade2_channel_lef]
     grade2 = any(grade2_inputs)
     if grade2 and not all(grade2_inputs):
@@ -398,7 +585,9 @@ def main():
             grade2_rows = grid_rows(*read_grade(arguments.grade2_channel_def, arguments.grade2_top_def,
                                                 [arguments.grade2_channel_lef] + arguments.macro_lef))
             grade2_array, grade2_bumps = read_bumps(arguments.bumps, arguments.grade2_channel_lef)
-    except (OSError, GridError, ValueError, IndexError) as error:
+        if drop:
+            drop_table = drop_rows(arguments)
+    except (OSError, GridError, ValueError, IndexError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"grid_note: {error}", file=sys.stderr)
         return 1
 
@@ -491,6 +680,13 @@ def main():
             f"with {grade2_array[3]:g} um pads, as given below.",
             "",
         ] + bump_map(grade2_array[1], grade2_bumps)
+
+    if drop:
+        lines += [".. static drop", ""]
+        lines += list_table(
+            "The worst static drop of each rail is listed below for each analysis, with its load, its "
+            "limit and the run that gave it.",
+            ["Analysis", "Load", "VDD", "VSS", "Limit", "Run"], drop_table)
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines))
