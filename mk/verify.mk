@@ -6,7 +6,9 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= $(BUILD_ROOT)/signoff
 
-signoff_run = $(SIGNOFF) run -j $(SIGNOFF_CORES)
+# Inside make signoff, each sign-off run adds a line with its start, end
+# and peak memory to its queue's table of steps (RELEASE_STEPS).
+signoff_run = $(if $(RELEASE_STEPS),$(PYTHON) verify/release_queue.py --name auto --log - --steps $(RELEASE_STEPS) -- )$(SIGNOFF) run -j $(SIGNOFF_CORES)
 
 # Arguments of the whole runs: --record renews runs/signoff.csv after a
 # change that moves the main figures (the file is then committed), and
@@ -154,19 +156,23 @@ signoff-grade1:
 # hand-off views of every grade are still written after both queues before
 # make signoff reports it.
 RELEASE_DIR     = $(BUILD_ROOT)/release
-SIGNOFF_QUEUE_A = $(MAKE) --no-print-directory signoff-grade1 || exit 3; status=0; \
-                  $(MAKE) --no-print-directory signoff-mb || status=1; exit $$status
-SIGNOFF_QUEUE_B = status=0; $(MAKE) --no-print-directory signoff-revb || status=1; \
-                  $(MAKE) --no-print-directory signoff-eco2 || status=1; \
-                  $(MAKE) --no-print-directory signoff-grade2 || status=1; exit $$status
-SIGNOFF_HANDOFF = handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views
+SIGNOFF_QUEUE_A = $(call release_step,grade1) signoff-grade1 || exit 3; status=0; \
+                  $(call release_step,mb) signoff-mb || status=1; exit $$status
+SIGNOFF_QUEUE_B = status=0; $(call release_step,revb) signoff-revb || status=1; \
+                  $(call release_step,eco2) signoff-eco2 || status=1; \
+                  $(call release_step,grade2) signoff-grade2 || status=1; exit $$status
+SIGNOFF_HANDOFF = handoff-views grade2-handoff-views revb-handoff-views eco2-handoff-views mb-handoff-views
 
 # Each queue's output goes to RELEASE_DIR/NAME.log, its wall time and peak
-# memory to RELEASE_DIR/NAME.txt.
-release_queue = $(PYTHON) verify/release_queue.py --name $(1) --log $(RELEASE_DIR)/$(1).log --figures $(RELEASE_DIR)/$(1).txt --
+# memory to RELEASE_DIR/NAME.txt, and the start, end and peak memory of
+# each of its parts and sign-off runs to RELEASE_DIR/NAME.steps.
+release_queue = RELEASE_STEPS=$(abspath $(RELEASE_DIR))/$(1).steps \
+                $(PYTHON) verify/release_queue.py --name $(1) --log $(RELEASE_DIR)/$(1).log --figures $(RELEASE_DIR)/$(1).txt --
+release_step  = $(PYTHON) verify/release_queue.py --name $(1) --log - --steps $$RELEASE_STEPS -- $(MAKE) --no-print-directory
 
 .PHONY: signoff signoff-grade2 signoff-revb handoff
 signoff:
+	mkdir -p $(RELEASE_DIR) && rm -f $(RELEASE_DIR)/*.steps
 	$(call release_queue,queue_a) bash -c '$(SIGNOFF_QUEUE_A)' & queue_a=$$!; \
 	$(call release_queue,queue_b) bash -c '$(SIGNOFF_QUEUE_B)' & queue_b=$$!; \
 	wait $$queue_a; status_a=$$?; wait $$queue_b; status_b=$$?; \
