@@ -99,3 +99,4 @@ release-plan-01,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two qu
 mb-02/ch,dpd_channel_mb,signoff,19.7,0.0,7.4,,0,3729,multi-band partition with each memory's leaf on the earliest tree net within 72 um (two buffers from the port): bank 31.2 ps and capture SRAM 25.2 ps ahead of their write data registers at FF (mb-01 9.9 and 8.2); SIGNOFF PASS (--record); 570 hold cells (hand-off 595; 0 at the SRAM inputs); IR 0.492%; SLVT 4.4%
 mb-02/top,dpd_top_mb,signoff,32.6,0.0,7.3,,0,2988,multi-band top on the mb-02 partition: SIGNOFF PASS (--record) DRC included; 586 hold cells (hand-off 397; new tree against the partition's shorter min clock path); IR 0.899%; flat setup +19.67 ps hold +21.58/+13.05/+7.27 ps SS/TT/FF; feedback inputs +10.74 ps at FF (mb-01 +3.94); flat IR 1.25%
 mb-02/fb-trial,dpd_top_mb,eco,27.1,0.0,7.8,,,,trial (hold ECO timing of the flow): feedback capture leaves one stage nearer the root; fb_data +19.98 ps but fb_valid +8.12 ps flat at FF (worst feedback input +10.74 without it); not kept
+release-1.6,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of 9934422 (210.3 min: queues 151.6 and 181.5 min peaks 13.1 and 12.7 GiB; hand-off 28.8 min): SIGNOFF PASS at all twelve configurations and every own check with every recorded figure equal; lock not applicable in the runs (no locked files beside the clone) and passed apart at all twelve; hand-off of all five parts
