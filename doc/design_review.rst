@@ -14,8 +14,9 @@ release 1.1 change (saturation flags in the channel STATUS), made in the
 same way on the change request and the plan of the change before its RTL
 patch, and findings D-1 to D-5 from a review of ECO 2 of release 1.5.
 Findings MB-1 to MB-13 come from a review of the multi-band derivative's
-plan, first synthesis and first layout. MB-1 to MB-5 are the faults that
-the plan's own review found, which the plan numbers E-1 to E-5.
+plan, first synthesis and first layout, and MB-14 from its hand-off. MB-1
+to MB-5 are the faults that the plan's own review found, which the plan
+numbers E-1 to E-5.
 
 The findings are listed below. A testbench run is named by its ``+test``
 name, and "pending" marks a run that has not been made yet. The bench runs
@@ -727,9 +728,11 @@ The findings are listed below.
        register stands beside ``rd_out`` (the bank's lower 37 um) and the
        staging register beside ``wd_in`` (its middle).
      - the first layout places the 83 pins at x = 35.96 to 48.83 um; the
-       floorplan check's ``pin_keepouts`` passes on it and fails on
-       ``tests/cases/floorplan_pin_in_keepout.sed``; the partition's port
-       budgets pass at sign-off (mb-01) and in CI's early run
+       floorplan check's ``pin_keepouts`` passes on it and fails when the
+       westmost bus pin is moved into the bank's keep-out (``make GRADE=mb
+       LEVEL=dpd_channel check-floorplan-def-cases``, mb-02); the
+       partition's port budgets pass at sign-off (mb-01, mb-02) and in CI's
+       early run
    * - MB-2
      - Liberty gives the 256x256 the 64x256's power, about 3.4 mW at
        1.2288 GHz, while the flat analysis takes 6 mW. The partition's 0.8%
@@ -867,8 +870,9 @@ The findings are listed below.
        ended. At 4.7 min a part (release 1.0) they add at most 23.5 min to
        queue A, about 229 min in all, or 242 min with the slowdown of
        16/15, within 270 min.
-     - open: the four released hand-offs are written after both queues
-       (runs/release-plan-01); the derivative has no hand-off rule yet
+     - ``make GRADE=mb handoff-views`` writes the derivative's views after
+       its hold ECO, and ``make signoff`` writes all five hand-offs after
+       both queues (runs/release-1.6)
    * - MB-11
      - The derivative's outline table counts the memories at 4,196 um2 and
        the standard cells at 3,158 um2, and gives the capture SRAM
@@ -912,3 +916,20 @@ The findings are listed below.
      - Design Specification, section Multi-band derivative, Scan;
        ``scan-shift-dpd_channel`` passes through four chains of 1,109
        flops; mb-01
+   * - MB-14
+     - The hand-off rule writes the top's LEF, Liberty and SDC with the
+       flow's settings of every corner, whose partition views default to
+       ``build/dpd_channel/views``, the 1.0 partition's. Only grade 2 named
+       its own, so the tops of 1.0 with ECO 1, revision B and ECO 2 were
+       written in releases 1.1 to 1.5 against the 1.0 partition's Liberty
+       and LEF (the work logs of the ECO 2 hand-off read
+       ``build/dpd_channel/views/dpd_channel_fast.lib``).
+     - medium
+     - Every hand-off now names the partition views that it hands off
+       when it writes the top's timing views and abstract. Release 1.6
+       writes the tops of all five parts again that way.
+     - the logs of the top's timing views in release 1.6 read each part's
+       own partition views; the steps that write the top's netlists and
+       parasitics still load the base layout's partition views, whose LEF
+       is the same file for 1.0, ECO 1, revision B and ECO 2, and time
+       nothing (runs/release-1.6, section 4)

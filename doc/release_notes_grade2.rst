@@ -1,0 +1,141 @@
+.. ---------------------------------------------------------------------------
+.. release_notes_grade2.rst   Release notes of speed grade 2 at 678.1 ps
+.. ---------------------------------------------------------------------------
+
+###################################
+Sfax-DPD Release Notes, Grade 2
+###################################
+
+.. sectnum::
+   :depth: 2
+
+========
+Overview
+========
+
+Speed grade 2 runs ``dsp_clk`` at 1.47456 GHz (678.1 ps) for a 5.89824 GS/s
+DAC. These notes give its figures, the runs and commits they come from, and
+the items closed and still open. A run is named as in ``runs/runs.csv``,
+and ``runs/NAME`` is its record where there is one. The releases, with
+their commits and the runs that signed them off, are listed in the README's
+release table.
+
+Grade 2 came with release 1.2 (commit ``b4c8465``), which built both levels
+and gave SIGNOFF OPEN at both; its flat timing failed (runs/release-1.2). Both speed grades are signed off at both levels since
+release 1.3. Grade 2 (1.47456 GHz) gives SIGNOFF PASS with the release bars
+at ``dpd_channel_grade2`` and ``dpd_top_grade2``, and every check of the
+project's own passes on its layouts, the flat timing of both levels
+included (runs g2-ch-02 and g2-top-03, section `Figures`_). The testbench
+now schedules its capture drops from CMD_STAMP, so it applies the same
+stimulus at any ``dsp_clk`` period (runs/tb-01), and the top's port-path
+ECO levels the partitions' registers with the top's (runs/g2-top-02).
+Release 1.3 (commit ``10a12b1``) signs off both grades from a clean
+checkout in one run (runs/release-1.3). Releases 1.4 (commit ``2dbb21e``)
+and 1.5 (commit ``e3457cb``) sign it off again with the other
+configurations and write its hand-off (``make GRADE=2 handoff-views``, in
+``build/grade2/handoff``). Grade 2 keeps the function of release 1.1.
+
+=======
+Figures
+=======
+
+Grade 2 is the function of release 1.1 at 678.1 ps (1.47456 GHz), a new
+implementation of both levels with grade 1's outlines, pins, pin order, bump
+map and supply grid (``make GRADE=2 ...``, into ``build/grade2``). Its limits
+are grade 1's with the ``dsp_clk`` period and setup uncertainty changed
+(``signoff/*_grade2.limits.toml``, Design Specification, section Speed grade
+2). The figures below come from the sign-off runs g2-ch-02 (partition, with
+the release bars) and g2-top-03 (top, whole run with ``--record``) and the
+own checks on the same layouts, built from the files of commit ``926c49b``;
+release 1.3 (commit ``10a12b1``, runs/release-1.3) repeated every one of
+them with the release bars.
+
+Grade 2's targets and figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Grade 2
+     - Measured
+     - Run
+   * - Setup at SS 0.63 V 100 C with 5% OCV, func and shift
+     - slack 0 or more at 678.1 ps, 20.4 ps uncertainty
+     - partition +18.0 ps, top +1.9 ps, flat +1.87 ps
+     - g2-ch-02, g2-top-03, flat timing
+   * - Hold at SS, TT and FF, both modes
+     - slack 0 or more
+     - partition +10.0 ps, top +2.0 ps, flat +0.52 ps (FF)
+     - g2-ch-02, g2-top-03, flat timing
+   * - Static IR drop at workload power
+     - partition 0.8%, top 1.6%
+     - 0.610% (29.54 mW), 1.108% (140.71 mW, partitions at 30 mW)
+     - g2-ch-02, g2-top-03
+   * - Flat static IR drop at 1.25 x workload, SRAMs 3 / 1.5 mW
+     - 3% per rail
+     - 1.63% (VSS), 1.59% (VDD), 152.90 mW
+     - flat IR
+   * - SLVT share
+     - 35% of cells or less
+     - 12.4% (partition), 31.0% (top)
+     - Vt share check
+   * - Top clock and port-register skew
+     - port skew 33.9 ps (5% of the period)
+     - 24.3 ps clock, 10.3 ps port
+     - g2-top-03
+   * - Latency, throughput, correlation time
+     - 12 cycles on all channels, 4 samples per clock, 4,200 clocks
+     - 12, 4, 4,102 (workload at 0.6781 ns)
+     - g2-ch-02
+   * - Outline, pins, pin order
+     - those of grade 1
+     - same outlines, same partition and top pin tables, same grid (grid
+       note column)
+     - g2-top-03
+   * - Sign-off
+     - SIGNOFF PASS of both configurations and every own check
+     - SIGNOFF PASS at both levels; floorplan checks, scan shift, reset
+       X-check, BIST, Vt share, flat timing and flat IR pass
+     - g2-ch-02, g2-top-03
+
+The partition closed at 678.1 ps with grade 1's settings: 68 endpoints in
+the lane multiplier and sum stages missed by 41 ps at placement, and the
+repair after the clock tree closed them. The top needed a port-path ECO on
+its routed database (``flow/grade2/dpd_top/eco_ports.tcl``), run in two
+passes. The first puts a buffer at three of the four partition clock pins,
+which levels the partitions' registers with the top's (their mean lead fell
+from 16.3 to -0.9 ps at SS and from 11.0 to 1.5 ps at FF). The second
+times the top on sign-off's extraction, trims the DAC codes' hold buffers,
+repairs hold, slew and load, sizes the feedback capture registers' leaf
+buffers and tunes the feedback inputs. The feedback inputs keep the least
+margin of any port, about 2 ps at the top alone and under 2 ps in the flat
+timing (runs/g2-top-01, runs/g2-top-02).
+
+============
+Closed items
+============
+
+The item below is closed.
+
+- Grade 2 (release 1.3): the testbench's capture drops are scheduled from
+  CMD_STAMP before the STATUS read, and ``reset_dsp`` holds its reset for a
+  time, not a cycle count, so the twelve runs pass at 0.60, 0.6781, 0.8138
+  and 1.0 ns on the RTL and the ECO 1 copy (runs/tb-01, review A-5, A-6);
+  the schedule check fails on a bad input in CI. The flat hold of the
+  feedback inputs was worked at its cause: the partitions' registers are
+  levelled with the top's by buffers at their clock pins, placed by the
+  port-path ECO on the routed top after attempts at the tree stage lost
+  the inputs' window (runs/g2-top-02).
+
+==========
+Open items
+==========
+
+The item below is open.
+
+- Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
+  setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
+  flat timing. The port-path ECO's target for the partitions' lead rests
+  on a measured difference of about 4 ps between its session's timer and
+  the flat timing, and a trunk of its own from the west clock pin, which
+  would widen the inputs' window, was not built (runs/g2-top-02).
