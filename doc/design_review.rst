@@ -925,11 +925,13 @@ The findings are listed below.
        and LEF (the work logs of the ECO 2 hand-off read
        ``build/dpd_channel/views/dpd_channel_fast.lib``).
      - medium
-     - Every hand-off now names the partition views that it hands off
-       when it writes the top's timing views and abstract. Release 1.6
-       writes the tops of all five parts again that way.
+     - Every hand-off now names the partition views that it hands off.
+       Release 1.6 wrote the tops' timing views and SDC of all five parts
+       that way, and the rule names them since for the top's netlists and
+       parasitics too.
      - the logs of the top's timing views in release 1.6 read each part's
-       own partition views; the steps that write the top's netlists and
-       parasitics still load the base layout's partition views, whose LEF
-       is the same file for 1.0, ECO 1, revision B and ECO 2, and time
-       nothing (runs/release-1.6, section 4)
+       own partition views; its netlist and parasitics steps still loaded
+       the base layout's, whose LEF is the same file for 1.0, ECO 1,
+       revision B and ECO 2 (runs/release-1.6, section 4); written again
+       with the mended rule, the netlists, SDC and Liberty are equal and
+       the logs read the ECOs' views (runs/release-1.6, section 6)

@@ -251,9 +251,11 @@ handoff_run = $(call flow_script,$(2),$(HANDOFF_WORK)/$(1),$($(1)_NETLIST),$($(1
 
 # The top's settings with every timing corner (views.mk) default to grade
 # 1's partition views of release 1.0, so every hand-off names the partition
-# views that it hands off. Up to release 1.5 only grade 2 did, and the tops
-# of 1.0 with ECO 1, revision B and ECO 2 were written against the 1.0
-# partition's Liberty and LEF.
+# views that it hands off, for the top's netlists, parasitics, SDC and
+# timing views alike. Up to release 1.5 only grade 2 did, and the tops of
+# 1.0 with ECO 1, revision B and ECO 2 were written against the 1.0
+# partition's Liberty and LEF; release 1.6 named them for the SDC and
+# timing views only.
 HANDOFF_TOP_SETTINGS = CHANNEL_VIEWS=$(HANDOFF_CHANNEL_VIEWS)
 
 # Netlists with and without supply pins, parasitics and both modes' SDC of
@@ -262,12 +264,12 @@ HANDOFF_TOP_SETTINGS = CHANNEL_VIEWS=$(HANDOFF_CHANNEL_VIEWS)
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v &: $(3) flow/write_handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	$$(call handoff_run,$(1),$(2),$(3),netlists,handoff_netlists)
+	$$(call handoff_run,$(1),$(2),$(3),netlists,handoff_netlists)$(if $(5), $(5))
 
 $(call handoff_spefs,$(1)) &: $(3) flow/write_handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	$$(call handoff_run,$(1),$(2),$(3),parasitics,handoff_parasitics) HANDOFF_RC_MODELS="$(HANDOFF_RC_MODELS)" \
-	  OPENROAD_EXE=$$(HANDOFF_EXTRACTOR)
+	  OPENROAD_EXE=$$(HANDOFF_EXTRACTOR)$(if $(5), $(5))
 
 $(HANDOFF_DIR)/$(1)/$(1).%.sdc: constraints/$(1)$(HANDOFF_SDC_TAG_$(1)).%.sdc constraints/$(1)$(HANDOFF_SDC_TAG_$(1)).common.sdc $(HANDOFF_DIR)/$(1)/$(1).v \
                                  $(firstword $(call handoff_spefs,$(1))) flow/write_sdc.tcl

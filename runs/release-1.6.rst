@@ -165,10 +165,25 @@ revision B with ECO 2, grade 2's that of release 1.3's implementation, and
 1.0 with ECO 1 stays signed off; each hand-off's top views are now written
 against its own partition views.
 
-6. Not done
+6. After the release
+====================
+
+After the release, the hand-off rule passes each hand-off's partition views
+to the steps that write the top's netlists and parasitics too (commit after
+this record). On the release's clone, with that rule, the top's netlists
+and SPEF of 1.0 with ECO 1 and of ECO 2 were deleted and ``make
+handoff-views eco2-handoff-views`` wrote them again, and with them the
+top's SDC and timing views that follow the SPEF. The logs of both steps now
+read ``build/eco1/views`` and ``build/eco2/dpd_channel/views``. Against the
+release's MANIFESTs every digest is equal but the SPEF's, whose ``*DATE``
+line carries the time of its run; the SDC and Liberty written from the new
+SPEF are equal to the release's.
+
+7. Not done
 ===========
 
 - The lock check did not run inside the release's sign-off runs (section
   1); it ran apart on the same clone and files.
-- The netlist and parasitics steps of two hand-offs load the base
-  layout's partition views (section 4).
+- The release's hand-offs of 1.0 with ECO 1 and of ECO 2 wrote the top's
+  netlists and parasitics with the base layout's partition views (section
+  4); the rule is mended since, with the same files written (section 6).

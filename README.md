@@ -131,9 +131,7 @@ Each item below is given in full where it points.
 
 - Release 1.6: the lock check was not applicable inside its twelve
   sign-off runs, since no locked files stood beside the clone; it passed
-  apart on the same files. The top's netlists and parasitics of 1.0 with
-  ECO 1 and of ECO 2 are written with the base layout's partition views,
-  whose LEF is the same file (runs/release-1.6, sections 1, 4 and 6).
+  apart on the same files (runs/release-1.6, sections 1 and 7).
 - Multi-band derivative: the top's hold cells 47.6% above the hand-off's,
   after its new tree; the partition's scan shift hold cells not traced; the
   survivors of its sign-off draws, mutant 112 among them; a keep-out case
