@@ -220,6 +220,11 @@ The items below are closed.
   and peak memory (``build/release/QUEUE.steps``, runs/release-1.6).
 - The floorplan cases on the final DEF find their objects by query and fail
   on their own check alone on the mb-02 layout (runs/mb-02, section 5).
+- The keep-out case takes any memory on the edge of the register bus pins,
+  not only one at the south-west corner; on the mb-02 DEF the check fails
+  on ``pin_keepouts`` alone, on revision B's DEF the case finds the capture
+  SRAM, and with no memory on that edge it stops with an error
+  (runs/fpcase-01).
 - Top mutant 112: the cycles in which a port could show it were examined,
   and none does (runs/mb-02, section 5).
 - Multi-band derivative, first pass (runs/mb-01): specified in both
@@ -260,5 +265,3 @@ The items below are open.
   in the IDLE cycle after a completion, and a channel access after a top,
   result or refused access; none shows it at a port (runs/mb-02,
   section 5).
-- The keep-out case finds the memory at the die's south-west corner, so it
-  serves the derivative's floorplan only.

@@ -100,3 +100,4 @@ mb-02/ch,dpd_channel_mb,signoff,19.7,0.0,7.4,,0,3729,multi-band partition with e
 mb-02/top,dpd_top_mb,signoff,32.6,0.0,7.3,,0,2988,multi-band top on the mb-02 partition: SIGNOFF PASS (--record) DRC included; 586 hold cells (hand-off 397; new tree against the partition's shorter min clock path); IR 0.899%; flat setup +19.67 ps hold +21.58/+13.05/+7.27 ps SS/TT/FF; feedback inputs +10.74 ps at FF (mb-01 +3.94); flat IR 1.25%
 mb-02/fb-trial,dpd_top_mb,eco,27.1,0.0,7.8,,,,trial (hold ECO timing of the flow): feedback capture leaves one stage nearer the root; fb_data +19.98 ps but fb_valid +8.12 ps flat at FF (worst feedback input +10.74 without it); not kept
 release-1.6,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of 9934422 (210.3 min: queues 151.6 and 181.5 min peaks 13.1 and 12.7 GiB; hand-off 28.8 min): SIGNOFF PASS at all twelve configurations and every own check with every recorded figure equal; lock not applicable in the runs (no locked files beside the clone) and passed apart at all twelve; hand-off of all five parts
+fpcase-01,dpd_channel_mb,checks,,,,,,,keep-out case on any memory touching the register bus pins edge: mb-02 DEF rb_req under the bank and pin_keepouts alone fails; revision B DEF finds the capture SRAM; no memory on the edge stops with an error

@@ -265,47 +265,76 @@ def box_of(component, masters, layout):
 
 
 def pin_in_keepout(layout, masters, settings):
-    """The register bus pin nearest the memory in the south-west corner moves under it."""
-    die_x1, die_y1 = layout.die[:2]
-    banks = [component for component in layout.components.values()
-             if masters[component.master].cell_class == "BLOCK"
-             and component.location == (die_x1, die_y1)]
-    if len(banks) != 1:
-        raise CaseError(f"{len(banks)} memories stand in the south-west corner, not one")
-    bank = banks[0]
-    bank_x1, _, bank_x2, _ = box_of(bank, masters, layout)
+    """The register bus pin nearest a memory on the bus pins' edge moves under it.
 
-    candidates = []
+    The bus pins must stand on one edge of the die. Every memory whose box
+    touches that edge is a target, and the pin with the shortest way along
+    the edge to a memory's middle moves onto the track nearest that middle.
+    """
+    die_x1, die_y1, die_x2, die_y2 = layout.die
+
+    pins = []
     for pin in layout.pins.values():
         if not REGISTER_BUS_PIN.match(pin.name) or pin.use != "SIGNAL":
             continue
         if len(pin.placements) != 1 or pin.shape is None:
             raise CaseError(f"pin {pin.name} has {len(pin.placements)} placements, not one with a shape")
         index, placement = pin.placements[0]
-        if placement.group(4) != "N":
-            raise CaseError(f"pin {pin.name} stands in orientation {placement.group(4)}, not N")
         x, y = int(placement.group(2)), int(placement.group(3))
-        if y + pin.shape[1] == die_y1:
-            candidates.append((x, pin, index, placement))
-    if not candidates:
-        raise CaseError("no register bus pin on the south edge")
-    x, pin, index, placement = min(candidates, key=lambda candidate: candidate[0])
+        pins.append((pin, index, placement, x, y))
+    if not pins:
+        raise CaseError("no register bus pin")
 
-    if (pin.layer, "X") not in layout.tracks:
-        raise CaseError(f"no X tracks on {pin.layer}, the layer of {pin.name}")
-    start, step = layout.tracks[(pin.layer, "X")]
-    middle = (bank_x1 + bank_x2) / 2
-    new_x = start + step * round((middle - start) / step)
-    if not bank_x1 < new_x < bank_x2:
-        raise CaseError(f"no {pin.layer} track under {bank.name}")
+    # The edge of each pin from its placed point and orientation (DEF's pin
+    # shape hangs inward from the point: N south, S north, E west, W east).
+    edges = {"N": ("south", "X"), "S": ("north", "X"), "E": ("west", "Y"), "W": ("east", "Y")}
+    sides = {edges.get(placement.group(4), (None, None)) for _, _, placement, _, _ in pins}
+    if len(sides) != 1 or (None, None) in sides:
+        raise CaseError(f"register bus pins on {sorted(str(side[0]) for side in sides)}, not on one edge")
+    side, axis = sides.pop()
+
+    def touches(box):
+        x1, y1, x2, y2 = box
+        return {"south": y1 == die_y1, "north": y2 == die_y2, "west": x1 == die_x1, "east": x2 == die_x2}[side]
+
+    memories = []
+    for component in layout.components.values():
+        if masters[component.master].cell_class != "BLOCK":
+            continue
+        box = box_of(component, masters, layout)
+        if touches(box):
+            memories.append((component, box))
+    if not memories:
+        raise CaseError(f"no memory touches the {side} edge, where the register bus pins stand")
+
+    if (pins[0][0].layer, axis) not in layout.tracks:
+        raise CaseError(f"no {axis} tracks on {pins[0][0].layer}, the layer of {pins[0][0].name}")
+    start, step = layout.tracks[(pins[0][0].layer, axis)]
+
+    best = None
+    for component, box in memories:
+        low, high = (box[0], box[2]) if axis == "X" else (box[1], box[3])
+        middle = (low + high) / 2
+        track = start + step * round((middle - start) / step)
+        if not low < track < high:
+            continue
+        for pin, index, placement, x, y in pins:
+            along = x if axis == "X" else y
+            if best is None or abs(along - track) < best[0]:
+                best = (abs(along - track), pin, index, placement, along, track, component, low, high)
+    if best is None:
+        raise CaseError(f"no {pins[0][0].layer} track under a memory on the {side} edge")
+    _, pin, index, placement, along, track, memory, low, high = best
 
     old = placement.group(0)
-    new = old.replace(f"( {x} ", f"( {new_x} ", 1)
+    x, y = int(placement.group(2)), int(placement.group(3))
+    point = f"( {track} {y} )" if axis == "X" else f"( {x} {track} )"
+    new = old.replace(f"( {x} {y} )", point, 1)
     if new == old:
         raise CaseError(f"placement of {pin.name} not understood: {old}")
-    note = (f"{pin.name} moves along the south edge from x = {layout.um(x):.3f} to {layout.um(new_x):.3f} um, "
-            f"the {pin.layer} track nearest the middle of {bank.name} ({masters[bank.master].name}, "
-            f"{layout.um(bank_x1):.3f} to {layout.um(bank_x2):.3f} um)")
+    note = (f"{pin.name} moves along the {side} edge from {layout.um(along):.3f} to {layout.um(track):.3f} um, "
+            f"the {pin.layer} track nearest the middle of {memory.name} ({masters[memory.master].name}, "
+            f"{layout.um(low):.3f} to {layout.um(high):.3f} um)")
     return note, pin.name, [substitute(layout, index, old, new)]
 
 

@@ -134,9 +134,8 @@ Each item below is given in full where it points.
   apart on the same files (runs/release-1.6, sections 1 and 7).
 - Multi-band derivative: the top's hold cells 47.6% above the hand-off's,
   after its new tree; the partition's scan shift hold cells not traced; the
-  survivors of its sign-off draws, mutant 112 among them; a keep-out case
-  that serves its floorplan only (Release Notes, Multi-band Derivative,
-  section 5).
+  survivors of its sign-off draws, mutant 112 among them (Release Notes,
+  Multi-band Derivative, section 5).
 - Grade 1 revision B: hold-ECO drive strengths and power recovery tried
   and not kept; 64 of the top's hold cells on paths that meet hold without
   them; the top's clock skew of 44.3 ps set by spare flops (Release Notes,
