@@ -401,13 +401,13 @@ and seen to fail on a bad input of ``tests/cases/``. The findings are listed bel
      - The top was signed off again with ``--record`` on a rebuilt grade 1.
      - whole top run, SIGNOFF PASS; runs/top-record-01
 
-Testbench corrections of release 1.3
-====================================
+Testbench runs at grade 2's period
+==================================
 
 Grade 2 runs the testbench at a dsp_clk period of 0.6781 ns, where two of
-its runs scheduled stimulus from register reads that take longer in dsp_clk
-cycles than the schedule allowed. Both are faults of the testbench, not of
-the design, and are listed below.
+its runs failed. A-5 is a fault of the testbench, which scheduled stimulus
+from register reads that take longer in dsp_clk cycles than the schedule
+allowed. A-6 is a fault of the register port. Both are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -431,14 +431,24 @@ the design, and are listed below.
      - the twelve runs and the ECO 1 bench at 0.60, 0.6781, 0.8138 and
        1.0 ns; ``make bench-schedule-case`` (CI); runs/tb-01
    * - A-6
-     - ``reset_dsp`` held an acknowledge through a dsp reset of 160 cycles
-       and dropped ``reg_req`` after 12 cfg_clk edges. At 0.60 ns that drop
-       fell one cycle after the reset, and the design rightly took the
-       request as a new one.
-     - low
-     - The reset is 130 ns long at every period (160 cycles at 0.8138 ns,
-       as before).
-     - ``reset_dsp`` at 0.60 to 1.0 ns; runs/tb-01
+     - ``reset_dsp`` held an acknowledge through a dsp reset and dropped
+       ``reg_req`` one cycle after the release, and ``reg_ack`` rose again
+       with no request outstanding. After a reset of either domain alone,
+       ``reg_ack`` followed the dsp-side acknowledge, which the reset keeps,
+       whatever the request at the pin register was. It rose for a request
+       dropped or withdrawn near the release, and a second time for a
+       transfer acknowledged before the reset, and a read that followed
+       could take that acknowledge with the wrong data.
+     - high
+     - The register port of every part has an acknowledge arm flag on
+       cfg_clk, set while the request pin register is high and the
+       synchronized acknowledge low, and cleared when the request falls,
+       when ``reg_ack`` rises and by a reset of both domains. ``reg_ack``
+       rises only while it is set. Each top is laid out again.
+     - ``reset_dsp`` and ``reset_cfg``: a held acknowledge at each reset's
+       minimum length with ``reg_req`` dropped in each cycle from the last
+       one of the reset to six after the release, a request withdrawn as
+       ``cfg_rst_n`` rises, each followed by a read; runs/regport-01
 
 Revision B recovery plan
 ========================

@@ -416,7 +416,8 @@ What each reset clears is listed below. Every reset keeps the SRAM contents.
      - kept
      - cleared
      - cleared
-   * - Register port handshake on the dsp side
+   * - Register port request and handshake (request pin register,
+       acknowledge arm flag, dsp-side handshake)
      - kept
      - kept
      - cleared

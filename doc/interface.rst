@@ -339,8 +339,9 @@ depend on it. The dsp side performs two accesses at least four cfg_clk cycles
 (32 ns, 39 dsp_clk cycles) apart, because each request can rise only after the
 acknowledge of the previous one has crossed to cfg_clk and back. A channel
 access adds the partition's ``rb_*`` round trip. A results read waits while the
-correlator writes, and while the top BIST runs, which can take about 2,600
-dsp_clk cycles (2.1 us).
+correlator writes, and during a top BIST until the results SRAM's engine ends,
+up to about 1,280 dsp_clk cycles (1.04 us) after the start. cfg_clk may stop
+while ``reg_req`` and ``reg_ack`` are low and no reset is in progress.
 
 ============
 Register map
@@ -390,7 +391,8 @@ The top registers are listed below.
      - FB_DELAY
      - RW
      - 0
-     - [11:0] Dc in clocks, [13:12] Do in samples
+     - [11:0] Dc in clocks, [13:12] Do in samples, taken by a capture when
+       its command is accepted
    * - 0x0010
      - LOOP_GAIN
      - RW
@@ -561,7 +563,8 @@ bits [9:2] of the address. Its registers are listed below.
      - R, W1C
      - 0
      - [0] STAGING_FULL (R), [1] COMMIT_REFUSED (W1C), [2] CMD_REFUSED (W1C),
-       [3] CAP_BUSY (R), [4] BIST_BUSY (R), [5] Y_CLIP (W1C, from release
+       [3] CAP_BUSY (R, the partition's ``cap_busy``: high during a capture
+       and while the channel BIST runs), [4] BIST_BUSY (R), [5] Y_CLIP (W1C, from release
        1.1), [6] D_CLIP (W1C, from release 1.1)
    * - 0x2C
      - BIST
@@ -942,15 +945,26 @@ it sees ``reg_ack``.
        new and performed again.
    * - ``reg_ack`` high
      - The transfer is complete for the master. ``reg_ack`` is low during
-       the reset, and the handshake returns to idle after it.
+       the reset, and the handshake returns to idle after it. ``reg_ack``
+       does not rise again for that transfer, even while ``reg_req`` is
+       still high.
      - As for a dsp reset alone.
      - As for a dsp reset alone.
 
 The master is expected to drop ``reg_req`` while both domains are in reset. A
 master that withdraws ``reg_req`` during a cfg reset alone gets no acknowledge.
-An access already performed then stays performed once, and one not yet started
-is not performed. An access whose ``reg_req`` rises in the first cfg_clk cycle
+``reg_req`` may be withdrawn up to the cfg_clk cycle in which ``cfg_rst_n``
+rises. An access already performed then stays performed once, and one not yet
+started is not performed. A waiting access (a results read) that is withdrawn
+during a cfg reset alone completes without an acknowledge, and the next access
+waits for it. An access whose ``reg_req`` rises in the first cfg_clk cycle
 after either reset ends is performed once and acknowledged normally.
+
+Because each reset is seen through a synchronizer, ``reg_ack`` can still rise,
+or stay high, for up to four cfg_clk cycles after ``cfg_rst_n`` falls, or after
+a dsp reset reaches the top logic. An acknowledge seen in the first four
+cfg_clk cycles after ``cfg_rst_n`` falls completes the transfer, even where
+the master has withdrawn ``reg_req`` in them.
 
 A W1C write to STATUS that waits for or is cut by a dsp reset is performed
 after the release, but it leaves DSP_RESET_SEEN set, because that reset has

@@ -447,7 +447,8 @@ Data are written every clock of both windows, whatever the valid bits. STATUS
 bit CAP_GAP is set if ``smp_valid`` of the captured channel is low in any port
 cycle u0 to u0 + 255, or ``fb_valid`` is low in any cycle whose word reaches
 fbal (u0 + Dc to u0 + Dc + 255, and u0 + Dc + 256 when Do is not 0). A gap
-does not shift the alignment. The bit is cleared when the next capture is
+does not shift the alignment. A gap in port cycle u shows in CAP_GAP from
+cycle u + 3 at the latest. The bit is cleared when the next capture is
 accepted.
 
 ==========
@@ -670,25 +671,40 @@ every reset.
      - cleared
      - kept
      - cleared
-   * - ``reg_ack``, ``reg_rdata``, cfg-side acknowledge synchronizer
+   * - ``reg_ack``, ``reg_rdata``
      - kept
      - cleared
      - cleared
-   * - Request pin register, dsp-side handshake (request synchronizer,
-       acknowledge flag, read data register)
+   * - Request pin register, acknowledge arm flag, dsp-side handshake
+       (request synchronizer, acknowledge flag, read data register)
      - kept
      - kept
      - cleared
+   * - cfg-side acknowledge synchronizer, which follows the acknowledge flag
+     - not reset
+     - not reset
+     - not reset
 
 The data registers S1 to S11 have no reset. They are flushed with zeros from S0
 within the minimum reset length. The dsp-side handshake survives a dsp reset so
 that an access performed before the reset completes once with its own data, and
 it survives a cfg reset so that a request still high after the reset is not
 taken as a new one. No acknowledge is given while either domain is in reset as
-seen in the cfg domain. Because the resets are asserted through synchronizers,
-``reg_ack`` can stay high for up to three cfg_clk cycles after a reset pin
-falls. The outcome of a reset in each phase of a transfer is
-given in the Interface Specification, section Resets.
+seen in the cfg domain.
+
+The acknowledge that either reset alone leaves in the dsp-side handshake drains
+back through the synchronizer after the release, so ``reg_ack`` may rise only
+while the acknowledge arm flag is set. The flag is set in a cfg_clk cycle in
+which the request pin register is high and the synchronized acknowledge is
+low, and cleared when the request pin register is low or when ``reg_ack``
+rises. ``reg_ack`` therefore rises once for each request, for an acknowledge
+that arrived after the request rose, and never for a request that was dropped
+or withdrawn. Once high, it stays high while the synchronized acknowledge does.
+
+Because the resets are asserted through synchronizers, ``reg_ack`` can still
+rise, or stay high, for up to four cfg_clk cycles after ``cfg_rst_n`` falls,
+or after a dsp reset reaches the top logic. The outcome of a reset in each
+phase of a transfer is given in the Interface Specification, section Resets.
 
 Minimum lengths
 ---------------
@@ -715,9 +731,10 @@ contains at least four cfg_clk rising edges at any phase. After one edge lost
 to metastability, the copy is asserted for at least three cfg_clk cycles.
 
 The cfg reset needs one edge that may be lost, two through the synchronizer and
-one to clear ``reg_ack``, ``reg_rdata`` and the acknowledge synchronizer, so 4
-cfg_clk cycles. Its 32 ns span at least 39 dsp_clk edges, ample for the dsp
-copy.
+one to clear ``reg_ack`` and ``reg_rdata``, so 4 cfg_clk cycles. Its 32 ns
+span at least 39 dsp_clk edges, ample for the dsp copy. A cfg reset alone
+clears neither the acknowledge synchronizer nor the arm flag, so its length
+does not depend on them.
 
 A reset of both domains clears the handshake state only where a domain sees
 both resets at once. The slowest view, a reset that crosses to the other
