@@ -1,7 +1,11 @@
 # ---------------------------------------------------------------------------
-# dpd_top_patch.tcl   ECO 2 gates of the top on revision B's netlist
+# dpd_top_patch_release16.tcl   ECO 2 top gates, revision B of release 1.6
 # ---------------------------------------------------------------------------
 
+# Not in the build: the nets below are those of revision B's top up to
+# release 1.6 (commit 9934422), laid out before the register port's
+# acknowledge arm flag. dpd_top_patch.tcl serves the top laid out since.
+#
 # The register engine forwards word 12 (offset 0x30) of a channel window,
 # and the top's own word 12 stays unmapped. Nets of revision B's routed top,
 # found by their function of request_addr:
