@@ -87,6 +87,28 @@ dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 
 $(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
 
+# The top keeps the layout of release 1.3, which has the register port
+# before its acknowledge arm flag: it is synthesized and laid out from the
+# grade's RTL with reg_port_layout.patch, which takes the flag out again.
+# The flag then goes into the routed top as a functional ECO (section
+# Register port ECO), and sign-off reads the grade's RTL as it is.
+GRADE2_LAYOUT_SRC   = $(BUILD_ROOT)/layout_src
+GRADE2_LAYOUT_PATCH = $(GRADE2_FLOW)/dpd_top/reg_port_layout.patch
+GRADE2_TOP_RTL     := $(dpd_top_RTL)
+dpd_top_RTL        := $(patsubst $(GRADE2_SRC)/%,$(GRADE2_LAYOUT_SRC)/%,$(dpd_top_RTL))
+
+$(BUILD_ROOT)/stamps/layout_source.sum: FORCE $(BUILD_ROOT)/stamps/source.done
+	$(call content_stamp,$(GRADE2_LAYOUT_PATCH) $(GRADE2_TOP_RTL),layout_source)
+
+$(BUILD_ROOT)/stamps/layout_source.done: $(BUILD_ROOT)/stamps/layout_source.sum
+	rm -rf $(GRADE2_LAYOUT_SRC)
+	mkdir -p $(GRADE2_LAYOUT_SRC)
+	cp -r $(GRADE2_SRC)/rtl $(GRADE2_LAYOUT_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(GRADE2_LAYOUT_SRC) < $(GRADE2_LAYOUT_PATCH)
+	touch $@
+
+$(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/layout_source.done
+
 # TOP_PARTITION_BALANCE=mean balances the partitions on their registers'
 # mean insertion (flow/grade2/dpd_top/closure.mk, runs/g2-top-02).
 TOP_PARTITION_BALANCE ?= view
@@ -182,10 +204,59 @@ $(TOP_ECO)/stamps/layout.done: $(TOP_ECO)/stamps/layout.sum
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/stamps/layout.done
 
-# The top's views are those of the ECO flow.
-$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(TOP_ECO)/stamps/layout.done
+# ---------------------------------------------------------------------------
+# Register port ECO of the routed top
+# ---------------------------------------------------------------------------
+
+# The grade's top RTL is synthesized apart. The fan-in cones of the new
+# acknowledge arm flag and of the changed reg_ack and reg_rdata registers
+# go from that netlist into the top after its port-path ECO, as ECO 1 went
+# into the partition, and a flow of its own runs the final stage.
+PORT_ECO         = $(BUILD_ROOT)/dpd_top_port
+PORT_ECO_NETLIST = $(PORT_ECO)/synth/dpd_top.v
+PORT_ECO_FLOW    = $(PORT_ECO)/flow
+PORT_ECO_RESULTS = $(PORT_ECO_FLOW)/results/asap7/dpd_top/base
+PORT_ECO_CHANGED = u_reg_port/reg_ack $(foreach bit,$(shell seq 0 31),u_reg_port/reg_rdata[$(bit)])
+port_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(PORT_ECO_FLOW),$(PORT_ECO_NETLIST),$(dpd_top_FLOW_SDC))
+
+$(PORT_ECO)/stamps/synth.sum: FORCE $(BUILD_ROOT)/stamps/source.done $(dpd_top_BLOCK_VIEWS)
+	$(call content_stamp,$(GRADE2_TOP_RTL) $(dpd_top_SDC) $(dpd_top_SDC_INCLUDES) tools/synth.tcl $(filter %_slow.lib %.lef,$(dpd_top_BLOCK_VIEWS)),$(call synthesize,dpd_top,$(GRADE2_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS)))
+
+$(PORT_ECO)/stamps/synth.done: $(PORT_ECO)/stamps/synth.sum
+	mkdir -p $(PORT_ECO)/synth
+	$(call synthesize,dpd_top,$(GRADE2_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS))
+	touch $@
+
+$(PORT_ECO)/cones.tcl: $(PORT_ECO)/stamps/synth.done $(BUILD_ROOT)/dpd_top/stamps/synth.done flow/dpd_channel/eco_cones.py
+	python3 flow/dpd_channel/eco_cones.py $(PORT_ECO_NETLIST) $(dpd_top_NETLIST) $@ $(PORT_ECO_CHANGED)
+
+$(PORT_ECO)/stamps/layout.sum: FORCE $(PORT_ECO)/cones.tcl $(TOP_ECO)/stamps/layout.done
+	$(call content_stamp,$(PORT_ECO)/cones.tcl $(TOP_ECO_RESULTS)/6_final.odb flow/dpd_channel/eco.tcl \
+	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(port_eco_flow))
+
+$(PORT_ECO)/stamps/layout.done: $(PORT_ECO)/stamps/layout.sum
+	rm -rf $(PORT_ECO_FLOW)
+	mkdir -p $(PORT_ECO_RESULTS)
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(PORT_ECO_FLOW),$(PORT_ECO_NETLIST),$(dpd_top_FLOW_SDC),flow/dpd_channel/eco.tcl,6_0_eco) \
+	  ECO_START_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_CONES=$(abspath $(PORT_ECO)/cones.tcl) ECO_TAG=port_eco
+	$(port_eco_flow) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+.PHONY: port-eco
+port-eco: $(PORT_ECO)/stamps/layout.done
+
+# The frozen check compares the top with its layout before this ECO.
+$(PORT_ECO)/start/dpd_top.def: $(TOP_ECO)/stamps/layout.done
 	@mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.$* $@
+	$(call flow,$(dpd_top_FINAL_CONFIG),$(PORT_ECO)/start_flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC)) run \
+	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) DEF_FILE=$(abspath $@)
+
+# The top's views are those of the register port ECO.
+$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(PORT_ECO)/stamps/layout.done $(PORT_ECO)/start/dpd_top.def
+	@mkdir -p $(@D)
+	cp $(PORT_ECO_RESULTS)/6_final.$* $@
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -196,7 +267,7 @@ $(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(TOP_ECO)/stamps/layout.done
 FLAT_SDC_func  := constraints/dpd_top.grade2.func.sdc
 FLAT_SDC_shift := constraints/dpd_top.grade2.shift.sdc
 
-# The top's final netlist is that of its port path ECO.
+# The top's final netlist is that of its register port ECO.
 VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
 
 XCHECK_RTL_FILES = $(wildcard $(GRADE2_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \

@@ -150,10 +150,16 @@ foreach entry $::eco_registers {
 # The old read-data cones of the changed registers lose their load. Gates
 # left without any load are removed, back to the registers.
 set removed {}
+set destroyed [dict create]
 set queue $old_data
 while { [llength $queue] } {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
+
+  # A net shared by several removed gates is queued once for each of them
+  if { [dict exists $destroyed $net] } {
+    continue
+  }
   set loads [llength [$net getBTerms]]
   set driver ""
   foreach term [$net getITerms] {
@@ -180,6 +186,7 @@ while { [llength $queue] } {
   lappend removed [$driver getName]
   odb::dbInst_destroy $driver
   dict unset touched [$net getName]
+  dict set destroyed $net 1
   odb::dbNet_destroy $net
 }
 puts "ECO: [llength $new_cells] cells added, [llength $removed] dead gates removed"
