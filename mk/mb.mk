@@ -87,6 +87,11 @@ dpd_top_CTS_CONFIG   := $(MB_FLOW)/dpd_top/closure.mk
 dpd_top_ROUTE_CONFIG := $(MB_FLOW)/dpd_top/closure.mk
 dpd_top_FINAL_CONFIG := $(MB_FLOW)/dpd_top/closure.mk
 
+# The derivative's pins stay where release 1.6 handed them off.
+TOP_PIN_TABLE := doc/dpd_top_pins_mb.csv
+export TOP_PIN_TABLE_FILE = $(abspath $(TOP_PIN_TABLE))
+dpd_top_PLACE_HOOKS += $(TOP_PIN_TABLE) flow/grade2/dpd_top/pins.tcl
+
 MB_TOP_BASE  = flow/dpd_top/config.mk flow/revb/dpd_top/config.mk
 MB_TOP_CLOSE = $(MB_TOP_BASE) flow/dpd_top/closure.mk flow/revb/dpd_top/closure.mk
 dpd_top_FLOORPLAN_HOOKS += $(MB_TOP_BASE)

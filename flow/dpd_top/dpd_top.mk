@@ -37,6 +37,17 @@ dpd_top_ROUTE_HOOKS     = $(TOP_FLOW)/parasitics.tcl $(TOP_FLOW)/fastroute.tcl f
 dpd_top_FINAL_HOOKS     = $(addprefix $(TOP_FLOW)/,parasitics.tcl ir_drop.tcl bumps.tcl) \
                           flow/dpd_channel/final_corners.tcl
 
+# A released top keeps its pins when it is laid out again: pins.tcl places
+# each signal pin as the released pin table gives it. Grade 1's table is
+# that of release 1.1; the derivative names its own (mk/mb.mk).
+ifeq ($(GRADE),1)
+TOP_PIN_TABLE ?= doc/dpd_top_pins.csv
+endif
+ifneq ($(TOP_PIN_TABLE),)
+export TOP_PIN_TABLE_FILE = $(abspath $(TOP_PIN_TABLE))
+dpd_top_PLACE_HOOKS += $(TOP_PIN_TABLE) flow/grade2/dpd_top/pins.tcl
+endif
+
 $(BUILD_ROOT)/dpd_top/stamps/synth.done: $(dpd_channel_VIEWS)
 
 # ---------------------------------------------------------------------------

@@ -2,6 +2,16 @@
 # pins.tcl   Top pin placement by interface
 # ---------------------------------------------------------------------------
 
+# A released top keeps its pins: with a pin table given, every signal pin
+# takes the edge, layer and position that the table gives, as grade 2 and
+# revision B take grade 1's, since the pin placer would order the west
+# edge afresh on each new placement.
+if { [info exists ::env(TOP_PIN_TABLE_FILE)] } {
+  set ::env(GRADE1_PIN_TABLE) $::env(TOP_PIN_TABLE_FILE)
+  source [file join [file dirname [info script]] .. grade2 dpd_top pins.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
