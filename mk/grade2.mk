@@ -219,6 +219,9 @@ PORT_ECO_RESULTS = $(PORT_ECO_FLOW)/results/asap7/dpd_top/base
 PORT_ECO_CHANGED = u_reg_port/reg_ack $(foreach bit,$(shell seq 0 31),u_reg_port/reg_rdata[$(bit)])
 port_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(PORT_ECO_FLOW),$(PORT_ECO_NETLIST),$(dpd_top_FLOW_SDC))
 
+# A new gate with more loads than this takes a stronger cell (eco.tcl).
+PORT_ECO_DRIVE_FANOUT = 8
+
 $(PORT_ECO)/stamps/synth.sum: FORCE $(BUILD_ROOT)/stamps/source.done $(dpd_top_BLOCK_VIEWS)
 	$(call content_stamp,$(GRADE2_TOP_RTL) $(dpd_top_SDC) $(dpd_top_SDC_INCLUDES) tools/synth.tcl $(filter %_slow.lib %.lef,$(dpd_top_BLOCK_VIEWS)),$(call synthesize,dpd_top,$(GRADE2_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS)))
 
@@ -232,14 +235,15 @@ $(PORT_ECO)/cones.tcl: $(PORT_ECO)/stamps/synth.done $(BUILD_ROOT)/dpd_top/stamp
 
 $(PORT_ECO)/stamps/layout.sum: FORCE $(PORT_ECO)/cones.tcl $(TOP_ECO)/stamps/layout.done
 	$(call content_stamp,$(PORT_ECO)/cones.tcl $(TOP_ECO_RESULTS)/6_final.odb flow/dpd_channel/eco.tcl \
-	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(port_eco_flow))
+	  $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(port_eco_flow) $(PORT_ECO_DRIVE_FANOUT))
 
 $(PORT_ECO)/stamps/layout.done: $(PORT_ECO)/stamps/layout.sum
 	rm -rf $(PORT_ECO_FLOW)
 	mkdir -p $(PORT_ECO_RESULTS)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/
 	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(PORT_ECO_FLOW),$(PORT_ECO_NETLIST),$(dpd_top_FLOW_SDC),flow/dpd_channel/eco.tcl,6_0_eco) \
-	  ECO_START_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_CONES=$(abspath $(PORT_ECO)/cones.tcl) ECO_TAG=port_eco
+	  ECO_START_ODB=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) ECO_CONES=$(abspath $(PORT_ECO)/cones.tcl) ECO_TAG=port_eco \
+	  ECO_DRIVE_FANOUT=$(PORT_ECO_DRIVE_FANOUT)
 	$(port_eco_flow) do-6_final.sdc do-6_report do-gds
 	touch $@
 

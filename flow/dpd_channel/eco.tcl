@@ -143,6 +143,31 @@ foreach entry $::eco_registers {
   }
 }
 
+# A copied gate drives its net as synthesis left it, before any repair of
+# the flow. With ECO_DRIVE_FANOUT set, a new gate that drives more loads
+# than that takes the x4 cell of its kind where the kit has one: at grade
+# 2's top one inverter drives the 32 new read-data gates.
+if { [info exists ::env(ECO_DRIVE_FANOUT)] } {
+  foreach inst [lrange $new_cells [llength $new_registers] end] {
+    set loads 0
+    foreach term [$inst getITerms] {
+      if { [$term isOutputSignal] && [$term getNet] ne "NULL" } {
+        set loads [expr { [llength [[$term getNet] getITerms]] - 1 }]
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if { $loads <= $::env(ECO_DRIVE_FANOUT)
+         || ![regexp {^([A-Z0-9]+)x[0-9p]+(_ASAP7_75t_[A-Z]+)$} $master -> kind tail] } {
+      continue
+    }
+    set stronger [$db findMaster ${kind}x4$tail]
+    if { $stronger ne "NULL" } {
+      $inst swapMaster $stronger
+      puts "ECO: [$inst getName] drives $loads loads, $master now [$stronger getName]"
+    }
+  }
+}
+
 # ---------------------------------------------------------------------------
 # Dead logic
 # ---------------------------------------------------------------------------
