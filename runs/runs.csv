@@ -101,3 +101,10 @@ mb-02/top,dpd_top_mb,signoff,32.6,0.0,7.3,,0,2988,multi-band top on the mb-02 pa
 mb-02/fb-trial,dpd_top_mb,eco,27.1,0.0,7.8,,,,trial (hold ECO timing of the flow): feedback capture leaves one stage nearer the root; fb_data +19.98 ps but fb_valid +8.12 ps flat at FF (worst feedback input +10.74 without it); not kept
 release-1.6,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of 9934422 (210.3 min: queues 151.6 and 181.5 min peaks 13.1 and 12.7 GiB; hand-off 28.8 min): SIGNOFF PASS at all twelve configurations and every own check with every recorded figure equal; lock not applicable in the runs (no locked files beside the clone) and passed apart at all twelve; hand-off of all five parts
 fpcase-01,dpd_channel_mb,checks,,,,,,,keep-out case on any memory touching the register bus pins edge: mb-02 DEF rb_req under the bank and pin_keepouts alone fails; revision B DEF finds the capture SRAM; no memory on the edge stops with an error
+regport-01/tb,dpd_top,bench,,,,,,,register port repair (review A-6): reset_dsp and reset_cfg drop reg_req from the last reset cycle to six after the release at each reset's minimum length and read at once; RTL before the fix 13 and 16 errors at 0.8138 and 0.6781 ns seeds 1 and 2; mended RTL passes; bench coverage mutants pass (survivors 14 100)
+regport-01/g2-layout,dpd_top_grade2,eco,3.0,,-10.3,,,,new layout of grade 2's top with the repair (sign-off --only slack): all 65 feedback inputs short of hold at FF after the port-path ECO; not kept
+regport-01/g2-eco,dpd_top_grade2,signoff,2.0,0.0,1.7,,0,3251,release 1.3 layout with the repair as functional ECO (41 cells added 38 removed none moved; INVx4 on the 32-load net after a first run failed electrical on 0.4655 ns slew): SIGNOFF PASS --release; flat +0.44 ps SS +0.25 ps FF
+regport-01/top,dpd_top,signoff,40.5,0.0,7.6,,0,3049,1.0 top laid out again on the pins of doc/dpd_top_pins.csv: SIGNOFF PASS --release; ECO 1 top +40.5/+7.4 PASS; flat +16.46/+8.68 ps
+regport-01/revb,dpd_top_revb,signoff,18.6,0.0,6.3,,0,3021,revision B top laid out again: first run FAIL record (cell area +3.3% from 521 hold cells against 463); cell area record renewed; SIGNOFF PASS --release; flat hold +0.40 ps FF
+regport-01/eco2,dpd_top_eco2,signoff,18.3,0.0,6.3,,0,3021,ECO 2 patch on revision B's new top with nets found again by function (9 spares 1 load 20 nets; EQUIVALENT): SIGNOFF PASS --release; flat +20.00 ps SS but hold +0.18 ps FF on fb_data[20] under the +3 ps hand-off target
+regport-01/mb,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,derivative top laid out again on the pins of doc/dpd_top_pins_mb.csv (473 hold cells): cell area record renewed; SIGNOFF PASS --release; flat +19.67/+6.96 ps; flat IR 1.25%

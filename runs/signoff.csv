@@ -142,7 +142,7 @@ dpd_top_eco2,bench_latency_cycles,12
 dpd_top_eco2,bench_peak_from_ns,3506
 dpd_top_eco2,bench_peak_to_ns,6738
 dpd_top_eco2,bench_samples_per_clock,4
-dpd_top_eco2,cell_area_um2,2923.54
+dpd_top_eco2,cell_area_um2,3021.44
 dpd_top_eco2,core_area_um2,87861.4
 dpd_top_eco2,die_area_um2,88277.8
 dpd_top_eco2,excepted_endpoints,340
@@ -178,7 +178,7 @@ dpd_top_mb,bench_latency_cycles,12
 dpd_top_mb,bench_peak_from_ns,3506
 dpd_top_mb,bench_peak_to_ns,6738
 dpd_top_mb,bench_samples_per_clock,4
-dpd_top_mb,cell_area_um2,3031.17
+dpd_top_mb,cell_area_um2,2931.72
 dpd_top_mb,core_area_um2,95279.7
 dpd_top_mb,die_area_um2,95714.8
 dpd_top_mb,excepted_endpoints,340
@@ -196,7 +196,7 @@ dpd_top_revb,bench_latency_cycles,12
 dpd_top_revb,bench_peak_from_ns,3506
 dpd_top_revb,bench_peak_to_ns,6738
 dpd_top_revb,bench_samples_per_clock,4
-dpd_top_revb,cell_area_um2,2923.54
+dpd_top_revb,cell_area_um2,3021.44
 dpd_top_revb,core_area_um2,87861.4
 dpd_top_revb,die_area_um2,88277.8
 dpd_top_revb,excepted_endpoints,340
