@@ -85,7 +85,8 @@ The commands of speed grade 2 are listed below.
    * - ``make GRADE=2 LEVEL=dpd_channel final channel-views``
      - grade 2 partition to GDS and its views, in ``build/grade2``
    * - ``make GRADE=2 LEVEL=dpd_top final views``
-     - grade 2 top to GDS, with its port-path ECO (``top-eco``)
+     - grade 2 top to GDS, with its port-path ECO (``top-eco``) and its
+       register port ECO (``port-eco``)
    * - ``make GRADE=2 closing-clock CLOSING_PERIOD=693.0``
      - the grade 2 top's port-path ECO and the flat timing at another
        ``dsp_clk`` period, in ``build/grade2/closing``

@@ -444,7 +444,10 @@ allowed. A-6 is a fault of the register port. Both are listed below.
        cfg_clk, set while the request pin register is high and the
        synchronized acknowledge low, and cleared when the request falls,
        when ``reg_ack`` rises and by a reset of both domains. ``reg_ack``
-       rises only while it is set. Each top is laid out again.
+       rises only while it is set. The tops of 1.0, revision B and the
+       derivative are laid out again on their released pins, ECO 2's
+       patch follows revision B's new top, and grade 2's top takes the
+       flag as a functional ECO.
      - ``reset_dsp`` and ``reset_cfg``: a held acknowledge at each reset's
        minimum length with ``reg_req`` dropped in each cycle from the last
        one of the reset to six after the release, a request withdrawn as

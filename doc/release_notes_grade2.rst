@@ -61,12 +61,12 @@ Grade 2's targets and figures are listed below.
      - Run
    * - Setup at SS 0.63 V 100 C with 5% OCV, func and shift
      - slack 0 or more at 678.1 ps, 20.4 ps uncertainty
-     - partition +18.0 ps, top +1.9 ps, flat +1.87 ps
-     - g2-ch-02, g2-top-03, flat timing
+     - partition +18.0 ps, top +2.0 ps, flat +0.44 ps
+     - g2-ch-02, regport-01, flat timing
    * - Hold at SS, TT and FF, both modes
      - slack 0 or more
-     - partition +10.0 ps, top +2.0 ps, flat +0.52 ps (FF)
-     - g2-ch-02, g2-top-03, flat timing
+     - partition +10.0 ps, top +1.7 ps, flat +0.25 ps (FF)
+     - g2-ch-02, regport-01, flat timing
    * - Static IR drop at workload power
      - partition 0.8%, top 1.6%
      - 0.610% (29.54 mW), 1.108% (140.71 mW, partitions at 30 mW)
@@ -111,6 +111,51 @@ buffers and tunes the feedback inputs. The feedback inputs keep the least
 margin of any port, about 2 ps at the top alone and under 2 ps in the flat
 timing (runs/g2-top-01, runs/g2-top-02).
 
+======================
+Register port repair
+======================
+
+From release 1.7 the register port raises ``reg_ack`` only for the request
+at its pin register, once, after a reset of either domain alone (design
+review A-6, runs/regport-01). Grade 2's top keeps its layout of release
+1.3 and takes the repair as a functional ECO, because a new layout of the
+top left all 65 feedback inputs short of hold at FF (setup +3.0 ps, hold
+-10.25 ps at the top alone after the port-path ECO). The top is laid out
+from the grade's RTL with ``flow/grade2/dpd_top/reg_port_layout.patch``,
+which takes the acknowledge arm flag out again, so its netlist and layout
+before the ECO are those of release 1.6. The cones of the flag and of
+``reg_ack`` and ``reg_rdata`` are then copied from the grade's RTL as
+synthesized (``make GRADE=2 port-eco``): 41 cells added, 38 dead gates
+removed, no other cell moved or resized. The sign-off configuration freezes
+the top's placement and clock tree against its layout before the ECO.
+
+The partition is unchanged. The top's figures of the ECO are listed below
+(runs/regport-01).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - Top setup at SS / hold at FF
+     - +1.90 / +1.95 ps
+     - +1.97 / +1.74 ps
+   * - Flat setup at SS / hold at FF (feedback inputs)
+     - +1.87 / +0.52 ps (g2-top-03)
+     - +0.44 / +0.25 ps
+   * - Top power, IR drop
+     - 140.71 mW, 1.108%
+     - 140.72 mW, 1.108%
+   * - Flat IR drop at 1.25 x workload
+     - 1.63% (VSS), 1.59% (VDD)
+     - 1.63% (VSS), 1.59% (VDD)
+
+The flat figures of release 1.6 are those of g2-top-03, which later
+releases repeated without printing them, so the flat margins' fall to
++0.44 and +0.25 ps was not traced to a change. The ECO's cells lie in the
+cfg_clk domain, and no feedback path passes through them.
+
 ============
 Closed items
 ============
@@ -118,9 +163,8 @@ Closed items
 The item below is closed.
 
 - Grade 2 (release 1.3): the testbench's capture drops are scheduled from
-  CMD_STAMP before the STATUS read, and ``reset_dsp`` holds its reset for a
-  time, not a cycle count, so the twelve runs pass at 0.60, 0.6781, 0.8138
-  and 1.0 ns on the RTL and the ECO 1 copy (runs/tb-01, review A-5, A-6);
+  CMD_STAMP before the STATUS read, so the twelve runs pass at 0.60, 0.6781, 0.8138
+  and 1.0 ns on the RTL and the ECO 1 copy (runs/tb-01, review A-5);
   the schedule check fails on a bad input in CI. The flat hold of the
   feedback inputs was worked at its cause: the partitions' registers are
   levelled with the top's by buffers at their clock pins, placed by the
@@ -133,9 +177,11 @@ Open items
 
 The item below is open.
 
-- Grade 2's feedback inputs keep the least margin of any port: +1.9 ps
-  setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
-  flat timing. The port-path ECO's target for the partitions' lead rests
+- Grade 2's feedback inputs keep the least margin of any port: +2.0 ps
+  setup and +1.7 ps hold at the top alone, +0.44 ps and +0.25 ps in the
+  flat timing (release 1.7, runs/regport-01), against +1.87 and +0.52 ps
+  in g2-top-03, a fall not traced to its cause. A new layout of the top
+  misses their hold by 10 ps, so the top keeps the layout of release 1.3. The port-path ECO's target for the partitions' lead rests
   on a measured difference of about 4 ps between its session's timer and
   the flat timing, and a trunk of its own from the west clock pin, which
   would widen the inputs' window, was not built (runs/g2-top-02).

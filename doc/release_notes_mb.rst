@@ -60,7 +60,9 @@ The figures below come from the sign-off runs with ``--record`` and the own
 checks of runs/mb-02, and are held against grade 1's hand-off (revision B
 with ECO 2, runs/revb-04 and runs/eco2-01). The sign-off row comes from the
 release run of commit ``9934422`` (runs/release-1.6), whose
-figures equal mb-02's.
+figures equal mb-02's. Release 1.7 laid out the top again with the
+register port repair; the top's figures of release 1.7 are in section
+`Register port repair`_, and the partition's below stand.
 
 Targets
 -------
@@ -198,6 +200,47 @@ datasheet's section Multi-band derivative gives its outlines, pins, grid
 and drop, clock insertion, scan chains and spare cells, with tables
 generated from mb-02 by ``make GRADE=mb integration-tables``.
 
+====================
+Register port repair
+====================
+
+Release 1.7 mends the register port of every part: ``reg_ack`` rises only
+for the request at its pin register, once, after a reset of either domain
+alone (design review A-6, runs/regport-01). The port is in the top alone,
+so the derivative's partition is that of mb-02 and its sign-off figures
+equal the record. Its top is laid out again with the repaired port, with
+every signal pin where release 1.6 handed it off (``doc/dpd_top_pins_mb.csv``),
+since the pin placer had moved ten pins of the west edge in a first new
+layout. The top's figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6 (mb-02)
+     - Release 1.7 (regport-01)
+   * - Top setup at SS / hold at FF
+     - +32.6 / +7.3 ps
+     - +25.7 / +6.8 ps
+   * - Flat setup at SS / hold at SS, TT and FF
+     - +19.67 / +21.58, +13.05, +7.27 ps
+     - +19.67 / +21.58, +14.07, +6.96 ps
+   * - Top power, static IR drop, flat IR drop
+     - 111.32 mW, 0.899%, 1.25%
+     - 111.03 mW, 0.897%, 1.25%
+   * - Top hold cells, standard-cell area
+     - 586, 2,988.0 um2 (own cells)
+     - 473, 2,931.7 um2 (sign-off)
+   * - Top SLVT share
+     - 2.1%
+     - 2.0%
+
+Both levels give SIGNOFF PASS with the release bars and every own check
+passes, the floorplan, idle and bench cases included. The top's hold cells
+fell from 586 to 473 with its new tree, against 521 in grade 1's hand-off
+of release 1.7; they were counted, not traced. The record's cell area of
+the top was renewed.
+
 ============
 Closed items
 ============
@@ -250,8 +293,9 @@ Open items
 
 The items below are open.
 
-- The top's hold cells are 47.6% above the hand-off's, traced to its new
-  tree and not worked (runs/mb-02, section 2).
+- The top's hold cells (473 in release 1.7, 586 in mb-02) follow each new
+  tree and were counted, not traced; they are now 9% below those of grade
+  1's hand-off (521).
 - The partition's scan shift hold cells rose by 67 against mb-01; they were
   counted, not traced to their leaves (runs/mb-02, section 2).
 - The sign-off draws leave partition mutants 3, 15, 93 and 103 (the kinds

@@ -24,40 +24,48 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-Both speed grades are signed off at both levels. The current hand-off of
-each part, with its release and commit:
+Both speed grades are signed off at both levels. Release 1.7 mends the
+register port of every part, which after a reset of one domain alone could
+raise `reg_ack` with no request outstanding (design review A-6), and signs
+off all twelve configurations again with the release bars
+(runs/regport-01). The current hand-off of each part, with its release and
+commit:
 
-- **Grade 1: revision B with ECO 2**, grade 1's hand-off from release 1.5
-  (commit `e3457cb`, runs/release-1.5; `make eco2-handoff-views`). ECO 2
+- **Grade 1: revision B with ECO 2**, grade 1's hand-off since release 1.5,
+  from release 1.7 (commit `04b9a2d`; `make eco2-handoff-views`). ECO 2
   adds the DAC code format select DAC_FORMAT as a metal-only change of
   revision B, on its spare cells. Revision B, a new layout of the release
   1.1 function that recovers the hold buffers, area and power that grade 1
   spends, was grade 1's hand-off from release 1.4 (commit `2dbb21e`) and
-  is signed off too.
+  is signed off too. From release 1.7 revision B's top is laid out again
+  with the repaired register port, and ECO 2's top patch names that
+  layout's nets.
 - **Grade 2** (1.47456 GHz): the function of release 1.1, a new
   implementation of both levels with grade 1's outlines, pins, bump map and
   grid. Signed off since release 1.3 (commit `10a12b1`); its hand-off is
-  that of release 1.5 (commit `e3457cb`; `make GRADE=2 handoff-views`).
+  that of release 1.7 (commit `04b9a2d`; `make GRADE=2 handoff-views`),
+  whose top keeps the layout of release 1.3 and takes the register port
+  repair as a functional ECO.
 - **Multi-band derivative** (`make GRADE=mb`, into `build/mb`): a 256-row
   coefficient bank on `fakeram7_256x256`, an 8-bit row field in COMMIT and
   LOAD and an ID of its own, on grade 1's hand-off function. Its RTL is
-  frozen at commit `0b4df4e`. It is signed off and handed off from release
-  1.6 (commit `9934422`, runs/release-1.6; `make GRADE=mb
-  handoff-views`), with the layouts of runs/mb-02.
+  frozen at commit `0b4df4e`, with the register port repair of release
+  1.7 as its one change since. It is signed off and handed off from
+  release 1.7 (commit `04b9a2d`; `make GRADE=mb handoff-views`), with the
+  partition of runs/mb-02 and its top laid out again on its released pins.
 - **1.0 with ECO 1**, release 1.1 (commit `00ca397`): release 1.0 with the
   corrections of its hand-off and ECO 1, which adds the saturation flags
   Y_CLIP and D_CLIP to each channel's STATUS as a functional ECO of the
   routed 1.0 partition. Its views stay signed off for a chip that has
-  taken them in; release 1.5 (commit `e3457cb`) signs them off again and
-  writes them (`make handoff-views`).
+  taken them in; release 1.7 (commit `04b9a2d`) lays out its top again
+  with the repaired register port on its released pins, signs it off and
+  writes its views (`make handoff-views`).
 
 Each part's history, with its tables and its closed and open items, is in
 its release notes: Release Notes, Grade 1 (1.0, ECO 1, revision B and
 ECO 2), Release Notes, Grade 2, and Release Notes, Multi-band Derivative.
 
-Release 1.6 also writes the hand-offs of the other parts again, each top's
-views now against its own partition views (review MB-14). Each release is
-named by its commit, as below.
+Each release is named by its commit, as below.
 
 | Release | Commit | Change | Signed off by |
 |---|---|---|---|
@@ -68,30 +76,29 @@ named by its commit, as below.
 | 1.4 | `2dbb21e` | grade 1 revision B: clock gates and gated registers without hold multiplexers, hold repaired after routing with hold delay cells, LVT swaps, spare cells, make signoff of revision B (runs/revb-04) | runs/release-1.4 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 205.0 min): SIGNOFF PASS at all eight configurations and every own check; hand-off of grade 1, grade 2 and revision B written |
 | 1.5 | `e3457cb` | grade 1 ECO 2: DAC_FORMAT, offset binary DAC codes, as a metal-only change of revision B on its spare cells (runs/eco2-01, review D-1 to D-5); revision B readings (runs/revb-05); own checks for metal changes; revision B idle check | runs/release-1.5 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 250.3 min): SIGNOFF PASS at all ten configurations and every own check; hand-off of grade 1 (ECO 2), grade 2, revision B and 1.0 with ECO 1 written |
 | 1.6 | `9934422` | multi-band derivative: each memory's clock leaf on the earliest tree net near its pin, SRAM write data without hold cells (runs/mb-02); its locked outlines, hand-off and datasheet section (review MB-10); every top's views against its own partition views (review MB-14); release queues timed by part and sign-off run | runs/release-1.6 (`make signoff SIGNOFF_ARGS=--release` in two queues, clean clone, 210.3 min): SIGNOFF PASS at all twelve configurations and every own check, every recorded figure equal; the lock check not applicable in the runs, since no locked files stood beside the clone, and passed apart at all twelve; hand-off of all five parts written |
+| 1.7 | `04b9a2d` | register port: `reg_ack` only for the request at the pin register, once, after a reset of one domain alone (review A-6); tops of 1.0, revision B and the derivative laid out again on their released pins, ECO 2's patch on revision B's new top, grade 2's top with the repair as a functional ECO (runs/regport-01) | runs/regport-01 (sign-off runs with the release bars and own checks in the working build on the files of commit `9816c35`, four queues, not a clean clone): SIGNOFF PASS at all twelve configurations with the lock check in each run, and every own check; the tops' cell area record renewed; hand-off of all five parts written |
 
 ## Targets and measured results
 
 The requirements' targets (Design Specification, sections Targets, Speed
 grade 2 and Multi-band derivative) are held below against each part's
-current figures, with the run of each in brackets. The figures come from
-the runs named, on the files of these commits: grade 1's hand-off, run
-eco2-01 on the layouts of commit `e3457cb` (revision B's, revb-04 on
-commit `82d4dcf`); grade 2, g2-ch-02, g2-top-03 and the own checks on the
-files of commit `926c49b`, which release 1.3 (commit `10a12b1`) repeated
-with the release bars; the derivative, mb-02 on the layouts of commit
-`445c1b9`, and its release bars from release 1.6 (commit `9934422`); 1.0 with
-ECO 1, release-1.1 on commit `00ca397`. A run is named as in
-`runs/runs.csv`.
+current figures, with the run of each in brackets. Release 1.7 changed
+the tops alone: their figures and the flat figures come from
+runs/regport-01, with the release bars, on the files of commit `04b9a2d`.
+The partitions' figures are unchanged and come from the runs named, which
+regport-01 repeated at every digit: grade 1's hand-off, revb-04 and
+eco2-01; grade 2, g2-ch-02; the derivative, mb-02; 1.0 with ECO 1,
+release-1.1. A run is named as in `runs/runs.csv`.
 
 | Target | Requirement | Grade 1: revision B with ECO 2 | Grade 2 | Multi-band derivative | 1.0 with ECO 1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, every own check | SIGNOFF PASS at both levels with the release bars (30 and 31 checks); every own check passes (release-1.5; again in release-1.6) | SIGNOFF PASS at both levels; every own check passes (g2-ch-02, g2-top-03; release-1.5, release-1.6) | SIGNOFF PASS at both levels with the release bars (28 and 29 checks; the lock check run apart, runs/release-1.6, section 1); every own check passes (release-1.6) | SIGNOFF PASS at both levels and in both ECO configurations (release-1.1; release-1.5, release-1.6) |
+| Sign-off | SIGNOFF PASS at both levels, every own check | SIGNOFF PASS at both levels with the release bars (30 and 31 checks, lock included); every own check passes (regport-01) | SIGNOFF PASS at both levels with the release bars (29 and 31 checks); every own check passes (regport-01) | SIGNOFF PASS at both levels with the release bars (29 and 30 checks); every own check passes (regport-01) | SIGNOFF PASS at both levels and in both ECO configurations with the release bars (regport-01) |
 | Latency, throughput, correlation time | 12 cycles, equal on all channels; 4 samples per clock; 4,200 clocks or fewer | 12, 4, 4,102 (revb-04, eco2-01) | 12, 4, 4,102 (workload at 0.6781 ns) (g2-ch-02) | 12, 4, 4,102 (mb-01, mb-02) | 12 on every channel, 4, 4,102 at the largest delay (2,800 clocks) (bench `workload`, `datapath`) |
-| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +16.4 / +16.4 ps (eco2-01) | +18.0 / +1.9 / +1.87 ps (g2-ch-02, g2-top-03, flat timing) | +19.7 / +32.6 / +19.67 ps (mb-02) | +16.0 (1.0: +16.5) / +36.3 / +16.0 ps (release-1.1) |
-| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +7.8 / +7.8 ps (FF) (eco2-01) | +10.0 / +2.0 / +0.52 ps (FF) (g2-ch-02, g2-top-03, flat timing) | +7.4 / +7.3 / +7.27 ps (FF) (mb-02) | +11.9 / +12.4 / +7.6 ps (FF) (release-1.1) |
-| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.904% (eco2-01) | 0.610% (29.54 mW) / 1.108% (140.71 mW, partitions at 30 mW) (g2-ch-02, g2-top-03) | 0.492% / 0.899% (bank at 6 mW) (mb-02) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.1) |
-| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (eco2-01) | 1.63% (VSS), 1.59% (VDD), 152.90 mW (flat IR) | 1.25% (bank at 6 mW) (mb-02) | 1.40% (VSS), 1.37% (VDD) (release-1.1) |
-| SLVT share, partition / top | 35% of cells or less | 4.2% / 2.0% (revb-04) | 12.4% / 31.0% (Vt share check) | 4.4% / 2.1% (mb-02) | 6.4% / 14.7% (release-1.1) |
+| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +18.3 / +20.0 ps (eco2-01, regport-01) | +18.0 / +2.0 / +0.44 ps (g2-ch-02, regport-01) | +19.7 / +25.7 / +19.67 ps (mb-02, regport-01) | +16.0 (1.0: +16.5) / +40.5 / +16.0 ps (release-1.1, regport-01) |
+| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +6.3 / **+0.18 ps (FF), under the +3 ps target** (eco2-01, regport-01) | +10.0 / +1.7 / +0.25 ps (FF) (g2-ch-02, regport-01) | +7.4 / +6.8 / +6.96 ps (FF) (mb-02, regport-01) | +11.9 / +7.4 / +8.7 ps (FF) (release-1.1, regport-01) |
+| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.902% (eco2-01, regport-01) | 0.610% (29.54 mW) / 1.108% (140.72 mW, partitions at 30 mW) (g2-ch-02, regport-01) | 0.492% / 0.897% (bank at 6 mW) (mb-02, regport-01) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.1, regport-01) |
+| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (regport-01) | 1.63% (VSS), 1.59% (VDD) (regport-01) | 1.25% (bank at 6 mW) (regport-01) | 1.40% (VSS), 1.37% (VDD) (regport-01) |
+| SLVT share, partition / top | 35% of cells or less | 4.2% / 2.3% (regport-01) | 12.4% / 31.0% (Vt share check) | 4.4% / 2.0% (regport-01) | 6.4% / 13.9% (regport-01) |
 | Outline, partition / die | fixed at RTL freeze | 168.48 x 84.24 / 771.12 x 114.48 um (revb-04, eco2-01) | those of grade 1 (g2-top-03) | 177.12 x 88.56 / 805.68 x 118.80 um, in the locked limits (mb-02) | 168.48 x 84.24 / 771.12 x 114.48 um, unchanged by the ECO (release-1.1) |
 
 Figures that rest on the SRAMs' typical-only views (timing paths through the
@@ -119,6 +126,13 @@ release notes.
   idle survivors are closed (Release Notes, Grade 1, sections 5.1 and 5.2).
 - ECO 2, made in metal alone and signed off with every own check (Release
   Notes, Grade 1, section 6.2).
+- The register port raises `reg_ack` only for the request at its pin
+  register, once, after a reset of either domain alone, in every part;
+  the testbench's `reset_dsp` and `reset_cfg` fail on the port before the
+  repair, and all twelve configurations give SIGNOFF PASS with the release
+  bars, the lock check inside each run, and every own check passes
+  (review A-6, runs/regport-01). The tops of 1.0 and the derivative keep
+  their released pins when laid out again.
 - The derivative's first pass, the floorplan check's reading of it, CI with
   its bench, and `make signoff` in two queues; its SRAM write data without
   hold cells, its feedback inputs' flat hold, its hand-off, the release
@@ -129,13 +143,28 @@ release notes.
 
 Each item below is given in full where it points.
 
-- Release 1.6: the lock check was not applicable inside its twelve
-  sign-off runs, since no locked files stood beside the clone; it passed
-  apart on the same files (runs/release-1.6, sections 1 and 7).
-- Multi-band derivative: the top's hold cells 47.6% above the hand-off's,
-  after its new tree; the partition's scan shift hold cells not traced; the
-  survivors of its sign-off draws, mutant 112 among them (Release Notes,
-  Multi-band Derivative, section 5).
+- Release 1.7 was signed off in the working build, in four queues side by
+  side, not from a clean clone; the failed first runs of two tops were
+  repeated (runs/regport-01, section 4). The record of
+  each top still holds release 1.6's figures but the cell area, which was
+  renewed for revision B, ECO 2 and the derivative; every other figure lies
+  within the record check's 2%.
+- Grade 1's hand-off (ECO 2): the flat hold at FF fell to +0.18 ps on the
+  feedback inputs with revision B's new top, below its +3 ps target; the
+  top alone keeps +6.3 ps. Revision B's top takes 521 hold cells against
+  463 (Release Notes, Grade 1, section Register port repair).
+- Grade 2's register port ECO is signed off in grade 2's own configuration,
+  which now freezes the top against its layout before the ECO, and not in
+  a configuration of its own; its RTL change comes as a patch that takes
+  the repair out for the layout, not as one in `eco/` (Release Notes,
+  Grade 2, section Register port repair).
+- The register port test's weaknesses: a repeated write shows only after a
+  dsp reset, an early acknowledge is judged at the first two edges only,
+  and the reset start is not swept (runs/regport-01, section 2).
+- Multi-band derivative: the top's hold cells (473) and the partition's
+  scan shift hold cells counted, not traced; the survivors of its sign-off
+  draws, mutant 112 among them (Release Notes, Multi-band Derivative,
+  section Open items).
 - Grade 1 revision B: hold-ECO drive strengths and power recovery tried
   and not kept; 64 of the top's hold cells on paths that meet hold without
   them; the top's clock skew of 44.3 ps set by spare flops (Release Notes,
@@ -144,9 +173,11 @@ Each item below is given in full where it points.
   spare from an unread one; the word decode's 5.7 ps of setup (review
   D-1); DAC_FORMAT after a scan test (review D-2); the final-DEF floorplan
   cases it lacks (Release Notes, Grade 1, section 6.3).
-- Grade 2's feedback inputs keep the least margin of any port (+1.9 ps
-  setup and +2.0 ps hold at the top alone, +1.87 ps and +0.52 ps in the
-  flat timing) (Release Notes, Grade 2, section 4).
+- Grade 2's feedback inputs keep the least margin of any port (+2.0 ps
+  setup and +1.7 ps hold at the top alone, +0.44 ps and +0.25 ps in the
+  flat timing, a fall from +1.87 and +0.52 ps that was not traced); a new
+  layout of the top misses their hold by 10 ps (Release Notes, Grade 2,
+  sections Register port repair and Open items).
 - The top's global route ends 42 tracks over the router's reserve, and the
   top does not use the reserved M6 tracks over the partitions (Release
   Notes, Grade 1, section 2.4).
@@ -169,7 +200,7 @@ Each item below is given in full where it points.
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins, the top's port-path ECO and the patch that lays its top out without the register port's arm flag, which a functional ECO then adds; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list, with the top's list of release 1.6 (commit `9934422`) kept outside the build; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
 | `mb/` | patches of the multi-band derivative (RTL, bench and model, netlist BIST bench), applied by make to a copy of revision B's and ECO 2's patched sources |
 | `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make, and the idle monitors' bench patch of the idle check |
 | `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class; readings of clock arrivals at the partition's SRAMs and of the feedback inputs' flat hold (runs/mb-02); `revb_readings/`, the scripts of runs/revb-05 |
@@ -193,7 +224,7 @@ below; the others are listed by part in Commands, sections 2 to 6.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 16.9 min on a clean clone of commit `9934422` with an empty HOME |
+| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 15.7 min on a clean clone of commit `6010a1c` with an empty HOME |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
 | `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), ECO 2 (`make signoff-eco2`) and grade 2 (`make signoff-grade2`). The hand-off views of all five parts (1.0 with ECO 1, grade 2, revision B, ECO 2 and the derivative) follow both queues. Each queue's log, wall time and peak memory go to `build/release/`, and the start, end and peak memory of each of its parts and sign-off runs to `build/release/QUEUE.steps`. It exits non-zero if any configuration or own check fails |
