@@ -698,8 +698,9 @@ while the acknowledge arm flag is set. The flag is set in a cfg_clk cycle in
 which the request pin register is high and the synchronized acknowledge is
 low, and cleared when the request pin register is low or when ``reg_ack``
 rises. ``reg_ack`` therefore rises once for each request, for an acknowledge
-that arrived after the request rose, and never for a request that was dropped
-or withdrawn. Once high, it stays high while the synchronized acknowledge does.
+that arrived after the request rose, and, outside the first four cfg_clk cycles
+after ``cfg_rst_n`` falls, never for a request that was dropped or withdrawn.
+Once high, it stays high while the synchronized acknowledge does.
 
 Because the resets are asserted through synchronizers, ``reg_ack`` can still
 rise, or stay high, for up to four cfg_clk cycles after ``cfg_rst_n`` falls,
