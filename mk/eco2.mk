@@ -147,7 +147,8 @@ ECO2_CHECK_VARS = SIM_DIR=$(BUILD_ROOT)/sim_eco2 FLAT_WORK=$(BUILD_ROOT)/flat_ec
                   VT_NETLIST_dpd_top=$(ECO2)/dpd_top/views/dpd_top.v \
                   FLAT_CHANNEL_OUT=$(SIGNOFF_OUT)/dpd_channel_eco2 FLAT_TOP_OUT=$(SIGNOFF_OUT)/dpd_top_eco2 \
                   FLAT_CHANNEL_DEF=$(ECO2)/dpd_channel/views/dpd_channel.def FLAT_TOP_DEF=$(ECO2)/dpd_top/views/dpd_top.def \
-                  FLAT_CORNERS="SS TT FF" SCAN_NONSCAN=$(abspath flow/eco2/dpd_channel_nonscan.csv)
+                  FLAT_CORNERS="SS TT FF" FLAT_SETUP_LIMIT=10 FLAT_HOLD_LIMIT=3 \
+                  SCAN_NONSCAN=$(abspath flow/eco2/dpd_channel_nonscan.csv)
 ECO2_OWN_CHECKS = xcheck-rtl xcheck-netlist-dpd_channel xcheck-netlist-dpd_top scan-shift-dpd_channel scan-shift-dpd_top \
                   bist-netlist bist-netlist-fault vt-share-dpd_channel vt-share-dpd_top flat-timing flat-ir
 ECO2_XCHECK_CASE = tests/cases/xcheck_dac_format_unknown.sed

@@ -48,8 +48,16 @@ else
   flat_top_spef    = $(FLAT_TOP_OUT)/parasitics/$(1).spef
 endif
 
+# The worst slack of each check may not fall under the part's limit (ps):
+# slack 0 or more for grade 1's 1.0 and ECO 1 and for grade 2, and the
+# targets of revision B, ECO 2 and the derivative (+10 ps setup, +3 ps hold)
+# in their own makefiles.
+FLAT_SETUP_LIMIT ?= 0
+FLAT_HOLD_LIMIT  ?= 0
+
 flat_timing_env = FLOW_HOME=$(FLOW_HOME) FLAT_THREADS=$(FLAT_THREADS) \
-                  FLAT_WORK=$(abspath $(FLAT_WORK)) FLAT_STAGE=$(FLAT_STAGE)
+                  FLAT_WORK=$(abspath $(FLAT_WORK)) FLAT_STAGE=$(FLAT_STAGE) \
+                  FLAT_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(FLAT_HOLD_LIMIT)
 
 # $(1) mode, $(2) corner
 flat_timing_run = env $(flat_timing_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) \

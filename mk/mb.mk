@@ -156,6 +156,10 @@ xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
 
 FLAT_CORNERS := SS TT FF
 
+# The flat timing holds the derivative to its targets.
+FLAT_SETUP_LIMIT := 10
+FLAT_HOLD_LIMIT  := 3
+
 endif
 
 # ---------------------------------------------------------------------------

@@ -183,4 +183,8 @@ xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
 # Hold at TT is a target of the revision too (review B-8).
 FLAT_CORNERS := SS TT FF
 
+# The flat timing holds revision B to its targets.
+FLAT_SETUP_LIMIT := 10
+FLAT_HOLD_LIMIT  := 3
+
 endif

@@ -15,6 +15,23 @@ def   = "build/mb/dpd_channel/views/dpd_channel.def"
 gds   = "build/mb/dpd_channel/views/dpd_channel.gds"
 
 # ---------------------------------------------------------------------------
+# Timing margins
+# ---------------------------------------------------------------------------
+
+# The derivative is held to setup of +10 ps or more at SS and hold of +3 ps
+# or more at SS, TT and FF, at each level and flat (Design Specification,
+# section Derivative targets). The flat figures come from the project's flat
+# timing check, which holds the derivative to the same margins.
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

@@ -14,6 +14,23 @@ synth = "build/revb/dpd_channel/synth/dpd_channel.v"
 def   = "build/revb/dpd_channel/views/dpd_channel.def"
 gds   = "build/revb/dpd_channel/views/dpd_channel.gds"
 # ---------------------------------------------------------------------------
+# Timing margins
+# ---------------------------------------------------------------------------
+
+# Revision B is held to setup of +10 ps or more at SS and hold of +3 ps or
+# more at SS, TT and FF, at each level and flat (Sfax-DPD Release Notes,
+# Grade 1, section Revision B). The flat figures come from the project's
+# flat timing check, which holds revision B to the same margins.
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

@@ -58,6 +58,24 @@ figure = "nets_rerouted"
 max    = 150
 
 # ---------------------------------------------------------------------------
+# Timing margins
+# ---------------------------------------------------------------------------
+
+# Grade 1's hand-off, revision B with ECO 2, is held to setup of +10 ps or
+# more at SS and hold of +3 ps or more at SS, TT and FF, at each level and
+# flat (Sfax-DPD Release Notes, Grade 1, section Revision B). The flat figures
+# come from the project's flat timing check, which holds ECO 2 to the same
+# margins.
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.003
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

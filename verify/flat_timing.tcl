@@ -406,9 +406,20 @@ close $report_handle
 # Verdict
 # ---------------------------------------------------------------------------
 
+# Each part has its own limit on the worst slack (FLAT_SETUP_LIMIT and
+# FLAT_HOLD_LIMIT, ps): 0 for grade 1's 1.0 and ECO 1 and for grade 2, and
+# the targets of +10 ps and +3 ps for revision B, ECO 2 and the derivative.
 dict for { check slack } $worst_slack {
-  if { $slack < 0 } {
-    fail [format "worst %s slack %.2f ps is negative" $check $slack]
+  set name FLAT_[string toupper $check]_LIMIT
+  set limit [setting $name]
+  if { ![string is double -strict $limit] } {
+    fail "$name is not set to a slack in ps ('$limit')"
+    continue
+  }
+  if { $slack < $limit } {
+    fail [format "worst %s slack %.2f ps is under the part's limit of %+.2f ps" $check $slack $limit]
+  } else {
+    puts [format "  worst %s slack %.2f ps meets the part's limit of %+.2f ps" $check $slack $limit]
   }
 }
 puts "Report: $report"
