@@ -34,6 +34,10 @@ $(1)_ECO         = $(BUILD_ROOT)/$(1)_eco
 $(1)_ECO_RESULTS = $$($(1)_ECO)/flow/results/asap7/$(1)/base
 $(1)_eco_flow    = $$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC))
 
+# The ECO starts from the routed level, unless a pass before it is named.
+$(1)_ECO_START_ODB  ?= $$($(1)_RESULTS)/6_final.odb
+$(1)_ECO_START_SPEF ?= $$($(1)_ECO)/start/$(1)_nominal.spef
+
 $$($(1)_ECO)/start/$(1).def: $(BUILD_ROOT)/$(1)/stamps/final.done
 	@mkdir -p $$(@D)
 	$$(call flow,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/start_flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC)) run \
@@ -45,8 +49,8 @@ $$($(1)_ECO)/start/$(1)_nominal.spef: $$($(1)_ECO)/start/$(1).def flow/write_han
 	  HANDOFF_STEP=parasitics HANDOFF_DEF=$$(abspath $$<) HANDOFF_DIR=$$(abspath $$(@D)) \
 	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$$$(command -v openroad)
 
-$$($(1)_ECO)/stamps/layout.sum: FORCE $$($(1)_ECO)/start/$(1)_nominal.spef
-	$$(call content_stamp,$$($(1)_RESULTS)/6_final.odb $$($(1)_ECO)/start/$(1)_nominal.spef $(REVB_ECO_SCRIPT) \
+$$($(1)_ECO)/stamps/layout.sum: FORCE $$($(1)_ECO_START_SPEF)
+	$$(call content_stamp,$$($(1)_ECO_START_ODB) $$($(1)_ECO_START_SPEF) $(REVB_ECO_SCRIPT) \
 	  $$($(1)_FINAL_CONFIG) $$($(1)_FINAL_HOOKS),$$($(1)_eco_flow) $(3))
 
 $$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
@@ -54,7 +58,7 @@ $$($(1)_ECO)/stamps/layout.done: $$($(1)_ECO)/stamps/layout.sum
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/5_route.sdc $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
 	$$(call flow_script,$$($(1)_FINAL_CONFIG),$$($(1)_ECO)/flow,$$($(1)_NETLIST),$$($(1)_FLOW_SDC),$(REVB_ECO_SCRIPT),6_0_hold_eco) \
-	  ECO_START_ODB=$$(abspath $$($(1)_RESULTS)/6_final.odb) ECO_SPEF=$$(abspath $$($(1)_ECO)/start/$(1)_nominal.spef) \
+	  ECO_START_ODB=$$(abspath $$($(1)_ECO_START_ODB)) ECO_SPEF=$$(abspath $$($(1)_ECO_START_SPEF)) \
 	  ECO_SDC_VAR=$(2) $(3)
 	$$($(1)_eco_flow) do-6_final.sdc do-6_report do-gds
 	touch $$@
@@ -157,6 +161,57 @@ $(CHANNEL_BUILD)/stamps/views.sum: $(dpd_channel_ECO)/stamps/layout.done
 $(CHANNEL_LAYOUT): $(CHANNEL_VIEWS)/dpd_channel.%: $(dpd_channel_ECO)/stamps/layout.done
 	@mkdir -p $(@D)
 	cp $(dpd_channel_ECO_RESULTS)/6_final.$* $@
+
+# ---------------------------------------------------------------------------
+# Recovery pass of the routed top, ahead of its hold ECO
+# ---------------------------------------------------------------------------
+
+# On the extracted wires (recover_eco.tcl): a buffer at each partition clock
+# pin brings the partitions' registers level with the top's at FF, so that
+# the flat timing counts the port budgets from the top's own mean, and
+# registers that the repairs before routing made stronger go back to x1
+# where setup keeps the hold ECO's margin, and so do the repair buffers, one
+# drive step at a time. The pass is routed and extracted on its own, and
+# the hold ECO starts from it. The lead target is the ECO's own figure: its
+# timer put the partitions' mean lead at FF 3 ps under the flat timing's
+# (3.1 against 6.1 ps on release 1.7's layout).
+REVB_TOP_RECOVER         = $(BUILD_ROOT)/dpd_top_recover
+REVB_TOP_RECOVER_FLOW    = $(REVB_TOP_RECOVER)/flow
+REVB_TOP_RECOVER_RESULTS = $(REVB_TOP_RECOVER_FLOW)/results/asap7/dpd_top/base
+REVB_TOP_RECOVER_SCRIPT  = $(REVB_FLOW)/dpd_top/recover_eco.tcl
+REVB_PARTITION_CLOCK_TCL = flow/grade2/dpd_top/partition_clock.tcl
+REVB_TOP_RECOVER_SETTINGS = RECOVER_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) RECOVER_LEAD_TARGET=-3.0 \
+                            RECOVER_PARTITION_HOLD_MARGIN=2 RECOVER_SLACKS='150 100 60 40' RECOVER_BUFFERS=1 \
+                            RECOVER_PARTITION_CLOCK_CELLS='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
+                              BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                              BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R'
+revb_top_recover_flow = $(call flow,$(dpd_top_FINAL_CONFIG),$(REVB_TOP_RECOVER_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC))
+
+$(REVB_TOP_RECOVER)/stamps/layout.sum: FORCE $(BUILD_ROOT)/dpd_top_eco/start/dpd_top_nominal.spef $(CHANNEL_CLOCKS)
+	$(call content_stamp,$(dpd_top_RESULTS)/6_final.odb $(BUILD_ROOT)/dpd_top_eco/start/dpd_top_nominal.spef \
+	  $(REVB_TOP_RECOVER_SCRIPT) $(REVB_PARTITION_CLOCK_TCL) $(CHANNEL_CLOCKS) $(dpd_top_FINAL_CONFIG) $(dpd_top_FINAL_HOOKS),$(revb_top_recover_flow) $(REVB_TOP_RECOVER_SETTINGS))
+
+$(REVB_TOP_RECOVER)/stamps/layout.done: $(REVB_TOP_RECOVER)/stamps/layout.sum
+	rm -rf $(REVB_TOP_RECOVER_FLOW) $(REVB_TOP_RECOVER)/out
+	mkdir -p $(REVB_TOP_RECOVER_RESULTS) $(REVB_TOP_RECOVER)/out
+	cp $(dpd_top_RESULTS)/5_route.sdc $(dpd_top_RESULTS)/6_1_fill.sdc $(REVB_TOP_RECOVER_RESULTS)/
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(REVB_TOP_RECOVER_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),$(REVB_TOP_RECOVER_SCRIPT),6_0_recover) \
+	  ECO_START_ODB=$(abspath $(dpd_top_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(BUILD_ROOT)/dpd_top_eco/start/dpd_top_nominal.spef) \
+	  PARTITION_CLOCK_TCL=$(abspath $(REVB_PARTITION_CLOCK_TCL)) $(REVB_TOP_RECOVER_SETTINGS)
+	$(revb_top_recover_flow) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
+	  ODB_FILE=$(abspath $(REVB_TOP_RECOVER_RESULTS)/6_1_fill.odb) DEF_FILE=$(abspath $(REVB_TOP_RECOVER)/out/dpd_top.def)
+	$(call flow_script,$(dpd_top_FINAL_CONFIG),$(REVB_TOP_RECOVER_FLOW),$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC),flow/write_handoff.tcl,recover_parasitics) \
+	  HANDOFF_STEP=parasitics HANDOFF_DEF=$(abspath $(REVB_TOP_RECOVER)/out/dpd_top.def) HANDOFF_DIR=$(abspath $(REVB_TOP_RECOVER)/out) \
+	  HANDOFF_RC_MODELS=nominal:0 OPENROAD_EXE=$$(command -v openroad)
+	touch $@
+
+.PHONY: top-recover
+top-recover: $(REVB_TOP_RECOVER)/stamps/layout.done
+
+# The hold ECO of the top starts from the recovery pass.
+dpd_top_ECO_START_ODB  = $(REVB_TOP_RECOVER_RESULTS)/6_1_fill.odb
+dpd_top_ECO_START_SPEF = $(REVB_TOP_RECOVER)/out/dpd_top_nominal.spef
+$(REVB_TOP_RECOVER)/out/dpd_top_nominal.spef: $(REVB_TOP_RECOVER)/stamps/layout.done
 
 REVB_TOP_ECO_MARGINS = ECO_TRIM_HOLD_MARGIN=$(REVB_TOP_TRIM_MARGIN) ECO_HOLD_MARGIN=$(REVB_TOP_HOLD_MARGIN) \
                        ECO_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) ECO_HOLD_CELLS="$(REVB_HOLD_CELLS)" \
