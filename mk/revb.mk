@@ -175,6 +175,12 @@ $(CHANNEL_LAYOUT): $(CHANNEL_VIEWS)/dpd_channel.%: $(dpd_channel_ECO)/stamps/lay
 # the hold ECO starts from it. The lead target is the ECO's own figure: its
 # timer put the partitions' mean lead at FF 3 ps under the flat timing's
 # (3.1 against 6.1 ps on release 1.7's layout).
+# ECO 2's top patch (flow/eco2/dpd_top_patch.tcl) loads these nets with
+# spare gates and wires; their drivers keep their drive, since at x1 the
+# register address bits broke the slew limit at SS once ECO 2 loaded them
+# (0.386 ns at spare_g01_aoi21/B, limit 0.32 ns).
+REVB_ECO2_NETS = _00293_ _00294_ _00295_ _00296_ _00297_ _00298_ _04970_ _05705_ _05707_
+
 REVB_TOP_RECOVER         = $(BUILD_ROOT)/dpd_top_recover
 REVB_TOP_RECOVER_FLOW    = $(REVB_TOP_RECOVER)/flow
 REVB_TOP_RECOVER_RESULTS = $(REVB_TOP_RECOVER_FLOW)/results/asap7/dpd_top/base
@@ -182,6 +188,7 @@ REVB_TOP_RECOVER_SCRIPT  = $(REVB_FLOW)/dpd_top/recover_eco.tcl
 REVB_PARTITION_CLOCK_TCL = flow/grade2/dpd_top/partition_clock.tcl
 REVB_TOP_RECOVER_SETTINGS = RECOVER_SETUP_MARGIN=$(REVB_TOP_SETUP_MARGIN) RECOVER_LEAD_TARGET=-3.0 \
                             RECOVER_PARTITION_HOLD_MARGIN=2 RECOVER_SLACKS='150 100 60 40' RECOVER_BUFFERS=1 \
+                            RECOVER_KEEP_NETS='$(REVB_ECO2_NETS)' \
                             RECOVER_PARTITION_CLOCK_CELLS='BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL \
                               BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
                               BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R'

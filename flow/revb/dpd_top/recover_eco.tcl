@@ -234,6 +234,24 @@ proc restore { entry } {
   replace_cell $name [lindex [get_lib_cells -quiet */$master] 0]
 }
 
+# The cells that drive a net of RECOVER_KEEP_NETS keep their drive: ECO 2
+# loads those nets with spare gates and their wires after this pass.
+set keep [dict create]
+if { [env_var_exists_and_non_empty RECOVER_KEEP_NETS] } {
+  foreach name $::env(RECOVER_KEEP_NETS) {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || $net eq "" } {
+      utl::error FLW 981 "RECOVER_KEEP_NETS names $name, which is no net of the top."
+    }
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        dict set keep [plain [[$term getInst] getName]] 1
+      }
+    }
+  }
+  puts "ECO: [dict size $keep] drivers of [llength $::env(RECOVER_KEEP_NETS)] nets keep their drive"
+}
+
 # The pass keeps setup at the margin, or where the routed top starts under
 # it, at its start.
 set setup_floor [expr { min($setup_target, [worst_slack -max -corner $slow]) }]
@@ -250,7 +268,7 @@ foreach { kind floor } [concat {*}[lmap floor $::env(RECOVER_SLACKS) { list regi
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
     set small  [smaller_master $name $master]
-    if { $small eq "" || ($kind eq "register") != [string match SDFH* $master] } {
+    if { $small eq "" || ($kind eq "register") != [string match SDFH* $master] || [dict exists $keep [plain $name]] } {
       continue
     }
     set slack [output_slack $inst]
