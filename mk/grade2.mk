@@ -87,27 +87,6 @@ dpd_top_FINAL_HOOKS     += flow/dpd_top/config.mk flow/dpd_top/closure.mk
 
 $(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/source.done
 
-# The top keeps the layout of release 1.3, which has the register port
-# before its acknowledge arm flag: it is synthesized and laid out from the
-# grade's RTL with reg_port_layout.patch, which takes the flag out again.
-# The flag then goes into the routed top as a functional ECO (section
-# Register port ECO), and sign-off reads the grade's RTL as it is.
-GRADE2_LAYOUT_SRC   = $(BUILD_ROOT)/layout_src
-GRADE2_LAYOUT_PATCH = $(GRADE2_FLOW)/dpd_top/reg_port_layout.patch
-GRADE2_TOP_RTL     := $(dpd_top_RTL)
-dpd_top_RTL        := $(patsubst $(GRADE2_SRC)/%,$(GRADE2_LAYOUT_SRC)/%,$(dpd_top_RTL))
-
-$(BUILD_ROOT)/stamps/layout_source.sum: FORCE $(BUILD_ROOT)/stamps/source.done
-	$(call content_stamp,$(GRADE2_LAYOUT_PATCH) $(GRADE2_TOP_RTL),layout_source)
-
-$(BUILD_ROOT)/stamps/layout_source.done: $(BUILD_ROOT)/stamps/layout_source.sum
-	rm -rf $(GRADE2_LAYOUT_SRC)
-	mkdir -p $(GRADE2_LAYOUT_SRC)
-	cp -r $(GRADE2_SRC)/rtl $(GRADE2_LAYOUT_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(GRADE2_LAYOUT_SRC) < $(GRADE2_LAYOUT_PATCH)
-	touch $@
-
-$(BUILD_ROOT)/dpd_top/stamps/synth.sum: $(BUILD_ROOT)/stamps/layout_source.done
 
 # TOP_PARTITION_BALANCE=mean balances the partitions on their registers'
 # mean insertion (flow/grade2/dpd_top/closure.mk, runs/g2-top-02).
@@ -208,26 +187,53 @@ top-eco: $(TOP_ECO)/stamps/layout.done
 # Register port ECO of the routed top
 # ---------------------------------------------------------------------------
 
-# The grade's top RTL is synthesized apart. The fan-in cones of the new
-# acknowledge arm flag and of the changed reg_ack and reg_rdata registers
-# go from that netlist into the top after its port-path ECO, as ECO 1 went
-# into the partition, and a flow of its own runs the final stage.
+# Grade 2's sources keep the register port of release 1.3 (the patch
+# grade2/reg_port_release13.patch takes the acknowledge arm flag and its
+# bench tests out of the common sources), so that make rebuilds the grade's
+# released databases as they are. The repair is an ECO on the routed top:
+# its RTL and bench changes are the patches eco/reg_port_ack_*.patch,
+# applied to a copy of the grade's sources under PORT_ECO. That RTL is
+# synthesized apart, the fan-in cones of the new acknowledge arm flag and
+# of the changed reg_ack and reg_rdata registers go from its netlist into
+# the top after the port-path ECO, as ECO 1 went into the partition, and a
+# flow of its own runs the final stage. The ECO has a sign-off
+# configuration of its own (signoff/dpd_top_grade2_regport.toml), and its
+# views are grade 2's hand-off.
 PORT_ECO         = $(BUILD_ROOT)/dpd_top_port
+PORT_ECO_SRC     = $(PORT_ECO)/src
+PORT_ECO_PATCHES = $(sort $(wildcard eco/reg_port_ack_*.patch))
+PORT_ECO_TOP_RTL = $(patsubst $(GRADE2_SRC)/%,$(PORT_ECO_SRC)/%,$(dpd_top_RTL))
 PORT_ECO_NETLIST = $(PORT_ECO)/synth/dpd_top.v
 PORT_ECO_FLOW    = $(PORT_ECO)/flow
 PORT_ECO_RESULTS = $(PORT_ECO_FLOW)/results/asap7/dpd_top/base
+PORT_ECO_VIEWS   = $(PORT_ECO)/views
 PORT_ECO_CHANGED = u_reg_port/reg_ack $(foreach bit,$(shell seq 0 31),u_reg_port/reg_rdata[$(bit)])
 port_eco_flow    = $(call flow,$(dpd_top_FINAL_CONFIG),$(PORT_ECO_FLOW),$(PORT_ECO_NETLIST),$(dpd_top_FLOW_SDC))
 
 # A new gate with more loads than this takes a stronger cell (eco.tcl).
 PORT_ECO_DRIVE_FANOUT = 8
 
-$(PORT_ECO)/stamps/synth.sum: FORCE $(BUILD_ROOT)/stamps/source.done $(dpd_top_BLOCK_VIEWS)
-	$(call content_stamp,$(GRADE2_TOP_RTL) $(dpd_top_SDC) $(dpd_top_SDC_INCLUDES) tools/synth.tcl $(filter %_slow.lib %.lef,$(dpd_top_BLOCK_VIEWS)),$(call synthesize,dpd_top,$(GRADE2_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS)))
+$(PORT_ECO)/stamps/source.sum: FORCE $(BUILD_ROOT)/stamps/source.done
+	$(call content_stamp,$(PORT_ECO_PATCHES) $(GRADE2_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv),source)
+
+$(PORT_ECO)/stamps/source.done: $(PORT_ECO)/stamps/source.sum
+	rm -rf $(PORT_ECO_SRC)
+	mkdir -p $(PORT_ECO_SRC)
+	cp -r $(GRADE2_SRC)/rtl $(GRADE2_SRC)/tb $(GRADE2_SRC)/model $(PORT_ECO_SRC)/
+	for patch in $(PORT_ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(PORT_ECO_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+.PHONY: port-eco-source
+port-eco-source: $(PORT_ECO)/stamps/source.done
+
+$(PORT_ECO)/stamps/synth.sum: FORCE $(PORT_ECO)/stamps/source.done $(dpd_top_BLOCK_VIEWS)
+	$(call content_stamp,$(PORT_ECO_TOP_RTL) $(dpd_top_SDC) $(dpd_top_SDC_INCLUDES) tools/synth.tcl $(filter %_slow.lib %.lef,$(dpd_top_BLOCK_VIEWS)),$(call synthesize,dpd_top,$(PORT_ECO_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS)))
 
 $(PORT_ECO)/stamps/synth.done: $(PORT_ECO)/stamps/synth.sum
 	mkdir -p $(PORT_ECO)/synth
-	$(call synthesize,dpd_top,$(GRADE2_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS))
+	$(call synthesize,dpd_top,$(PORT_ECO_TOP_RTL),$(dpd_top_SDC),$(PORT_ECO)/synth,$(dpd_top_MACROS),$(dpd_top_BLOCK_VIEWS))
 	touch $@
 
 $(PORT_ECO)/cones.tcl: $(PORT_ECO)/stamps/synth.done $(BUILD_ROOT)/dpd_top/stamps/synth.done flow/dpd_channel/eco_cones.py
@@ -247,20 +253,19 @@ $(PORT_ECO)/stamps/layout.done: $(PORT_ECO)/stamps/layout.sum
 	$(port_eco_flow) do-6_final.sdc do-6_report do-gds
 	touch $@
 
-.PHONY: port-eco
-port-eco: $(PORT_ECO)/stamps/layout.done
-
-# The frozen check compares the top with its layout before this ECO.
-$(PORT_ECO)/start/dpd_top.def: $(TOP_ECO)/stamps/layout.done
-	@mkdir -p $(@D)
-	$(call flow,$(dpd_top_FINAL_CONFIG),$(PORT_ECO)/start_flow,$(dpd_top_NETLIST),$(dpd_top_FLOW_SDC)) run \
-	  RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=write_def \
-	  ODB_FILE=$(abspath $(TOP_ECO_RESULTS)/6_final.odb) DEF_FILE=$(abspath $@)
-
-# The top's views are those of the register port ECO.
-$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(PORT_ECO)/stamps/layout.done $(PORT_ECO)/start/dpd_top.def
+PORT_ECO_LAYOUT = $(addprefix $(PORT_ECO_VIEWS)/dpd_top.,def gds v spef)
+$(PORT_ECO_LAYOUT): $(PORT_ECO_VIEWS)/dpd_top.%: $(PORT_ECO)/stamps/layout.done
 	@mkdir -p $(@D)
 	cp $(PORT_ECO_RESULTS)/6_final.$* $@
+
+.PHONY: port-eco port-eco-views
+port-eco: $(PORT_ECO)/stamps/layout.done
+port-eco-views: $(PORT_ECO_LAYOUT) $(PORT_ECO)/stamps/synth.done
+
+# The grade's own top views are those of the port-path ECO, as released.
+$(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(TOP_ECO)/stamps/layout.done
+	@mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/6_final.$* $@
 
 # ---------------------------------------------------------------------------
 # Own checks
@@ -271,12 +276,26 @@ $(dpd_top_VIEWS): $(TOP_VIEWS)/dpd_top.%: $(PORT_ECO)/stamps/layout.done $(PORT_
 FLAT_SDC_func  := constraints/dpd_top.grade2.func.sdc
 FLAT_SDC_shift := constraints/dpd_top.grade2.shift.sdc
 
-# The top's final netlist is that of its register port ECO.
+# The top's final netlist is that of its port-path ECO.
 VT_NETLIST_dpd_top := $(TOP_VIEWS)/dpd_top.v
 
 XCHECK_RTL_FILES = $(wildcard $(GRADE2_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v \
                    tb/reset_xcheck_tb.sv
 xcheck-rtl: $(BUILD_ROOT)/stamps/source.done
+
+# The top's checks again on the register port ECO: its patched RTL, its
+# final netlist and the sign-off run of its configuration. The partition is
+# the grade's own.
+PORT_ECO_OWN_CHECKS = xcheck-rtl xcheck-netlist-dpd_top scan-shift-dpd_top bist-netlist bist-netlist-fault \
+                      vt-share-dpd_top flat-timing flat-ir
+PORT_ECO_CHECK_VARS = SIM_DIR=$(BUILD_ROOT)/sim_port_eco FLAT_WORK=$(BUILD_ROOT)/flat_port_eco \
+                      XCHECK_RTL_FILES="$(wildcard $(PORT_ECO_SRC)/rtl/*.sv) $(SIM_MACROS) sim/cells/ICGx1_ASAP7_75t_R.v tb/reset_xcheck_tb.sv" \
+                      TOP_NETLIST=$(PORT_ECO_VIEWS)/dpd_top.v VT_NETLIST_dpd_top=$(PORT_ECO_VIEWS)/dpd_top.v \
+                      FLAT_TOP_OUT=$(SIGNOFF_OUT)/dpd_top_port_eco FLAT_TOP_DEF=$(PORT_ECO_VIEWS)/dpd_top.def
+
+.PHONY: port-eco-checks
+port-eco-checks: $(PORT_ECO)/stamps/source.done
+	$(MAKE) --no-print-directory -k $(PORT_ECO_CHECK_VARS) $(PORT_ECO_OWN_CHECKS)
 
 endif
 

@@ -11,13 +11,14 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)/work
 
 # Release 1.1 is handed off: the ECO partition's views, and the top's own
 # 1.0 layout with the ECO partition merged into its GDS. 'make handoff'
-# builds 1.0 and the ECO first. Grade 2 hands off its own views of both
-# levels, with its own constraints under the same file names.
+# builds 1.0 and the ECO first. Grade 2 hands off its own partition and
+# the top of its register port ECO, with its own constraints under the same
+# file names.
 ifeq ($(GRADE),2)
-HANDOFF_TOP_NAME      ?= $(TOP_VIEWS)
+HANDOFF_TOP_NAME      ?= $(PORT_ECO_VIEWS)
 HANDOFF_CHANNEL_NAME  ?= $(CHANNEL_VIEWS)
 HANDOFF_SDC_TAG       ?= .grade2
-HANDOFF_TITLE         ?= grade 2, written by make GRADE=2 handoff-views
+HANDOFF_TITLE         ?= grade 2 with its register port ECO, written by make GRADE=2 handoff-views
 endif
 # Revision B of grade 1 hands off its own views under grade 1's constraints.
 ifeq ($(GRADE),revb)
@@ -371,8 +372,8 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 .PHONY: handoff handoff-views
 handoff-views: $(HANDOFF_DIR)/MANIFEST
 
-# Grade 2 has no ECO, and the derivative takes each level through its hold
-# ECO instead.
+# Grade 2 takes its top through the register port ECO, and the derivative
+# takes each level through its hold ECO.
 handoff:
 ifeq ($(GRADE),mb)
 	$(MAKE) --no-print-directory LEVEL=dpd_channel final dpd_channel-hold-eco channel-views
@@ -383,6 +384,9 @@ else
 endif
 ifeq ($(filter 2 mb,$(GRADE)),)
 	$(MAKE) --no-print-directory eco1-views eco1-top
+endif
+ifeq ($(GRADE),2)
+	$(MAKE) --no-print-directory port-eco-views
 endif
 	$(MAKE) --no-print-directory handoff-views
 

@@ -194,6 +194,9 @@ signoff-grade2:
 	$(MAKE) --no-print-directory LEVEL=dpd_top final views
 	$(signoff_run_top) $(SIGNOFF_TOP) $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory port-eco-views
+	$(signoff_run_top) signoff/dpd_top_grade2_regport.toml $(GRADE2_SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dpd_top_port_eco
+	$(MAKE) --no-print-directory port-eco-checks
 else
 signoff-grade2:
 	$(MAKE) --no-print-directory grade2-signoff-grade2

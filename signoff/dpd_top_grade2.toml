@@ -19,30 +19,9 @@ top_views     = "build/grade2/dpd_top/views"
 # ---------------------------------------------------------------------------
 
 [files]
-synth = "build/grade2/dpd_top_port/synth/dpd_top.v"
+synth = "build/grade2/dpd_top/synth/dpd_top.v"
 def   = "$top_views/dpd_top.def"
 gds   = "$top_views/dpd_top.gds"
-
-# ---------------------------------------------------------------------------
-# Register port ECO
-# ---------------------------------------------------------------------------
-
-# The top keeps its layout of release 1.3 and takes the register port's
-# acknowledge arm flag as a functional ECO (mk/grade2.mk). The new flag
-# register is a new clock sink on a cfg_clk leaf net. The 38 gates
-# removed are the old logic of reg_ack and reg_rdata, which the new cones
-# replace and which then drove nothing (the ECO's log lists them).
-[frozen]
-start  = "build/grade2/dpd_top_port/start/dpd_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_reg_port/ack_armed*", "_18604_", "_18605_", "_18606_", "_18607_",
-          "_18608_", "_18609_", "_18610_", "_18611_", "_18612_", "_18613_", "_18614_",
-          "_18615_", "_18616_", "_18617_", "_18618_", "_18619_", "_18620_", "_18621_",
-          "_18622_", "_18623_", "_18624_", "_18625_", "_18626_", "_18627_", "_18628_",
-          "_18629_", "_18630_", "_18631_", "_18632_", "_18633_", "_18634_", "_18635_",
-          "_18636_", "_18637_", "_18638_", "rebuffer4051", "rebuffer4052",
-          "rebuffer5793"]
-reason = "the new acknowledge arm flag register is a new clock sink; the old reg_ack and reg_rdata logic drove nothing after the ECO"
 
 # ---------------------------------------------------------------------------
 # Modes

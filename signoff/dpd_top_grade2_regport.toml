@@ -1,0 +1,243 @@
+# ---------------------------------------------------------------------------
+# dpd_top_grade2_regport.toml   Grade 2 subsystem top, register port ECO
+# ---------------------------------------------------------------------------
+
+include = ["signoff/dpd_top_grade2.limits.toml", "signoff/dpd_top.bumps.toml"]
+design  = "designs/dpd_top_grade2_regport.json"
+
+# The flat top holds some 130,000 cells, four partitions among them.
+patience = 3
+
+# An early run can take a placed channel's views from elsewhere with
+# -D channel_views=FOLDER.
+[vars]
+channel_views = "build/grade2/dpd_channel/views"
+top_views     = "build/grade2/dpd_top_port/views"
+
+# ---------------------------------------------------------------------------
+# Build results
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/grade2/dpd_top_port/synth/dpd_top.v"
+def   = "$top_views/dpd_top.def"
+gds   = "$top_views/dpd_top.gds"
+
+# ---------------------------------------------------------------------------
+# Frozen grade 2 layout
+# ---------------------------------------------------------------------------
+
+# The ECO copies the fan-in cones of the new acknowledge arm flag and of the
+# changed reg_ack and reg_rdata registers into grade 2's routed top, whose
+# RTL, scripts and layout stay as released (mk/grade2.mk). The new flag
+# register is a new clock sink on a cfg_clk leaf net. The 38 gates removed
+# are the old logic of reg_ack and reg_rdata, which the new cones replace
+# and which then drove nothing (the ECO's log lists them).
+[frozen]
+start  = "build/grade2/dpd_top/views/dpd_top.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_reg_port/ack_armed*", "_18604_", "_18605_", "_18606_", "_18607_",
+          "_18608_", "_18609_", "_18610_", "_18611_", "_18612_", "_18613_", "_18614_",
+          "_18615_", "_18616_", "_18617_", "_18618_", "_18619_", "_18620_", "_18621_",
+          "_18622_", "_18623_", "_18624_", "_18625_", "_18626_", "_18627_", "_18628_",
+          "_18629_", "_18630_", "_18631_", "_18632_", "_18633_", "_18634_", "_18635_",
+          "_18636_", "_18637_", "_18638_", "rebuffer4051", "rebuffer4052",
+          "rebuffer5793"]
+reason = "the new acknowledge arm flag register is a new clock sink; the old reg_ack and reg_rdata logic drove nothing after the ECO"
+
+# ---------------------------------------------------------------------------
+# ECO targets
+# ---------------------------------------------------------------------------
+
+# The ECO's budget: the new cones and their drivers go in beside cells that
+# stay where they are, with their size, and the old logic that drove
+# nothing comes out.
+
+[[goal]]
+figure = "cells_added"
+max    = 50
+
+[[goal]]
+figure = "cells_removed"
+max    = 40
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 150
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpd_top.grade2.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpd_top.grade2.shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+
+# Shift mode keeps the functional budgets on the functional ports.
+
+[[timing.port]]
+name     = "smp_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.325]
+
+[[timing.port]]
+name      = "dac_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.405]
+
+[[timing.port]]
+name     = "fb_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.44]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+# The scan pins are quiet in functional mode, and most of the period is
+# left to the wire between the west edge and the far channel. The tester
+# drives and strobes them within 30% of the shift period.
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ---------------------------------------------------------------------------
+# Hardened channel
+# ---------------------------------------------------------------------------
+
+# The typical view serves the power and clock slew corner.
+[[macro]]
+name   = "dpd_channel"
+lef    = "$channel_views/dpd_channel.lef"
+gds    = "$channel_views/dpd_channel.gds"
+report = "build/grade2/signoff/dpd_channel/report.json"
+
+[macro.lib]
+slow    = "$channel_views/dpd_channel_slow.lib"
+typical = "$channel_views/dpd_channel_typical.lib"
+fast    = "$channel_views/dpd_channel_fast.lib"
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+# The channel's memories are listed too, because the channel is simulated
+# here as its RTL.
+
+[[macro]]
+name  = "fakeram_256x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+# ---------------------------------------------------------------------------
+# Register port and reset crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_pin"]
+reason = "four-phase request, held until the acknowledge returns, into a two-flop synchronizer on dsp_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.acknowledge"]
+reason = "four-phase acknowledge, held until the request falls, into a two-flop synchronizer on cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.write_pin", "u_reg_port.address_pin", "u_reg_port.wdata_pin"]
+reason = "write flag, address and write data are held by the protocol while the request is high and are taken only once the synchronized request starts the access"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_data"]
+reason = "read data are held while the acknowledge is high and reach reg_rdata only through the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["dsp_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.u_cfg_sync.q", "u_reset_ctrl.top_rst_n"]
+modes  = ["func"]
+reason = "each domain's synchronized reset is copied into the other domain through a two-flop synchronizer"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register map has 32-bit words, so the byte address bits below a word are ignored"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+# The partition's timing view carries no power, so each dpd_channel instance
+# would draw nothing in the top's drop analysis. It is loaded with the grade
+# 2 partition's own workload power at 678.1 ps, 29.54 mW in its sign-off run
+# g2-ch-signoff-01, rounded up.
+macro_mw.dpd_channel = 30.0
