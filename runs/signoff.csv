@@ -142,19 +142,19 @@ dpd_top_eco2,bench_latency_cycles,12
 dpd_top_eco2,bench_peak_from_ns,3506
 dpd_top_eco2,bench_peak_to_ns,6738
 dpd_top_eco2,bench_samples_per_clock,4
-dpd_top_eco2,cell_area_um2,3021.44
+dpd_top_eco2,cell_area_um2,2890.44
 dpd_top_eco2,core_area_um2,87861.4
 dpd_top_eco2,die_area_um2,88277.8
 dpd_top_eco2,excepted_endpoints,340
 dpd_top_eco2,exceptions,10
-dpd_top_eco2,hold_slack_ns,0.00784
+dpd_top_eco2,hold_slack_ns,0.005837
 dpd_top_eco2,max_delays_ns,0.8138
 dpd_top_eco2,period_ns,0.8138
-dpd_top_eco2,power_mw,112.479
-dpd_top_eco2,setup_slack_ns,0.016371
-dpd_top_eco2,synth_cells,14744
-dpd_top_eco2,timed_endpoints,15052
-dpd_top_eco2,wire_length_um,352020
+dpd_top_eco2,power_mw,112.759
+dpd_top_eco2,setup_slack_ns,0.022061
+dpd_top_eco2,synth_cells,14598
+dpd_top_eco2,timed_endpoints,15056
+dpd_top_eco2,wire_length_um,349711
 dpd_top_grade2,bench_corr_cycles,4102
 dpd_top_grade2,bench_latency_cycles,12
 dpd_top_grade2,bench_peak_from_ns,3474
@@ -173,6 +173,24 @@ dpd_top_grade2,setup_slack_ns,0.001897
 dpd_top_grade2,synth_cells,16209
 dpd_top_grade2,timed_endpoints,15042
 dpd_top_grade2,wire_length_um,339992
+dpd_top_grade2_regport,bench_corr_cycles,4102
+dpd_top_grade2_regport,bench_latency_cycles,12
+dpd_top_grade2_regport,bench_peak_from_ns,3474
+dpd_top_grade2_regport,bench_peak_to_ns,6178
+dpd_top_grade2_regport,bench_samples_per_clock,4
+dpd_top_grade2_regport,cell_area_um2,3251.02
+dpd_top_grade2_regport,core_area_um2,87861.4
+dpd_top_grade2_regport,die_area_um2,88277.8
+dpd_top_grade2_regport,excepted_endpoints,340
+dpd_top_grade2_regport,exceptions,10
+dpd_top_grade2_regport,hold_slack_ns,0.001744
+dpd_top_grade2_regport,max_delays_ns,0.6781
+dpd_top_grade2_regport,period_ns,0.6781
+dpd_top_grade2_regport,power_mw,140.715
+dpd_top_grade2_regport,setup_slack_ns,0.001968
+dpd_top_grade2_regport,synth_cells,16176
+dpd_top_grade2_regport,timed_endpoints,15046
+dpd_top_grade2_regport,wire_length_um,340406
 dpd_top_mb,bench_corr_cycles,4102
 dpd_top_mb,bench_latency_cycles,12
 dpd_top_mb,bench_peak_from_ns,3506
@@ -196,16 +214,16 @@ dpd_top_revb,bench_latency_cycles,12
 dpd_top_revb,bench_peak_from_ns,3506
 dpd_top_revb,bench_peak_to_ns,6738
 dpd_top_revb,bench_samples_per_clock,4
-dpd_top_revb,cell_area_um2,3021.44
+dpd_top_revb,cell_area_um2,2890.44
 dpd_top_revb,core_area_um2,87861.4
 dpd_top_revb,die_area_um2,88277.8
 dpd_top_revb,excepted_endpoints,340
 dpd_top_revb,exceptions,10
-dpd_top_revb,hold_slack_ns,0.007837
+dpd_top_revb,hold_slack_ns,0.005954
 dpd_top_revb,max_delays_ns,0.8138
 dpd_top_revb,period_ns,0.8138
-dpd_top_revb,power_mw,112.479
-dpd_top_revb,setup_slack_ns,0.022063
-dpd_top_revb,synth_cells,14788
-dpd_top_revb,timed_endpoints,15052
-dpd_top_revb,wire_length_um,351685
+dpd_top_revb,power_mw,112.759
+dpd_top_revb,setup_slack_ns,0.021911
+dpd_top_revb,synth_cells,14695
+dpd_top_revb,timed_endpoints,15056
+dpd_top_revb,wire_length_um,349188
