@@ -62,7 +62,8 @@ listed below.
        channel-views``
      - grade 1 revision B partition to GDS, its hold ECO and its views, in
        ``build/revb`` (the top: ``LEVEL=dpd_top final dpd_top-hold-eco
-       views``)
+       views``, whose hold ECO starts from the recovery pass
+       ``top-recover``)
    * - ``make revb-idle-check``
      - the idle monitors of revision B's clock gates and SRAMs, with both bad
        inputs
@@ -85,8 +86,12 @@ The commands of speed grade 2 are listed below.
    * - ``make GRADE=2 LEVEL=dpd_channel final channel-views``
      - grade 2 partition to GDS and its views, in ``build/grade2``
    * - ``make GRADE=2 LEVEL=dpd_top final views``
-     - grade 2 top to GDS, with its port-path ECO (``top-eco``) and its
-       register port ECO (``port-eco``)
+     - grade 2 top to GDS, with its port-path ECO (``top-eco``), as released
+   * - ``make GRADE=2 port-eco-views``
+     - the register port ECO on grade 2's routed top, from its patched
+       sources in ``build/grade2/dpd_top_port/src``, and its views in
+       ``build/grade2/dpd_top_port/views``; ``make GRADE=2
+       port-eco-checks`` runs the top's own checks on it
    * - ``make GRADE=2 closing-clock CLOSING_PERIOD=693.0``
      - the grade 2 top's port-path ECO and the flat timing at another
        ``dsp_clk`` period, in ``build/grade2/closing``

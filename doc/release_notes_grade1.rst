@@ -77,7 +77,10 @@ off all ten configurations in one run from a clean checkout.
 Release 1.7 (commit ``04b9a2d``, runs/regport-01) mends the register port
 of every part and signs off all of grade 1's configurations again with the
 release bars; the tops of 1.0 and revision B are laid out again on their
-released pins (section `Register port repair`_).
+released pins (section `Register port repair`_). Revision B's new top then
+missed its flat hold, area and power targets, and a recovery pass on it
+meets them again, in the working build and not yet in a release
+(runs/regport-02).
 
 ======================
 Releases 1.0 and 1.1
@@ -381,12 +384,13 @@ Open items of revision B
 
 The item below is open.
 
-- Grade 1 revision B: smaller drive strengths in the hold ECO and
-  OpenROAD's power recovery on the routed levels were tried and not kept
-  (runs/revb-04, section 4); 64 of the top's hold cells sit on paths out of
-  the partitions that meet hold without them; the spare flops at the east
-  end of the top set its clock skew of 44.3 ps (runs/revb-05), which a tree
-  that skips them would lower to about 31 ps.
+- Grade 1 revision B: OpenROAD's power recovery on the routed levels was
+  tried and not kept (runs/revb-04, section 4); the top's drive is taken
+  back by its recovery pass instead (runs/regport-02). 58 of the top's hold
+  cells sit on paths out of the partitions that meet hold by 29.3 ps or more
+  without them (breakdown of runs/regport-02); the spare flops at the east
+  end of the top set its clock skew (44.2 ps in regport-02, 44.3 ps in
+  runs/revb-05), which a tree that skips them would lower to about 31 ps.
 
 =====
 ECO 2
@@ -530,12 +534,23 @@ partition merged in, and ECO 2's top is the same spare-cell change on
 revision B's new top, with the patch's nets named again
 (``flow/eco2/dpd_top_patch.tcl``).
 
+Revision B's new top first missed its flat hold, area and power targets:
+its partitions' registers led the top's by 6 ps at FF, which the flat
+timing's port budgets count from, and the repairs before routing had sized
+669 registers to x4. A recovery pass on the routed top, ahead of its hold
+ECO (``flow/revb/dpd_top/recover_eco.tcl``), puts a buffer at three of the
+four partition clock pins, which levels the partitions with the top, and
+takes 1,364 registers back to x1 and 1,914 repair buffers one or more drive
+steps down where setup keeps 15 ps, except the drivers of the nets that
+ECO 2 loads (runs/regport-02).
+
 Figures of the repair
 ---------------------
 
-The tops' figures before and after the repair are listed below, from the
-sign-off runs with the release bars and the own checks of
-runs/regport-01.
+The tops' figures before and after the repair are listed below. Release
+1.7's come from runs/regport-01; revision B's and ECO 2's current figures
+come from the sign-off runs, breakdown and flat checks of runs/regport-02,
+in the working build.
 
 .. list-table::
    :header-rows: 1
@@ -545,44 +560,57 @@ runs/regport-01.
      - 1.0 and ECO 1, release 1.7
      - Revision B and ECO 2, release 1.6
      - Revision B and ECO 2, release 1.7
+     - Revision B and ECO 2, now
    * - Top setup at SS
      - +36.3 ps
      - +40.5 ps
      - +22.1 / +16.4 ps
      - +18.6 / +18.3 ps
+     - +21.9 / +22.1 ps
    * - Top hold at FF
      - +12.4 ps
      - +7.6 / +7.4 ps
      - +7.8 / +7.8 ps
      - +6.3 / +6.3 ps
+     - +6.0 / +5.8 ps
    * - Flat setup at SS / hold at FF
      - +16.0 / +7.6 ps
      - +16.0 / +8.7 ps
      - +16.4 / +7.8 ps (ECO 2)
      - +20.0 / +0.18 ps (ECO 2)
+     - +20.0 / +6.66 ps; +20.0 / +6.76 ps (ECO 2)
    * - Top power, static IR drop
      - 113.19 mW, 0.920%
      - 113.17 mW, 0.920%
      - 112.48 mW, 0.904%
      - 113.09 mW, 0.902%
-   * - Top standard-cell area, hold cells
-     - 3,047.1 um2
-     - 3,048.6 um2
-     - 2,923.5 um2, 463
-     - 3,021.4 um2, 521
+     - 112.76 mW, 0.902%
+   * - Top standard-cell area of the target classes, hold cells
+     - 3,047.1 um2, 1,326
+     - 3,048.6 um2 (sign-off's cell area; no spare cells)
+     - 2,882.7 um2, 397 (revb-04)
+     - 2,980.6 um2, 521
+     - 2,849.6 um2, 601
+   * - Top workload power without SRAMs
+     - 6.890 mW
+     - not read
+     - 6.125 mW (revb-04)
+     - 6.736 mW
+     - 6.405 mW
    * - Top SLVT share
      - 14.7%
      - 13.9%
      - 2.0%
      - 2.3%
+     - 4.2%
 
-ECO 2's flat hold at FF fell from +7.8 to +0.18 ps, on the feedback input
-``fb_data[20]``, below the +3 ps of grade 1's hand-off. The top alone
-keeps +6.3 ps, so the loss is the feedback capture registers against the
-partitions' mean arrival in the new tree; it was not worked. Revision B's
-top takes 521 hold cells after its hold ECO against 463 before, which
-gives the top 3.3% more standard-cell area, and the record's cell area of
-both configurations was renewed (runs/regport-01, section 4).
+Revision B's targets against release 1.1 are met again: hold cells 601
+(663 or fewer), standard-cell area 2,849.6 um2 (-6.5%, 2,894.7 or less),
+workload power without SRAMs 6.405 mW (-7.0%, 6.546 or less), setup +10
+ps and hold +3 ps at each level and flat. The flat hold at FF is +6.66 ps
+for revision B and +6.76 ps for ECO 2, both on the feedback input
+``fb_data[56]``; the partitions' and the top's registers have mean
+arrivals of 409.96 and 408.97 ps at FF.
 
 ====================
 Bench and own checks

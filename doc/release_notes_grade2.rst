@@ -61,12 +61,12 @@ Grade 2's targets and figures are listed below.
      - Run
    * - Setup at SS 0.63 V 100 C with 5% OCV, func and shift
      - slack 0 or more at 678.1 ps, 20.4 ps uncertainty
-     - partition +18.0 ps, top +2.0 ps, flat +0.44 ps
-     - g2-ch-02, regport-01, flat timing
+     - partition +18.0 ps, top +2.0 ps, flat +0.44 ps (register port ECO)
+     - g2-ch-02, regport-02, flat timing
    * - Hold at SS, TT and FF, both modes
      - slack 0 or more
-     - partition +10.0 ps, top +1.7 ps, flat +0.25 ps (FF)
-     - g2-ch-02, regport-01, flat timing
+     - partition +10.0 ps, top +1.7 ps, flat +0.25 ps (FF) (register port ECO)
+     - g2-ch-02, regport-02, flat timing
    * - Static IR drop at workload power
      - partition 0.8%, top 1.6%
      - 0.610% (29.54 mW), 1.108% (140.71 mW, partitions at 30 mW)
@@ -117,44 +117,64 @@ Register port repair
 
 From release 1.7 the register port raises ``reg_ack`` only for the request
 at its pin register, once, after a reset of either domain alone (design
-review A-6, runs/regport-01). Grade 2's top keeps its layout of release
-1.3 and takes the repair as a functional ECO, because a new layout of the
-top left all 65 feedback inputs short of hold at FF (setup +3.0 ps, hold
--10.25 ps at the top alone after the port-path ECO). The top is laid out
-from the grade's RTL with ``flow/grade2/dpd_top/reg_port_layout.patch``,
-which takes the acknowledge arm flag out again, so its netlist and layout
-before the ECO are those of release 1.6. The cones of the flag and of
-``reg_ack`` and ``reg_rdata`` are then copied from the grade's RTL as
-synthesized (``make GRADE=2 port-eco``): 41 cells added, 38 dead gates
-removed, no other cell moved or resized. The sign-off configuration freezes
-the top's placement and clock tree against its layout before the ECO.
+review A-6, runs/regport-01). Grade 2 takes the repair as an ECO on its
+routed top (runs/regport-02):
 
-The partition is unchanged. The top's figures of the ECO are listed below
-(runs/regport-01).
+- Grade 2's own sources keep the register port and the bench of release
+  1.6: ``grade2/reg_port_release13.patch`` takes the acknowledge arm flag
+  and its bench tests out of the common sources, so that ``make GRADE=2``
+  rebuilds the grade's released databases as they were. Its configurations
+  ``signoff/dpd_channel_grade2.toml`` and ``signoff/dpd_top_grade2.toml``
+  sign off that design, and the top's final layout equals release 1.7's
+  layout before the ECO but for the writer's header line.
+- The ECO's RTL and bench changes are ``eco/reg_port_ack_rtl.patch`` and
+  ``eco/reg_port_ack_bench.patch``, which make applies to a copy of the
+  grade's sources (``build/grade2/dpd_top_port/src``). That RTL is
+  synthesized apart, and the fan-in cones of the new flag and of the
+  changed ``reg_ack`` and ``reg_rdata`` registers are copied from its
+  netlist into the routed top after the port-path ECO (``make GRADE=2
+  port-eco``): 41 cells added, 38 dead gates removed, no other cell moved
+  or resized.
+- The ECO has a configuration of its own,
+  ``signoff/dpd_top_grade2_regport.toml``, with grade 2's limits, a
+  [frozen] table against the released top and the ECO's targets: at most
+  50 cells added and 40 removed, none moved or resized, at most 150 nets
+  routed again. Its own checks are ``make GRADE=2 port-eco-checks``.
+- Grade 2's hand-off is the ECO's top with the grade's partition (``make
+  GRADE=2 handoff-views``).
+
+The partition is unchanged. The top's figures are listed below.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.6
-     - Release 1.7
+     - Release 1.6, and grade 2 now
+     - Register port ECO, release 1.7
+     - Register port ECO, now
    * - Top setup at SS / hold at FF
      - +1.90 / +1.95 ps
      - +1.97 / +1.74 ps
+     - +1.97 / +1.74 ps
    * - Flat setup at SS / hold at FF (feedback inputs)
-     - +1.87 / +0.52 ps (g2-top-03)
+     - +1.87 / +0.52 ps
      - +0.44 / +0.25 ps
-   * - Top power, IR drop
-     - 140.71 mW, 1.108%
-     - 140.72 mW, 1.108%
-   * - Flat IR drop at 1.25 x workload
-     - 1.63% (VSS), 1.59% (VDD)
-     - 1.63% (VSS), 1.59% (VDD)
+     - +0.44 / +0.25 ps
+   * - Top power, cell area in sign-off
+     - 140.71 mW, 3,250.4 um2
+     - 140.72 mW
+     - 140.72 mW, 3,251.0 um2
+   * - Cells added, removed, moved or resized; nets routed again
+     -
+     - 41, 38, 0, 0; 139
+     - 41, 38, 0, 0; 139 (targets: 50, 40, 0, 0; 150)
 
-The flat figures of release 1.6 are those of g2-top-03, which later
-releases repeated without printing them, so the flat margins' fall to
-+0.44 and +0.25 ps was not traced to a change. The ECO's cells lie in the
-cfg_clk domain, and no feedback path passes through them.
+The released top's figures come from ``signoff/dpd_top_grade2.toml`` and
+``make GRADE=2 flat-timing`` on it, the ECO's from
+``signoff/dpd_top_grade2_regport.toml`` and ``make GRADE=2
+port-eco-checks`` (runs/regport-02). The ECO's cells lie in the cfg_clk
+domain, and no feedback path passes through them; its flat figures are the
+fall that release 1.7 showed against g2-top-03.
 
 ============
 Closed items
@@ -177,11 +197,14 @@ Open items
 
 The item below is open.
 
-- Grade 2's feedback inputs keep the least margin of any port: +2.0 ps
-  setup and +1.7 ps hold at the top alone, +0.44 ps and +0.25 ps in the
-  flat timing (release 1.7, runs/regport-01), against +1.87 and +0.52 ps
-  in g2-top-03, a fall not traced to its cause. A new layout of the top
-  misses their hold by 10 ps, so the top keeps the layout of release 1.3. The port-path ECO's target for the partitions' lead rests
-  on a measured difference of about 4 ps between its session's timer and
-  the flat timing, and a trunk of its own from the west clock pin, which
-  would widen the inputs' window, was not built (runs/g2-top-02).
+- Grade 2's feedback inputs keep the least margin of any port: on the
+  released top +1.9 ps setup and +2.0 ps hold alone, +1.87 and +0.52 ps in
+  the flat timing; on the register port ECO's top +2.0 and +1.7 ps alone
+  and +0.44 and +0.25 ps in the flat timing (runs/regport-02). The ECO's own
+  cells touch no feedback path, and why its flat margins are lower was not
+  traced. A new layout of the top misses their hold by 10 ps, so the top
+  keeps the layout of release 1.3. The port-path ECO's target for the
+  partitions' lead rests on a measured difference of about 4 ps between
+  its session's timer and the flat timing, and a trunk of its own from the
+  west clock pin, which would widen the inputs' window, was not built
+  (runs/g2-top-02).

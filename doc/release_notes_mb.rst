@@ -241,6 +241,12 @@ fell from 586 to 473 with its new tree, against 521 in grade 1's hand-off
 of release 1.7; they were counted, not traced. The record's cell area of
 the top was renewed.
 
+Both configurations now hold goals on the setup and hold slack figures,
++10 and +3 ps, and the flat timing check holds the derivative to the same
+limits. On release 1.7's layouts both levels give SIGNOFF PASS with the
+release bars and the new goals, and the flat timing passes them (hold
++6.96 ps at FF), in the working build (runs/regport-02).
+
 ============
 Closed items
 ============

@@ -24,42 +24,55 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-Both speed grades are signed off at both levels. Release 1.7 mends the
-register port of every part, which after a reset of one domain alone could
-raise `reg_ack` with no request outstanding (design review A-6), and signs
-off all twelve configurations again with the release bars
-(runs/regport-01). The current hand-off of each part, with its release and
-commit:
+No part of the current commit is signed off as the requirements define
+it, by one `make signoff` run from a clean checkout. The last release so
+signed off is 1.6 (commit `9934422`, runs/release-1.6), before the
+register port repair. Release 1.7 (commit `04b9a2d`) mends the register
+port of every part, which after a reset of one domain alone could raise
+`reg_ack` with no request outstanding (design review A-6), and was signed
+off in the working build (runs/regport-01). Since then (runs/regport-02,
+in the working build on the files of commit `e3fab66`):
 
-- **Grade 1: revision B with ECO 2**, grade 1's hand-off since release 1.5,
-  from release 1.7 (commit `04b9a2d`; `make eco2-handoff-views`). ECO 2
-  adds the DAC code format select DAC_FORMAT as a metal-only change of
-  revision B, on its spare cells. Revision B, a new layout of the release
-  1.1 function that recovers the hold buffers, area and power that grade 1
-  spends, was grade 1's hand-off from release 1.4 (commit `2dbb21e`) and
-  is signed off too. From release 1.7 revision B's top is laid out again
-  with the repaired register port, and ECO 2's top patch names that
-  layout's nets.
+- revision B's top, and with it ECO 2's, takes a recovery pass ahead of its
+  hold ECO, which levels the partitions' registers with the top's and takes
+  back drive, so that grade 1's hand-off meets its flat hold, area and power
+  targets again;
+- grade 2 keeps its released design as make rebuilds it, and takes the
+  register port repair as an ECO with a configuration of its own;
+- the configurations of revision B, ECO 2 and the derivative and the flat
+  timing check hold each part to its own margins.
+
+Every configuration that changed gives SIGNOFF PASS in those runs, and the
+own checks that read the changed layouts pass; the hand-off views were
+not written again. The whole release, with 1.0 and ECO 1 repeated, waits
+for `make signoff SIGNOFF_ARGS=--release` from a clean checkout (section
+Open). The current hand-off of each part:
+
+- **Grade 1: revision B with ECO 2**, grade 1's hand-off since release 1.5
+  (`make eco2-handoff-views`). ECO 2 adds the DAC code format select
+  DAC_FORMAT as a metal-only change of revision B, on its spare cells.
+  Revision B, a new layout of the release 1.1 function that recovers the
+  hold buffers, area and power that grade 1 spends, was grade 1's hand-off
+  from release 1.4 (commit `2dbb21e`). Its top is laid out again with the
+  repaired register port (release 1.7) and takes the recovery pass
+  (runs/regport-02); ECO 2's top patch names that layout's nets.
 - **Grade 2** (1.47456 GHz): the function of release 1.1, a new
   implementation of both levels with grade 1's outlines, pins, bump map and
-  grid. Signed off since release 1.3 (commit `10a12b1`); its hand-off is
-  that of release 1.7 (commit `04b9a2d`; `make GRADE=2 handoff-views`),
-  whose top keeps the layout of release 1.3 and takes the register port
-  repair as a functional ECO.
+  grid, released from 1.3 (commit `10a12b1`). Its hand-off is its partition
+  with the top of its register port ECO (`make GRADE=2 handoff-views`), an
+  ECO on the routed top of release 1.3 with its own sign-off configuration.
 - **Multi-band derivative** (`make GRADE=mb`, into `build/mb`): a 256-row
   coefficient bank on `fakeram7_256x256`, an 8-bit row field in COMMIT and
   LOAD and an ID of its own, on grade 1's hand-off function. Its RTL is
   frozen at commit `0b4df4e`, with the register port repair of release
-  1.7 as its one change since. It is signed off and handed off from
-  release 1.7 (commit `04b9a2d`; `make GRADE=mb handoff-views`), with the
-  partition of runs/mb-02 and its top laid out again on its released pins.
+  1.7 as its one change since; its layouts are those of release 1.7
+  (`make GRADE=mb handoff-views`).
 - **1.0 with ECO 1**, release 1.1 (commit `00ca397`): release 1.0 with the
   corrections of its hand-off and ECO 1, which adds the saturation flags
   Y_CLIP and D_CLIP to each channel's STATUS as a functional ECO of the
-  routed 1.0 partition. Its views stay signed off for a chip that has
-  taken them in; release 1.7 (commit `04b9a2d`) lays out its top again
-  with the repaired register port on its released pins, signs it off and
-  writes its views (`make handoff-views`).
+  routed 1.0 partition. Its views stay for a chip that has taken them in;
+  release 1.7 lays out its top again with the repaired register port on
+  its released pins (`make handoff-views`).
 
 Each part's history, with its tables and its closed and open items, is in
 its release notes: Release Notes, Grade 1 (1.0, ECO 1, revision B and
@@ -82,23 +95,26 @@ Each release is named by its commit, as below.
 
 The requirements' targets (Design Specification, sections Targets, Speed
 grade 2 and Multi-band derivative) are held below against each part's
-current figures, with the run of each in brackets. Release 1.7 changed
-the tops alone: their figures and the flat figures come from
-runs/regport-01, with the release bars, on the files of commit `04b9a2d`.
-The partitions' figures are unchanged and come from the runs named, which
-regport-01 repeated at every digit: grade 1's hand-off, revb-04 and
+current figures, with the run of each in brackets. Revision B's and ECO
+2's tops, grade 2's register port ECO and the flat figures of both come
+from runs/regport-02, in the working build on the files of commit
+`e3fab66`; the derivative's and 1.0's tops from runs/regport-01
+(commit `04b9a2d`), with the derivative's configurations run again in
+regport-02. The partitions' figures come from the runs named, which the
+later runs repeated at every digit: grade 1's hand-off, revb-04 and
 eco2-01; grade 2, g2-ch-02; the derivative, mb-02; 1.0 with ECO 1,
 release-1.1. A run is named as in `runs/runs.csv`.
 
 | Target | Requirement | Grade 1: revision B with ECO 2 | Grade 2 | Multi-band derivative | 1.0 with ECO 1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, every own check | SIGNOFF PASS at both levels with the release bars (30 and 31 checks, lock included); every own check passes (regport-01) | SIGNOFF PASS at both levels with the release bars (29 and 31 checks); every own check passes (regport-01) | SIGNOFF PASS at both levels with the release bars (29 and 30 checks); every own check passes (regport-01) | SIGNOFF PASS at both levels and in both ECO configurations with the release bars (regport-01) |
+| Sign-off | SIGNOFF PASS at both levels, every own check | partition SIGNOFF PASS with the release bars (30 checks), top SIGNOFF PASS with `--record` (30 checks); revision B's partition with the release bars (29) and top with `--record` (29); every own check of ECO 2 passes, and of revision B's top (regport-02) | partition and released top SIGNOFF PASS with the release bars (29 and 30 checks); register port ECO SIGNOFF PASS with `--record` (30 checks); the ECO's own checks pass (regport-02) | SIGNOFF PASS at both levels with the release bars (29 and 30 checks, new goals included) and flat timing at the new limits (regport-02); other own checks as in regport-01 | SIGNOFF PASS at both levels and in both ECO configurations with the release bars (regport-01) |
 | Latency, throughput, correlation time | 12 cycles, equal on all channels; 4 samples per clock; 4,200 clocks or fewer | 12, 4, 4,102 (revb-04, eco2-01) | 12, 4, 4,102 (workload at 0.6781 ns) (g2-ch-02) | 12, 4, 4,102 (mb-01, mb-02) | 12 on every channel, 4, 4,102 at the largest delay (2,800 clocks) (bench `workload`, `datapath`) |
-| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +18.3 / +20.0 ps (eco2-01, regport-01) | +18.0 / +2.0 / +0.44 ps (g2-ch-02, regport-01) | +19.7 / +25.7 / +19.67 ps (mb-02, regport-01) | +16.0 (1.0: +16.5) / +40.5 / +16.0 ps (release-1.1, regport-01) |
-| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +6.3 / **+0.18 ps (FF), under the +3 ps target** (eco2-01, regport-01) | +10.0 / +1.7 / +0.25 ps (FF) (g2-ch-02, regport-01) | +7.4 / +6.8 / +6.96 ps (FF) (mb-02, regport-01) | +11.9 / +7.4 / +8.7 ps (FF) (release-1.1, regport-01) |
-| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.902% (eco2-01, regport-01) | 0.610% (29.54 mW) / 1.108% (140.72 mW, partitions at 30 mW) (g2-ch-02, regport-01) | 0.492% / 0.897% (bank at 6 mW) (mb-02, regport-01) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.1, regport-01) |
-| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (regport-01) | 1.63% (VSS), 1.59% (VDD) (regport-01) | 1.25% (bank at 6 mW) (regport-01) | 1.40% (VSS), 1.37% (VDD) (regport-01) |
-| SLVT share, partition / top | 35% of cells or less | 4.2% / 2.3% (regport-01) | 12.4% / 31.0% (Vt share check) | 4.4% / 2.0% (regport-01) | 6.4% / 13.9% (regport-01) |
+| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +22.1 / +20.00 ps (eco2-01, regport-02) | +18.0 / +2.0 / +0.44 ps with the ECO; released top +1.9 / +1.87 ps (g2-ch-02, regport-02) | +19.7 / +25.7 / +19.67 ps (mb-02, regport-02) | +16.0 (1.0: +16.5) / +40.5 / +16.0 ps (release-1.1, regport-01) |
+| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +5.8 / +6.76 ps (FF) (eco2-01, regport-02) | +10.0 / +1.7 / +0.25 ps (FF) with the ECO; released top +2.0 / +0.52 ps (g2-ch-02, regport-02) | +7.4 / +6.8 / +6.96 ps (FF) (mb-02, regport-02) | +11.9 / +7.4 / +8.7 ps (FF) (release-1.1, regport-01) |
+| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.902% (eco2-01, regport-02) | 0.610% (29.54 mW) / 1.108% (140.72 mW, partitions at 30 mW) (g2-ch-02, regport-01) | 0.492% / 0.897% (bank at 6 mW) (mb-02, regport-01) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.1, regport-01) |
+| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (VSS), 1.18% (VDD) (regport-02) | 1.63% (VSS), 1.59% (VDD) (regport-02) | 1.25% (bank at 6 mW) (regport-01) | 1.40% (VSS), 1.37% (VDD) (regport-01) |
+| SLVT share, partition / top | 35% of cells or less | 4.2% / 4.2% (regport-02) | 12.4% / 31.0% (Vt share check, regport-02) | 4.4% / 2.0% (regport-01) | 6.4% / 13.9% (regport-01) |
+| Hold cells, standard-cell area and workload power without SRAMs of the top, against release 1.1 | revision B: at most half of 1.1's hold cells, area and power 5% below 1.1's | 601 (1.1: 1,326), 2,849.6 um2 (-6.5%), 6.405 mW (-7.0%) (regport-02); partition 595, -5.6%, -16.9% (revb-04) | not a target | not a target | not a target |
 | Outline, partition / die | fixed at RTL freeze | 168.48 x 84.24 / 771.12 x 114.48 um (revb-04, eco2-01) | those of grade 1 (g2-top-03) | 177.12 x 88.56 / 805.68 x 118.80 um, in the locked limits (mb-02) | 168.48 x 84.24 / 771.12 x 114.48 um, unchanged by the ECO (release-1.1) |
 
 Figures that rest on the SRAMs' typical-only views (timing paths through the
@@ -133,6 +149,20 @@ release notes.
   bars, the lock check inside each run, and every own check passes
   (review A-6, runs/regport-01). The tops of 1.0 and the derivative keep
   their released pins when laid out again.
+- Grade 1's hand-off meets its targets again after the register port
+  repair: a recovery pass on revision B's routed top levels the
+  partitions' registers with the top's and takes back drive, which gives
+  flat hold of +8.11 ps at FF, a standard-cell area 6.5% and a workload
+  power 7.1% under release 1.1's (runs/regport-02; Release Notes, Grade 1,
+  section Register port repair).
+- Grade 2 keeps its released design as make rebuilds it, and its register
+  port ECO has a configuration of its own with a [frozen] table and its
+  targets, with its RTL and bench changes as patches in `eco/` (runs/regport-02;
+  Release Notes, Grade 2, section Register port repair).
+- The configurations of revision B, ECO 2 and the derivative hold goals on
+  the setup and hold slack figures, and the flat timing check holds each
+  part to its own limit; it fails on release 1.7's revision B
+  (runs/regport-02, section 1).
 - The derivative's first pass, the floorplan check's reading of it, CI with
   its bench, and `make signoff` in two queues; its SRAM write data without
   hold cells, its feedback inputs' flat hold, its hand-off, the release
@@ -143,21 +173,15 @@ release notes.
 
 Each item below is given in full where it points.
 
-- Release 1.7 was signed off in the working build, in four queues side by
-  side, not from a clean clone; the failed first runs of two tops were
-  repeated (runs/regport-01, section 4). The record of
-  each top still holds release 1.6's figures but the cell area, which was
-  renewed for revision B, ECO 2 and the derivative; every other figure lies
-  within the record check's 2%.
-- Grade 1's hand-off (ECO 2): the flat hold at FF fell to +0.18 ps on the
-  feedback inputs with revision B's new top, below its +3 ps target; the
-  top alone keeps +6.3 ps. Revision B's top takes 521 hold cells against
-  463 (Release Notes, Grade 1, section Register port repair).
-- Grade 2's register port ECO is signed off in grade 2's own configuration,
-  which now freezes the top against its layout before the ECO, and not in
-  a configuration of its own; its RTL change comes as a patch that takes
-  the repair out for the layout, not as one in `eco/` (Release Notes,
-  Grade 2, section Register port repair).
+- No `make signoff SIGNOFF_ARGS=--release` has run from a clean checkout
+  since release 1.6: release 1.7 and the runs of regport-02 were made in
+  the working build, so no part of the current commit is signed off as the
+  requirements define it. The next release is that run, recorded in
+  `runs/` and named in the release table. Until then 1.0, ECO 1 and the
+  derivative carry release 1.7's layouts as signed off in regport-01 (the
+  derivative's configurations again in regport-02, with their new goals),
+  and revision B, ECO 2 and grade 2 with its register port ECO the layouts
+  of regport-02.
 - The register port test's weaknesses: a repeated write shows only after a
   dsp reset, an early acknowledge is judged at the first two edges only,
   and the reset start is not swept (runs/regport-01, section 2).
@@ -165,19 +189,19 @@ Each item below is given in full where it points.
   scan shift hold cells counted, not traced; the survivors of its sign-off
   draws, mutant 112 among them (Release Notes, Multi-band Derivative,
   section Open items).
-- Grade 1 revision B: hold-ECO drive strengths and power recovery tried
-  and not kept; 64 of the top's hold cells on paths that meet hold without
-  them; the top's clock skew of 44.3 ps set by spare flops (Release Notes,
-  Grade 1, section 5.3).
+- Grade 1 revision B: 58 of the top's hold cells sit on paths out of the
+  partitions that meet hold by 29.3 ps or more without them (breakdown of
+  runs/regport-02); the top's clock skew of 44.2 ps is set by spare flops
+  (Release Notes, Grade 1, section 5.3).
 - ECO 2: spare reach beyond 30 um; the scan trace does not tell a read
   spare from an unread one; the word decode's 5.7 ps of setup (review
   D-1); DAC_FORMAT after a scan test (review D-2); the final-DEF floorplan
   cases it lacks (Release Notes, Grade 1, section 6.3).
-- Grade 2's feedback inputs keep the least margin of any port (+2.0 ps
-  setup and +1.7 ps hold at the top alone, +0.44 ps and +0.25 ps in the
-  flat timing, a fall from +1.87 and +0.52 ps that was not traced); a new
-  layout of the top misses their hold by 10 ps (Release Notes, Grade 2,
-  sections Register port repair and Open items).
+- Grade 2's feedback inputs keep the least margin of any port: the released
+  top gives +1.9 ps setup and +2.0 ps hold alone and +1.87 and +0.52 ps in
+  the flat timing, and the register port ECO's top +2.0 and +1.7 ps alone and +0.44 and +0.25 ps flat, a fall that the ECO's cells do not explain and that was not traced; a new layout
+  of the top misses their hold by 10 ps (Release Notes, Grade 2, sections
+  Register port repair and Open items).
 - The top's global route ends 42 tracks over the router's reserve, and the
   top does not use the reserved M6 tracks over the partitions (Release
   Notes, Grade 1, section 2.4).
@@ -193,14 +217,15 @@ Each item below is given in full where it points.
 
 | Folder | Content |
 |---|---|
-| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make (also for grade 2), and of ECO 2 (release 1.5), applied to a copy of revision B's sources |
+| `eco/` | patches of release 1.1 (RTL, bench and model), applied to a copy by make (also for grade 2); of ECO 2 (release 1.5), applied to a copy of revision B's sources; and of grade 2's register port ECO (`reg_port_ack_*`), applied to a copy of grade 2's sources |
+| `grade2/` | the patch that keeps grade 2's register port and bench of release 1.6, so that make rebuilds grade 2's released design |
 | `doc/` | specification, interface datasheet, integration datasheet with its generated pin, grid, clock and scan tables, design review table, release notes of grade 1, grade 2 and the multi-band derivative, and the commands by part |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model used by the bench |
 | `tb/` | top-level testbench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins, the top's port-path ECO and the patch that lays its top out without the register port's arm flag, which a functional ECO then adds; `flow/revb/` grade 1 revision B's settings, spare cells and hold ECO; `flow/eco2/` the spare-cell ECO script and each level's gate list, with the top's list of release 1.6 (commit `9934422`) kept outside the build; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
+| `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells, hold ECO and the top's recovery pass ahead of it; `flow/eco2/` the spare-cell ECO script and each level's gate list, with the top's list of release 1.6 (commit `9934422`) kept outside the build; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
 | `mb/` | patches of the multi-band derivative (RTL, bench and model, netlist BIST bench), applied by make to a copy of revision B's and ECO 2's patched sources |
 | `revb/` | RTL patches of grade 1 revision B (clock gates in the partition, gated registers without hold multiplexers, clock gates at the top), applied to a copy by make, and the idle monitors' bench patch of the idle check |
 | `verify/` | the project's own checks: Vt share, scan chains, flat timing, flat IR, spare cells; generators of the datasheet tables; the breakdown of a level by cell and hold path class; readings of clock arrivals at the partition's SRAMs and of the feedback inputs' flat hold (runs/mb-02); `revb_readings/`, the scripts of runs/revb-05 |
@@ -224,16 +249,16 @@ below; the others are listed by part in Commands, sections 2 to 6.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 15.7 min on a clean clone of commit `6010a1c` with an empty HOME |
+| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 13.6 min on a clean clone of commit `e3fab66` with an empty HOME |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
 | `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), ECO 2 (`make signoff-eco2`) and grade 2 (`make signoff-grade2`). The hand-off views of all five parts (1.0 with ECO 1, grade 2, revision B, ECO 2 and the derivative) follow both queues. Each queue's log, wall time and peak memory go to `build/release/`, and the start, end and peak memory of each of its parts and sign-off runs to `build/release/QUEUE.steps`. It exits non-zero if any configuration or own check fails |
 | `make signoff-revb` | revision B alone: both levels through their hold ECO, the sign-off command on each, and the own checks with the spare and idle checks |
 | `make signoff-eco2` | ECO 2 alone, after revision B's layouts: both levels' spare-cell ECO and views, the sign-off command on each, and the own checks on the ECO's netlists and layouts (`make eco2-checks`) |
-| `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each and the own checks |
+| `make signoff-grade2` | grade 2 alone: both levels, the sign-off command on each and the own checks, then its register port ECO on the routed top, the sign-off command on the ECO's configuration and the top's own checks on the ECO (`make GRADE=2 port-eco-checks`) |
 | `make signoff-mb` | the multi-band derivative alone: both levels through their hold ECO into `build/mb`, the sign-off command on each, and its own checks with the spare, floorplan-case, idle and bench-case checks |
 | `make eco2-handoff-views` | grade 1's hand-off from release 1.5 in `build/eco2/handoff` |
-| `make GRADE=2 handoff-views` | grade 2's hand-off views in `build/grade2/handoff` |
+| `make GRADE=2 handoff-views` | grade 2's hand-off views in `build/grade2/handoff`: its partition and the top of its register port ECO |
 | `make GRADE=mb handoff-views` | the derivative's hand-off views in `build/mb/handoff` |
 | `make handoff-views` | GDS, LEF, Liberty, netlists with and without supply pins, SPEF and SDC of both levels in `build/handoff/`, from the views as they stand |
 
