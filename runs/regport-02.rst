@@ -40,12 +40,27 @@ GRADE=revb flat-timing``) the check fails as it should:
    FLAT TIMING FAIL (2 runs)
 
 The four SS and TT runs pass (setup +20.00 ps, hold +12.49 ps at TT).
-On release 1.7's ECO 2 the func SS and TT runs passed (setup +20.00 ps,
-hold +21.80 ps at SS). The ECO 2 partition's sign-off run of this record
-then emptied the sign-off outputs that the other four runs read, and those
-four failed on the missing partition netlist, so ECO 2's FF figure of
-release 1.7 (+0.18 ps, regport-01) was not judged again by the new check.
-ECO 2's layout of release 1.7 was not kept.
+On release 1.7's ECO 2 the first run of the check (func SS and TT passed,
+setup +20.00 ps, hold +21.80 ps at SS) lost its other four runs: the ECO 2
+partition's sign-off run of this record emptied the outputs that they
+read, and they failed on the missing partition netlist. ECO 2's top of
+release 1.7 was then rebuilt at commit ``458c9d6`` in a worktree of its
+own, from copies of revision B's unchanged build (revision B's hold ECO
+gave release 1.7's 521 hold cells again, and ECO 2's patch its 9 spares,
+1 load and 20 nets), extracted by ``signoff run --only parasitics``, and
+judged by the new check with ECO 2's limits and the partition's sign-off
+outputs of this record, which are those of release 1.7's partition:
+
+.. code-block:: text
+
+   FAIL: worst hold slack 0.18 ps is under the part's limit of +3.00 ps
+   FLAT TIMING FAIL (mode func corner FF): 1 failure(s)
+   FAIL: worst hold slack 0.18 ps is under the part's limit of +3.00 ps
+   FLAT TIMING FAIL (mode shift corner FF): 1 failure(s)
+   FLAT TIMING FAIL (2 runs)
+
+The worst path is ``fb_data[20]`` into ``u_fb_capture/fb_data_pin[20]``,
+as in regport-01.
 
 2. Revision B's top
 ===================
@@ -290,5 +305,3 @@ uses.
 - Revision B's and ECO 2's top runs were made with ``--record``, which
   cannot go with ``--release``; the release bars were applied to revision
   B's top in pass 2's run (every check but ``record`` passed).
-- ECO 2's flat figures of release 1.7 at TT and FF and in shift mode were
-  not judged again by the new limit (section 1).

@@ -109,6 +109,7 @@ regport-01/revb,dpd_top_revb,signoff,18.6,0.0,6.3,,0,3021,revision B top laid ou
 regport-01/eco2,dpd_top_eco2,signoff,18.3,0.0,6.3,,0,3021,ECO 2 patch on revision B's new top with nets found again by function (9 spares 1 load 20 nets; EQUIVALENT): SIGNOFF PASS --release; flat +20.00 ps SS but hold +0.18 ps FF on fb_data[20] under the +3 ps hand-off target
 regport-01/mb,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,derivative top laid out again on the pins of doc/dpd_top_pins_mb.csv (473 hold cells): cell area record renewed; SIGNOFF PASS --release; flat +19.67/+6.96 ps; flat IR 1.25%
 regport-02/revb-flat17,dpd_top_revb,flat,20.0,0.0,0.4,,,,release 1.7 revision B under the new flat limit (+10/+3 ps): func FF and shift FF FAIL at hold +0.40 ps; SS and TT pass
+regport-02/eco2-flat17,dpd_top_eco2,flat,20.0,0.0,0.18,,,,release 1.7 ECO 2 rebuilt at 458c9d6 in a worktree (521 hold cells; 9 spares 1 load 20 nets) under the new flat limit: func FF and shift FF FAIL at hold +0.18 ps (fb_data[20])
 regport-02/revb-pass1,dpd_top_revb,eco,,,,,,,recovery pass 1: three partition clock buffers and 1372 registers to x1; 619 hold cells; not signed off (area over target by its cell sizes)
 regport-02/revb-pass2,dpd_top_revb,signoff,23.9,0.0,8.2,,0,2889,recovery pass 2 with 1914 repair buffers smaller: top every check but record passes (--release); breakdown 2848.6 um2 6.399 mW 589 hold cells; flat +20.00/+8.11 ps; ECO 2 on it fails electrical (slew 0.386 ns at spare_g01_aoi21/B)
 regport-02/revb,dpd_top_revb,signoff,21.9,0.0,6.0,,0,2890,recovery pass 3 keeping ECO 2's nine nets: SIGNOFF PASS --record; breakdown 2849.6 um2 6.405 mW 601 hold cells; flat +20.00/+6.66 ps (fb_data[56]); flat IR 1.20%; own checks pass

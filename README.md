@@ -152,8 +152,8 @@ release notes.
 - Grade 1's hand-off meets its targets again after the register port
   repair: a recovery pass on revision B's routed top levels the
   partitions' registers with the top's and takes back drive, which gives
-  flat hold of +8.11 ps at FF, a standard-cell area 6.5% and a workload
-  power 7.1% under release 1.1's (runs/regport-02; Release Notes, Grade 1,
+  flat hold of +6.66 ps at FF (ECO 2: +6.76 ps), a standard-cell area 6.5%
+  and a workload power 7.0% under release 1.1's (runs/regport-02; Release Notes, Grade 1,
   section Register port repair).
 - Grade 2 keeps its released design as make rebuilds it, and its register
   port ECO has a configuration of its own with a [frozen] table and its
@@ -161,7 +161,7 @@ release notes.
   Release Notes, Grade 2, section Register port repair).
 - The configurations of revision B, ECO 2 and the derivative hold goals on
   the setup and hold slack figures, and the flat timing check holds each
-  part to its own limit; it fails on release 1.7's revision B
+  part to its own limit; it fails on release 1.7's revision B and ECO 2
   (runs/regport-02, section 1).
 - The derivative's first pass, the floorplan check's reading of it, CI with
   its bench, and `make signoff` in two queues; its SRAM write data without
