@@ -199,9 +199,11 @@ Each item below is given in full where it points.
   cases it lacks (Release Notes, Grade 1, section 6.3).
 - Grade 2's feedback inputs keep the least margin of any port: the released
   top gives +1.9 ps setup and +2.0 ps hold alone and +1.87 and +0.52 ps in
-  the flat timing, and the register port ECO's top +2.0 and +1.7 ps alone and +0.44 and +0.25 ps flat, a fall that the ECO's cells do not explain and that was not traced; a new layout
-  of the top misses their hold by 10 ps (Release Notes, Grade 2, sections
-  Register port repair and Open items).
+  the flat timing, and the register port ECO's top +2.0 and +1.7 ps alone
+  and +0.44 and +0.25 ps flat, a fall that the ECO's cells do not explain
+  and that was not traced; a new layout of the top misses their hold by
+  10 ps (Release Notes, Grade 2, sections Register port repair and Open
+  items).
 - The top's global route ends 42 tracks over the router's reserve, and the
   top does not use the reserved M6 tracks over the partitions (Release
   Notes, Grade 1, section 2.4).
