@@ -82,14 +82,14 @@ release-1.3,all,signoff,1.9,0.0,2.0,42,0,3250,make signoff --release from a clea
 revb-01/ch,dpd_channel_eco1,breakdown,,,,,,3953,release 1.1 partition by class: 1981 hold buffers (158.4 um2 0.260 mW) of 26218 cells; 1046 of 1074 scan shift buffers on paths meeting +3 ps without them; standard cells 16.853 mW
 revb-01/top,dpd_top_eco1,breakdown,,,,,,3047,release 1.1 top by class: 1326 hold buffers (103.7 um2 0.569 mW); 445 DAC code feedthrough buffers on paths meeting +41.8 ps without them; 4684 repair buffers (412.2 um2); standard cells 6.890 mW
 revb-02/t1,dpd_channel_revb,eco,,,,,,,revision B partition without clock gates and spares: memory leaf a stage nearer the root (hold TNS at the tree -540 ps FF against -820 in 1.1); 771 hold buffers after global route and 717 after the hold ECO (router extraction estimate)
-revb-02/b1,dpd_channel_revb,signoff,13.6,0.0,8.5,,0,3853,revision B partition with nine clock gates a channel and 24 spare groups: 661 hold buffers (1.1: 1981); standard cells 13.991 mW (-17.0%) and 3852.5 um2 (-2.5%, target -5% missed); IR 0.444%; all checks pass but record before the --record run
+revb-02/b1,dpd_channel_revb,signoff,13.6,0.0,8.5,,0,3853,"revision B partition with nine clock gates a channel and 24 spare groups: 661 hold buffers (1.1: 1981); standard cells 13.991 mW (-17.0%) and 3852.5 um2 (-2.5%, target -5% missed); IR 0.444%; all checks pass but record before the --record run"
 revb-03,dpd_top_revb,signoff,13.6,0.0,3.4,,,2947,revision B top on the b1 partition: 1497 hold buffers after global route and 652 after the hold ECO (1.1: 1326); area 2946.5 um2 (-3.3%) and power 6.928 mW (+0.6%) miss their -5% targets; flat timing passes both modes (setup +13.63 SS hold +3.39 FF); sign-off 28 passed; levels and record failed (partition GDS rewritten after its run; no row)
 revb-04/ch,dpd_channel_revb,signoff,20.0,0.0,8.1,,0,3733,revision B partition with gated loads (16 gates a channel) and the ECO's hold cells and LVT swaps: SIGNOFF PASS (--record); 595 hold cells (1.1: 1981); standard cells 3732.7 um2 (-5.6%) and 14.012 mW (-16.9%); SLVT 4.2%; IR 0.489%
 revb-04/top,dpd_top_revb,signoff,22.1,0.0,7.8,,0,2883,revision B top with five new gates and no kept placement buffers: SIGNOFF PASS (--record) DRC included; 397 hold cells (1.1: 1326); own cells 2882.7 um2 (-5.4%) and 6.125 mW (-11.1%); SLVT 2.0%; IR 0.904%
 release-1.4,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of 2dbb21e (205.0 min): SIGNOFF PASS at dpd_channel dpd_top dpd_channel_eco1 dpd_top_eco1 dpd_channel_grade2 dpd_top_grade2 dpd_channel_revb dpd_top_revb and every own check; hand-off of grade 1 grade 2 and revision B
 revb-05,dpd_top_revb,reading,,,,,,,readings of revision B's layouts: top clock skew 44.3 ps set by spare flops on single-sink leaves (30-31 ps without them); no hold cell on a spare flop path; 724 partition and 14 top scan hops across gates (shift hold +11.2 and +19.2 ps at FF); SRAM pin setup +155.4 ps at SS (estimate)
-eco2-01/ch,dpd_channel_eco2,signoff,20.0,0.0,8.1,,0,3761,ECO 2 on revision B's routed partition: 14 spares connected, 34 nets routed again, 0 cells added/removed/moved/resized, M6 to M9 unchanged; SIGNOFF PASS (--record); power 20.918 mW; IR 0.489%
-eco2-01/top,dpd_top_eco2,signoff,16.4,0.0,7.8,,0,2924,ECO 2 on revision B's routed top: 9 spares connected, 21 nets routed again, M8 and M9 unchanged; SIGNOFF PASS (--record) DRC included; flat setup +16.37 ps, hold +7.84 ps, flat IR 1.20%
+eco2-01/ch,dpd_channel_eco2,signoff,20.0,0.0,8.1,,0,3761,"ECO 2 on revision B's routed partition: 14 spares connected, 34 nets routed again, 0 cells added/removed/moved/resized, M6 to M9 unchanged; SIGNOFF PASS (--record); power 20.918 mW; IR 0.489%"
+eco2-01/top,dpd_top_eco2,signoff,16.4,0.0,7.8,,0,2924,"ECO 2 on revision B's routed top: 9 spares connected, 21 nets routed again, M8 and M9 unchanged; SIGNOFF PASS (--record) DRC included; flat setup +16.37 ps, hold +7.84 ps, flat IR 1.20%"
 release-1.5,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release from a clean clone of e3457cb (250.3 min): SIGNOFF PASS at all ten configurations (grade 1 1.0 and ECO 1 grade 2 revision B and ECO 2) and every own check; hand-off of grade 1 (ECO 2) grade 2 revision B and 1.0 with ECO 1
 mb-01/ch-place,dpd_channel_mb,place,-46.0,-738.6,-6.3,0,,,multi-band partition 177.12 x 88.56 um (328 rows) from its first synthesis (22100 cells 47.3%); placed before the tree: 43 lane endpoints short at SS (u_lane2 cube to cube_own_high4); trial global route no overflow tightest 72% beside the bank's write data
 mb-01/top-place,dpd_top_mb,place,31.0,0.0,8.0,39,,,multi-band top 805.68 x 118.80 um; placed; trial global route 39 tracks over reserve on 39 edges none short (tightest under u_ch1's pins)
@@ -117,3 +117,6 @@ regport-02/eco2,dpd_top_eco2,signoff,22.1,0.0,5.8,,0,2890,ECO 2 spare patch on p
 regport-02/g2,dpd_top_grade2,signoff,1.9,0.0,2.0,,0,3250,grade 2 released top rebuilt from grade2/reg_port_release13.patch: SIGNOFF PASS --release (after the partition's run again); flat +1.87/+0.52 ps
 regport-02/g2-eco,dpd_top_grade2_regport,signoff,2.0,0.0,1.7,,0,3251,register port ECO in its own configuration (41 added 38 removed 0 moved 0 resized 139 nets): SIGNOFF PASS --record; flat +0.44/+0.25 ps; own checks pass
 regport-02/mb,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,derivative's configurations with the new goals: partition and top SIGNOFF PASS --release; flat +19.67/+6.96 ps at the new limits
+release-1.8,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of b5029f5 beside the locked limits (218.9 min: queues 137.7 and 196.6 min peaks 13.2 and 13.4 GiB; hand-off 22.3 min): SIGNOFF PASS at all thirteen configurations with the lock check in each run and every own check; every report.json equal to the working build's last run; 208 of 228 recorded figures equal (the tops of 1.0 ECO 1 and the derivative keep release 1.6 rows; record check passes); hand-off of all five parts
+release-1.8/revb-breakdown,dpd_top_revb,signoff,21.9,0.0,6.0,,0,2890,make breakdown on the release's top sign-off run: 601 hold cells 2849.6 um2 (-6.5%) 6.405 mW (-7.0%) as regport-02; partition 595 3732.7 um2 14.012 mW as revb-04
+release-1.8/mb-breakdown,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,make breakdown on the release's derivative runs: top 473 hold cells 2888.6 um2 6.313 mW; partition 570 3729.3 um2 14.091 mW (as mb-02); against the hand-off's ECO 2 runs 601 2849.6 6.405 and 595 3732.7 14.013
