@@ -79,8 +79,11 @@ of every part and signs off all of grade 1's configurations again with the
 release bars; the tops of 1.0 and revision B are laid out again on their
 released pins (section `Register port repair`_). Revision B's new top then
 missed its flat hold, area and power targets, and a recovery pass on it
-meets them again, in the working build and not yet in a release
-(runs/regport-02).
+meets them again (runs/regport-02). Release 1.8 (commit ``b5029f5``,
+runs/release-1.8) signs off all of grade 1's configurations, with the
+recovery pass, from a clean clone beside the locked limits, with the
+release bars and every own check, and writes the hand-off views of 1.0
+with ECO 1, revision B and ECO 2.
 
 ======================
 Releases 1.0 and 1.1
@@ -296,7 +299,11 @@ layouts, built from the files of commit ``82d4dcf``; release 1.4 (commit
 ``2dbb21e``) repeated every sign-off figure with the release bars. Release
 1.1's figures are those of runs/revb-01.
 
-Revision B's targets and figures against release 1.1 are listed below.
+Revision B's targets and figures against release 1.1 are listed below,
+for its first layout (runs/revb-04) and for release 1.8, whose top is laid
+out again with the register port repair and takes the recovery pass
+(section `Register port repair`_; runs/release-1.8, with ``make
+breakdown`` on its sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -304,54 +311,55 @@ Revision B's targets and figures against release 1.1 are listed below.
    * - Figure
      - Target
      - Release 1.1
-     - Revision B
-     - Run
+     - Revision B, revb-04
+     - Revision B, release 1.8
    * - Sign-off
      - SIGNOFF PASS with the release bars, every own check
      -
      - SIGNOFF PASS at both levels with the release bars; every own check
-       passes
-     - release-1.4
+       passes (release-1.4)
+     - SIGNOFF PASS at both levels with the release bars and the lock
+       check; every own check passes
    * - Hold cells, partition / top
      - at most half of 1.1's
      - 1,981 / 1,326
      - 595 (-70%) / 397 (-70%)
-     - revb-04
+     - 595 (-70%) / 601 (-55%)
    * - Standard-cell area, partition / top's own, um2
      - 5% below 1.1
      - 3,952.6 / 3,047.1
      - 3,732.7 (-5.6%) / 2,882.7 (-5.4%)
-     - revb-04
+     - 3,732.7 (-5.6%) / 2,849.6 (-6.5%)
    * - Workload power without SRAMs, partition / top's own, mW
      - 5% below 1.1
      - 16.853 / 6.890
      - 14.012 (-16.9%) / 6.125 (-11.1%)
-     - revb-04
+     - 14.012 (-16.9%) / 6.405 (-7.0%)
    * - Setup at SS, partition / top / flat
      - +10 ps or more
      - +16.0 / +36.3 / +16.0 ps
      - +20.0 / +22.1 / +20.0 ps
-     - revb-04
+     - +20.0 / +21.9 / +20.0 ps
    * - Hold at SS, TT and FF, partition / top / flat
      - +3 ps or more
      - +11.9 / +12.4 / +7.6 ps (FF)
      - +8.1 / +7.8 / +7.8 ps (FF; flat +22.8 SS, +14.4 TT)
-     - revb-04
+     - +8.1 / +6.0 / +6.66 ps (FF; flat +21.9 SS, +12.7 TT)
    * - SLVT share, partition / top
      - no higher than 1.1's
      - 6.4% / 14.7%
      - 4.2% / 2.0%
-     - revb-04
+     - 4.2% / 4.2%
    * - Static IR drop, partition / top / flat
      - within the limits
      - 0.513% / 0.920% / 1.40%
      - 0.489% / 0.904% / 1.20% (VSS, 1.25 x workload)
-     - revb-04
+     - 0.489% / 0.902% / 1.20% (VSS, 1.25 x workload)
    * - Spare cells, partition / top
      - every core point within 30 um, about 1% of cells
      -
      - 24 groups, 0.99%, 18.2 um / 35 groups, 1.78%, 26.5 um
-     - revb-04
+     - 24 groups, 0.99%, 18.2 um / 35 groups, 1.78%, 26.5 um
 
 The gain of each class, from the breakdown (partition, then top): the
 hold cells' area fell from 158.4 to 36.4 and from 103.7 to 27.3 um2; the
@@ -548,9 +556,9 @@ Figures of the repair
 ---------------------
 
 The tops' figures before and after the repair are listed below. Release
-1.7's come from runs/regport-01; revision B's and ECO 2's current figures
-come from the sign-off runs, breakdown and flat checks of runs/regport-02,
-in the working build.
+1.7's come from runs/regport-01; release 1.8's from its sign-off runs,
+own checks and ``make breakdown`` on its revision B top (runs/release-1.8),
+which equal those of runs/regport-02 at every figure.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +568,7 @@ in the working build.
      - 1.0 and ECO 1, release 1.7
      - Revision B and ECO 2, release 1.6
      - Revision B and ECO 2, release 1.7
-     - Revision B and ECO 2, now
+     - Revision B and ECO 2, release 1.8
    * - Top setup at SS
      - +36.3 ps
      - +40.5 ps

@@ -34,6 +34,10 @@ checkout in one run (runs/release-1.3). Releases 1.4 (commit ``2dbb21e``)
 and 1.5 (commit ``e3457cb``) sign it off again with the other
 configurations and write its hand-off (``make GRADE=2 handoff-views``, in
 ``build/grade2/handoff``). Grade 2 keeps the function of release 1.1.
+Release 1.8 (commit ``b5029f5``, runs/release-1.8) signs off its partition,
+its released top and its register port ECO (section `Register port
+repair`_) from a clean clone beside the locked limits, with the release
+bars and every own check, and writes its hand-off with the ECO's top.
 
 =======
 Figures
@@ -48,7 +52,9 @@ are grade 1's with the ``dsp_clk`` period and setup uncertainty changed
 the release bars) and g2-top-03 (top, whole run with ``--record``) and the
 own checks on the same layouts, built from the files of commit ``926c49b``;
 release 1.3 (commit ``10a12b1``, runs/release-1.3) repeated every one of
-them with the release bars.
+them with the release bars. The top's timing figures are those of the
+register port ECO (runs/regport-02). Release 1.8 (runs/release-1.8)
+repeated every figure of the table at every digit.
 
 Grade 2's targets and figures are listed below.
 
@@ -62,11 +68,11 @@ Grade 2's targets and figures are listed below.
    * - Setup at SS 0.63 V 100 C with 5% OCV, func and shift
      - slack 0 or more at 678.1 ps, 20.4 ps uncertainty
      - partition +18.0 ps, top +2.0 ps, flat +0.44 ps (register port ECO)
-     - g2-ch-02, regport-02, flat timing
+     - g2-ch-02, regport-02, release-1.8
    * - Hold at SS, TT and FF, both modes
      - slack 0 or more
      - partition +10.0 ps, top +1.7 ps, flat +0.25 ps (FF) (register port ECO)
-     - g2-ch-02, regport-02, flat timing
+     - g2-ch-02, regport-02, release-1.8
    * - Static IR drop at workload power
      - partition 0.8%, top 1.6%
      - 0.610% (29.54 mW), 1.108% (140.71 mW, partitions at 30 mW)
@@ -151,7 +157,7 @@ The partition is unchanged. The top's figures are listed below.
    * - Figure
      - Release 1.6, and grade 2 now
      - Register port ECO, release 1.7
-     - Register port ECO, now
+     - Register port ECO, release 1.8
    * - Top setup at SS / hold at FF
      - +1.90 / +1.95 ps
      - +1.97 / +1.74 ps
@@ -172,16 +178,37 @@ The partition is unchanged. The top's figures are listed below.
 The released top's figures come from ``signoff/dpd_top_grade2.toml`` and
 ``make GRADE=2 flat-timing`` on it, the ECO's from
 ``signoff/dpd_top_grade2_regport.toml`` and ``make GRADE=2
-port-eco-checks`` (runs/regport-02). The ECO's cells lie in the cfg_clk
-domain, and no feedback path passes through them; its flat figures are the
-fall that release 1.7 showed against g2-top-03.
+port-eco-checks``, in release 1.8 (runs/release-1.8; equal to
+runs/regport-02). The ECO's cells lie in the cfg_clk
+domain, and no feedback path passes through them. The flat reports of both
+tops (``build/grade2/flat`` and ``build/grade2/flat_port_eco``, func mode)
+give the cause of the fall on the feedback inputs:
+
+- Setup at SS, ``fb_data[56]``, 1.43 ps less. The port budget counts from
+  the register whose clock arrival lies nearest the mean at every corner
+  (the sign-off command's ``at_mean_arrival``). In the ECO's extraction
+  the root and branch nets of the dsp_clk tree carry 0.05 to 0.13 fF more,
+  every mean of the clock table moves 0.1 to 0.3 ps later, and the
+  register chosen changes from ``u_reg_port/u_request_sync/q`` (arrival
+  557.32 ps at SS) to ``u_ch2/u_lane1/cube[6]`` (559.03 ps). The input's
+  budget thus starts 1.71 ps later; the capture register's clock, 0.27 ps
+  later too, gives 0.27 ps back.
+- Hold at FF, ``fb_data[33]``, 0.27 ps less: the capture register's clock
+  arrives 0.24 ps later (branch ``clkbuf_5_0__f_dsp_clk`` with 0.13 fF
+  more), and the data 0.02 ps earlier.
+
+Neither is a change of the feedback paths themselves.
 
 ============
 Closed items
 ============
 
-The item below is closed.
+The items below are closed.
 
+- Release 1.8: the partition, the released top and the register port ECO
+  give SIGNOFF PASS with the release bars and the lock check in one
+  ``make signoff`` from a clean clone, every own check passes, and the
+  hand-off is the ECO's top (runs/release-1.8).
 - Grade 2 (release 1.3): the testbench's capture drops are scheduled from
   CMD_STAMP before the STATUS read, so the twelve runs pass at 0.60, 0.6781, 0.8138
   and 1.0 ns on the RTL and the ECO 1 copy (runs/tb-01, review A-5);
@@ -201,8 +228,9 @@ The item below is open.
   released top +1.9 ps setup and +2.0 ps hold alone, +1.87 and +0.52 ps in
   the flat timing; on the register port ECO's top +2.0 and +1.7 ps alone
   and +0.44 and +0.25 ps in the flat timing (runs/regport-02). The ECO's own
-  cells touch no feedback path, and why its flat margins are lower was not
-  traced. A new layout of the top misses their hold by 10 ps, so the top
+  cells touch no feedback path; its lower flat margins come from the budget's
+  reference register and the clock tree's load (section `Register port
+  repair`_). A new layout of the top misses their hold by 10 ps, so the top
   keeps the layout of release 1.3. The port-path ECO's target for the
   partitions' lead rests on a measured difference of about 4 ps between
   its session's timer and the flat timing, and a trunk of its own from the

@@ -56,13 +56,12 @@ of the derivative needs a reason from a report, a review or a failing test.
 Figures
 =======
 
-The figures below come from the sign-off runs with ``--record`` and the own
-checks of runs/mb-02, and are held against grade 1's hand-off (revision B
-with ECO 2, runs/revb-04 and runs/eco2-01). The sign-off row comes from the
-release run of commit ``9934422`` (runs/release-1.6), whose
-figures equal mb-02's. Release 1.7 laid out the top again with the
-register port repair; the top's figures of release 1.7 are in section
-`Register port repair`_, and the partition's below stand.
+The figures below come from release 1.8 (commit ``b5029f5``,
+runs/release-1.8): its sign-off runs with the release bars, its own checks
+and ``make breakdown`` on its sign-off runs of the derivative and of grade
+1's hand-off (revision B with ECO 2). The partition's figures equal those
+of runs/mb-02; the top is that of release 1.7 (section `Register port
+repair`_), whose figures equal runs/regport-01's.
 
 Targets
 -------
@@ -81,61 +80,64 @@ below.
    * - Sign-off
      - SIGNOFF PASS with the release bars, every own check
      - SIGNOFF PASS with the release bars
-     - SIGNOFF PASS with the release bars at both levels (lock check run apart), every own check
-     - release-1.6
+     - SIGNOFF PASS with the release bars and the lock check at both levels, every own check
+     - release-1.8
    * - Setup at SS, partition / top / flat
      - +10 ps or more
-     - +20.0 / +16.4 / +16.37 ps
-     - +19.7 / +32.6 / +19.67 ps
-     - mb-02
+     - +20.0 / +22.1 / +20.00 ps
+     - +19.7 / +25.7 / +19.67 ps
+     - release-1.8
    * - Hold at SS, TT and FF, partition / top / flat
      - +3 ps or more
-     - +8.1 / +7.8 / +7.84 ps (FF)
-     - +7.4 / +7.3 / +7.27 ps (FF; flat +21.58 SS, +13.05 TT)
-     - mb-02
+     - +8.1 / +5.8 / +6.76 ps (FF)
+     - +7.4 / +6.8 / +6.96 ps (FF; flat +21.58 SS, +14.07 TT)
+     - release-1.8
    * - Static IR drop, partition / top / flat
      - 0.8% / 1.6% / 3%
-     - 0.489% / 0.904% / 1.20%
-     - 0.492% / 0.899% / 1.25% (bank at 6 mW)
-     - mb-02
+     - 0.489% / 0.902% / 1.20%
+     - 0.492% / 0.897% / 1.25% (bank at 6 mW)
+     - release-1.8
    * - SLVT share, partition / top
      - 35% or less
-     - 4.2% / 2.0%
-     - 4.4% / 2.1%
-     - mb-02
+     - 4.2% / 4.2%
+     - 4.4% / 2.0%
+     - release-1.8
    * - Hold cells, partition / top
      - reported, cause above 5%
-     - 595 / 397
-     - 570 (-4.2%) / 586 (+47.6%)
-     - mb-02
+     - 595 / 601
+     - 570 (-4.2%) / 473 (-21.3%)
+     - release-1.8
    * - Standard-cell area, partition / top's own
      - reported, cause above 5%
-     - 3,732.7 / 2,882.7 um2
-     - 3,729.3 (-0.1%) / 2,988.0 um2 (+3.7%)
-     - mb-02
+     - 3,732.7 / 2,849.6 um2
+     - 3,729.3 (-0.1%) / 2,888.6 um2 (+1.4%)
+     - release-1.8
    * - Workload power, partition / top (sign-off)
      - reported, cause above 5%
-     - 20.918 / 112.48 mW
-     - 23.590 (+12.8%) / 111.32 mW (-1.0%)
-     - mb-02
+     - 20.918 / 112.76 mW
+     - 23.590 (+12.8%) / 111.03 mW (-1.5%)
+     - release-1.8
    * - Latency, throughput, correlation time
      - 12, 4 samples, 4,200 clocks
      - 12, 4, 4,102
      - 12, 4, 4,102
-     - mb-01
+     - release-1.8
    * - Outline, partition / die
      - at RTL freeze
      - 168.48 x 84.24 / 771.12 x 114.48 um
      - 177.12 x 88.56 / 805.68 x 118.80 um
-     - mb-02
+     - release-1.8
 
 Two differences pass 5%. The partition's power is higher because the bank
 counts at 6 mW, the project's assumption for the 256x256 (Liberty's
 3.43 mW and 2.6 mW added by ``macro_mw``); without the SRAMs it is within
-1% of the hand-off's. The top's hold cells follow its new tree, which
-balances against the partition's shorter fastest clock path (section
-`Memory clocks and hold cells`_); over the subsystem, four partitions and
-the top, the hold cells are 2,866 against the hand-off's 2,777 (+3.2%).
+1% of the hand-off's (14.091 against 14.013 mW). The top has fewer hold
+cells than the hand-off's top, whose recovery pass and hold ECO of release
+1.8 differ from the derivative's; they were counted, not traced. Over the
+subsystem, four partitions and the top, the hold cells are 2,753 against
+the hand-off's 2,981 (-7.6%). In mb-02, with both tops of release 1.6, the
+derivative's top had 586 hold cells against 397 (+47.6%), from its new
+tree (section `Memory clocks and hold cells`_).
 
 Memory clocks and hold cells
 ----------------------------
@@ -245,7 +247,9 @@ Both configurations now hold goals on the setup and hold slack figures,
 +10 and +3 ps, and the flat timing check holds the derivative to the same
 limits. On release 1.7's layouts both levels give SIGNOFF PASS with the
 release bars and the new goals, and the flat timing passes them (hold
-+6.96 ps at FF), in the working build (runs/regport-02).
++6.96 ps at FF), in the working build (runs/regport-02) and in release 1.8
+(commit ``b5029f5``, runs/release-1.8), from a clean clone beside the
+locked limits, with every own check and the hand-off.
 
 ============
 Closed items
@@ -253,6 +257,9 @@ Closed items
 
 The items below are closed.
 
+- Release 1.8: both levels give SIGNOFF PASS with the release bars, the
+  new goals and the lock check in one ``make signoff`` from a clean clone,
+  every own check passes, and the hand-off is written (runs/release-1.8).
 - Release 1.6: the derivative is signed off with the release bars at both
   levels and every own check, and handed off (runs/release-1.6). No
   locked files stood beside the release's clone, so the sign-off

@@ -24,29 +24,30 @@ reason from a report, a review or a failing test.
 
 ## Status
 
-No part of the current commit is signed off as the requirements define
-it, by one `make signoff` run from a clean checkout. The last release so
-signed off is 1.6 (commit `9934422`, runs/release-1.6), before the
-register port repair. Release 1.7 (commit `04b9a2d`) mends the register
-port of every part, which after a reset of one domain alone could raise
-`reg_ack` with no request outstanding (design review A-6), and was signed
-off in the working build (runs/regport-01). Since then (runs/regport-02,
-in the working build on the files of commit `e3fab66`):
+Release 1.8 (commit `b5029f5`) is signed off as the requirements define
+it: one `make signoff SIGNOFF_ARGS=--release` from a clean clone, beside
+the locked limits, gave SIGNOFF PASS at all thirteen configurations with
+the release bars and the lock check in each run, every own check passed,
+and the hand-off views of all five parts were written (runs/release-1.8).
+Against release 1.6 (commit `9934422`, runs/release-1.6), the last release
+so signed off before it, release 1.8 carries:
 
-- revision B's top, and with it ECO 2's, takes a recovery pass ahead of its
-  hold ECO, which levels the partitions' registers with the top's and takes
-  back drive, so that grade 1's hand-off meets its flat hold, area and power
-  targets again;
-- grade 2 keeps its released design as make rebuilds it, and takes the
-  register port repair as an ECO with a configuration of its own;
-- the configurations of revision B, ECO 2 and the derivative and the flat
-  timing check hold each part to its own margins.
+- the register port repair of release 1.7 in every part: `reg_ack` rises
+  only for the request at its pin register, once, after a reset of one
+  domain alone (design review A-6, runs/regport-01);
+- revision B's top, and with it ECO 2's, laid out again with the repaired
+  port and a recovery pass ahead of its hold ECO, which levels the
+  partitions' registers with the top's and takes back drive, so that
+  grade 1's hand-off meets its flat hold, area and power targets
+  (runs/regport-02);
+- grade 2's released design as make rebuilds it, with the register port
+  repair as an ECO with a configuration of its own;
+- goals on the setup and hold slack figures in the configurations of
+  revision B, ECO 2 and the derivative, and a flat timing limit by part.
 
-Every configuration that changed gives SIGNOFF PASS in those runs, and the
-own checks that read the changed layouts pass; the hand-off views were
-not written again. The whole release, with 1.0 and ECO 1 repeated, waits
-for `make signoff SIGNOFF_ARGS=--release` from a clean checkout (section
-Open). The current hand-off of each part:
+Release 1.7 (commit `04b9a2d`) was signed off in the working build only
+(runs/regport-01). The current hand-off of each part, as release 1.8
+wrote it:
 
 - **Grade 1: revision B with ECO 2**, grade 1's hand-off since release 1.5
   (`make eco2-handoff-views`). ECO 2 adds the DAC code format select
@@ -90,32 +91,31 @@ Each release is named by its commit, as below.
 | 1.5 | `e3457cb` | grade 1 ECO 2: DAC_FORMAT, offset binary DAC codes, as a metal-only change of revision B on its spare cells (runs/eco2-01, review D-1 to D-5); revision B readings (runs/revb-05); own checks for metal changes; revision B idle check | runs/release-1.5 (`make signoff SIGNOFF_ARGS=--release`, clean checkout beside the locked files, 250.3 min): SIGNOFF PASS at all ten configurations and every own check; hand-off of grade 1 (ECO 2), grade 2, revision B and 1.0 with ECO 1 written |
 | 1.6 | `9934422` | multi-band derivative: each memory's clock leaf on the earliest tree net near its pin, SRAM write data without hold cells (runs/mb-02); its locked outlines, hand-off and datasheet section (review MB-10); every top's views against its own partition views (review MB-14); release queues timed by part and sign-off run | runs/release-1.6 (`make signoff SIGNOFF_ARGS=--release` in two queues, clean clone, 210.3 min): SIGNOFF PASS at all twelve configurations and every own check, every recorded figure equal; the lock check not applicable in the runs, since no locked files stood beside the clone, and passed apart at all twelve; hand-off of all five parts written |
 | 1.7 | `04b9a2d` | register port: `reg_ack` only for the request at the pin register, once, after a reset of one domain alone (review A-6); tops of 1.0, revision B and the derivative laid out again on their released pins, ECO 2's patch on revision B's new top, grade 2's top with the repair as a functional ECO (runs/regport-01) | runs/regport-01 (sign-off runs with the release bars and own checks in the working build on the files of commit `9816c35`, four queues, not a clean clone): SIGNOFF PASS at all twelve configurations with the lock check in each run, and every own check; the tops' cell area record renewed; hand-off of all five parts written |
+| 1.8 | `b5029f5` | grade 1's hand-off: revision B's top with a recovery pass ahead of its hold ECO, which meets the flat hold, area and power targets again, and ECO 2's patch on it (runs/regport-02); goals on setup and hold slack in the configurations of revision B, ECO 2 and the derivative, and the flat timing limit by part; grade 2's released design rebuilt by make, with the register port repair as an ECO with its own configuration | runs/release-1.8 (`make signoff SIGNOFF_ARGS=--release` in two queues, clean clone beside the locked limits, 218.9 min): SIGNOFF PASS at all thirteen configurations with the lock check in each run, and every own check; hand-off of all five parts written |
 
 ## Targets and measured results
 
 The requirements' targets (Design Specification, sections Targets, Speed
 grade 2 and Multi-band derivative) are held below against each part's
-current figures, with the run of each in brackets. Revision B's and ECO
-2's tops, grade 2's register port ECO and the flat figures of both come
-from runs/regport-02, in the working build on the files of commit
-`e3fab66`; the derivative's and 1.0's tops from runs/regport-01
-(commit `04b9a2d`), with the derivative's configurations run again in
-regport-02. The partitions' figures come from the runs named, which the
-later runs repeated at every digit: grade 1's hand-off, revb-04 and
-eco2-01; grade 2, g2-ch-02; the derivative, mb-02; 1.0 with ECO 1,
-release-1.1. A run is named as in `runs/runs.csv`.
+figures in release 1.8, from its run of commit `b5029f5` (runs/release-1.8):
+the sign-off runs, the own checks, and `make breakdown` on revision B's
+sign-off runs of that release. Each of these figures equals that of the
+run where it first came (for revision B and ECO 2, revb-04, eco2-01 and
+regport-02; grade 2, g2-ch-02 and regport-02; the derivative, mb-02 and
+regport-01; 1.0 with ECO 1, release-1.1 and regport-01), as the release
+notes give. A run is named as in `runs/runs.csv`.
 
 | Target | Requirement | Grade 1: revision B with ECO 2 | Grade 2 | Multi-band derivative | 1.0 with ECO 1 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, every own check | partition SIGNOFF PASS with the release bars (30 checks), top SIGNOFF PASS with `--record` (30 checks); revision B's partition with the release bars (29) and top with `--record` (29); every own check of ECO 2 passes, and of revision B's top (regport-02) | partition and released top SIGNOFF PASS with the release bars (29 and 30 checks); register port ECO SIGNOFF PASS with `--record` (30 checks); the ECO's own checks pass (regport-02) | SIGNOFF PASS at both levels with the release bars (29 and 30 checks, new goals included) and flat timing at the new limits (regport-02); other own checks as in regport-01 | SIGNOFF PASS at both levels and in both ECO configurations with the release bars (regport-01) |
-| Latency, throughput, correlation time | 12 cycles, equal on all channels; 4 samples per clock; 4,200 clocks or fewer | 12, 4, 4,102 (revb-04, eco2-01) | 12, 4, 4,102 (workload at 0.6781 ns) (g2-ch-02) | 12, 4, 4,102 (mb-01, mb-02) | 12 on every channel, 4, 4,102 at the largest delay (2,800 clocks) (bench `workload`, `datapath`) |
-| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +22.1 / +20.00 ps (eco2-01, regport-02) | +18.0 / +2.0 / +0.44 ps with the ECO; released top +1.9 / +1.87 ps (g2-ch-02, regport-02) | +19.7 / +25.7 / +19.67 ps (mb-02, regport-02) | +16.0 (1.0: +16.5) / +40.5 / +16.0 ps (release-1.1, regport-01) |
-| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +5.8 / +6.76 ps (FF) (eco2-01, regport-02) | +10.0 / +1.7 / +0.25 ps (FF) with the ECO; released top +2.0 / +0.52 ps (g2-ch-02, regport-02) | +7.4 / +6.8 / +6.96 ps (FF) (mb-02, regport-02) | +11.9 / +7.4 / +8.7 ps (FF) (release-1.1, regport-01) |
-| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.902% (eco2-01, regport-02) | 0.610% (29.54 mW) / 1.108% (140.72 mW, partitions at 30 mW) (g2-ch-02, regport-01) | 0.492% / 0.897% (bank at 6 mW) (mb-02, regport-01) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.1, regport-01) |
-| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (VSS), 1.18% (VDD) (regport-02) | 1.63% (VSS), 1.59% (VDD) (regport-02) | 1.25% (bank at 6 mW) (regport-01) | 1.40% (VSS), 1.37% (VDD) (regport-01) |
-| SLVT share, partition / top | 35% of cells or less | 4.2% / 4.2% (regport-02) | 12.4% / 31.0% (Vt share check, regport-02) | 4.4% / 2.0% (regport-01) | 6.4% / 13.9% (regport-01) |
-| Hold cells, standard-cell area and workload power without SRAMs of the top, against release 1.1 | revision B: at most half of 1.1's hold cells, area and power 5% below 1.1's | 601 (1.1: 1,326), 2,849.6 um2 (-6.5%), 6.405 mW (-7.0%) (regport-02); partition 595, -5.6%, -16.9% (revb-04) | not a target | not a target | not a target |
-| Outline, partition / die | fixed at RTL freeze | 168.48 x 84.24 / 771.12 x 114.48 um (revb-04, eco2-01) | those of grade 1 (g2-top-03) | 177.12 x 88.56 / 805.68 x 118.80 um, in the locked limits (mb-02) | 168.48 x 84.24 / 771.12 x 114.48 um, unchanged by the ECO (release-1.1) |
+| Sign-off | SIGNOFF PASS at both levels, every own check | SIGNOFF PASS with the release bars at both levels of ECO 2 (30 and 31 checks) and of revision B (29 and 30), every own check passes (release-1.8) | SIGNOFF PASS with the release bars at the partition, the released top and the register port ECO (29, 30 and 31 checks), every own check passes (release-1.8) | SIGNOFF PASS with the release bars at both levels (29 and 30 checks), every own check passes (release-1.8) | SIGNOFF PASS with the release bars at both levels and in both ECO configurations (29 to 31 checks), every own check passes (release-1.8) |
+| Latency, throughput, correlation time | 12 cycles, equal on all channels; 4 samples per clock; 4,200 clocks or fewer | 12, 4, 4,102 (release-1.8) | 12, 4, 4,102 (workload at 0.6781 ns) (release-1.8) | 12, 4, 4,102 (release-1.8) | 12 on every channel, 4, 4,102 at the largest delay (2,800 clocks) (bench `workload`, `datapath`) |
+| Setup at SS 0.63 V 100 C, 5% OCV, partition / top / flat | slack 0 or more at 813.8 ps (grade 2: 678.1 ps); +10 ps or more for grade 1's hand-off and the derivative | +20.0 / +22.1 / +20.00 ps (release-1.8) | +18.0 / +2.0 / +0.44 ps with the ECO; released top +1.9 / +1.87 ps (release-1.8) | +19.7 / +25.7 / +19.67 ps (release-1.8) | +16.0 (1.0: +16.5) / +40.5 / +16.0 ps (release-1.8) |
+| Hold at SS, TT and FF, partition / top / flat | slack 0 or more; +3 ps or more for grade 1's hand-off and the derivative | +8.1 / +5.8 / +6.76 ps (FF) (release-1.8) | +10.0 / +1.7 / +0.25 ps (FF) with the ECO; released top +2.0 / +0.52 ps (release-1.8) | +7.4 / +6.8 / +6.96 ps (FF) (release-1.8) | +11.9 / +7.4 / +8.7 ps (FF) (release-1.8) |
+| Static IR drop at workload power, partition / top | 0.8% / 1.6% | 0.489% / 0.902% (release-1.8) | 0.610% (29.54 mW) / 1.108% (140.72 mW, partitions at 30 mW) (release-1.8) | 0.492% / 0.897% (bank at 6 mW) (release-1.8) | 0.513% (23.72 mW) / 0.920% (113.2 mW) (release-1.8) |
+| Flat static IR drop at 1.25 x workload | 3% per rail | 1.20% (VSS), 1.18% (VDD) (release-1.8) | 1.63% (VSS), 1.59% (VDD) (release-1.8) | 1.25% (bank at 6 mW) (release-1.8) | 1.40% (VSS), 1.37% (VDD) (release-1.8) |
+| SLVT share, partition / top | 35% of cells or less | 4.2% / 4.2% (release-1.8) | 12.4% / 31.0% (release-1.8) | 4.4% / 2.0% (release-1.8) | 6.4% / 13.9% (release-1.8) |
+| Hold cells, standard-cell area and workload power without SRAMs of the top, against release 1.1 | revision B: at most half of 1.1's hold cells, area and power 5% below 1.1's | 601 (1.1: 1,326), 2,849.6 um2 (-6.5%), 6.405 mW (-7.0%); partition 595, -5.6%, -16.9% (release-1.8) | not a target | not a target | not a target |
+| Outline, partition / die | fixed at RTL freeze | 168.48 x 84.24 / 771.12 x 114.48 um (release-1.8) | those of grade 1 (release-1.8) | 177.12 x 88.56 / 805.68 x 118.80 um, in the locked limits (release-1.8) | 168.48 x 84.24 / 771.12 x 114.48 um, unchanged by the ECO (release-1.8) |
 
 Figures that rest on the SRAMs' typical-only views (timing paths through the
 SRAMs, SRAM power) are estimates. The other figures of each part (hold
@@ -145,10 +145,8 @@ release notes.
 - The register port raises `reg_ack` only for the request at its pin
   register, once, after a reset of either domain alone, in every part;
   the testbench's `reset_dsp` and `reset_cfg` fail on the port before the
-  repair, and all twelve configurations give SIGNOFF PASS with the release
-  bars, the lock check inside each run, and every own check passes
-  (review A-6, runs/regport-01). The tops of 1.0 and the derivative keep
-  their released pins when laid out again.
+  repair (review A-6, runs/regport-01). The tops of 1.0 and the
+  derivative keep their released pins when laid out again.
 - Grade 1's hand-off meets its targets again after the register port
   repair: a recovery pass on revision B's routed top levels the
   partitions' registers with the top's and takes back drive, which gives
@@ -163,6 +161,11 @@ release notes.
   the setup and hold slack figures, and the flat timing check holds each
   part to its own limit; it fails on release 1.7's revision B and ECO 2
   (runs/regport-02, section 1).
+- Release 1.8: `make signoff SIGNOFF_ARGS=--release` from a clean clone
+  beside the locked limits gives SIGNOFF PASS at all thirteen
+  configurations with the release bars and the lock check in each run,
+  every own check passes, and the hand-off views of all five parts are
+  written (runs/release-1.8).
 - The derivative's first pass, the floorplan check's reading of it, CI with
   its bench, and `make signoff` in two queues; its SRAM write data without
   hold cells, its feedback inputs' flat hold, its hand-off, the release
@@ -173,15 +176,11 @@ release notes.
 
 Each item below is given in full where it points.
 
-- No `make signoff SIGNOFF_ARGS=--release` has run from a clean checkout
-  since release 1.6: release 1.7 and the runs of regport-02 were made in
-  the working build, so no part of the current commit is signed off as the
-  requirements define it. The next release is that run, recorded in
-  `runs/` and named in the release table. Until then 1.0, ECO 1 and the
-  derivative carry release 1.7's layouts as signed off in regport-01 (the
-  derivative's configurations again in regport-02, with their new goals),
-  and revision B, ECO 2 and grade 2 with its register port ECO the layouts
-  of regport-02.
+- The record rows of the tops of 1.0, ECO 1 and the derivative in
+  `runs/signoff.csv` hold the figures of release 1.6's layouts (the
+  derivative's cell area those of release 1.7's); release 1.7 laid those
+  tops out again, the record check passes them, and they were not renewed
+  (runs/release-1.8, section 2).
 - The register port test's weaknesses: a repeated write shows only after a
   dsp reset, an early acknowledge is judged at the first two edges only,
   and the reset start is not swept (runs/regport-01, section 2).
@@ -200,10 +199,11 @@ Each item below is given in full where it points.
 - Grade 2's feedback inputs keep the least margin of any port: the released
   top gives +1.9 ps setup and +2.0 ps hold alone and +1.87 and +0.52 ps in
   the flat timing, and the register port ECO's top +2.0 and +1.7 ps alone
-  and +0.44 and +0.25 ps flat, a fall that the ECO's cells do not explain
-  and that was not traced; a new layout of the top misses their hold by
-  10 ps (Release Notes, Grade 2, sections Register port repair and Open
-  items).
+  and +0.44 and +0.25 ps flat. The flat fall comes from the port budget's
+  reference register, which the ECO's clock tree loads move (1.71 ps later
+  at SS), and from the capture register's clock (0.24 ps later at FF); a
+  new layout of the top misses their hold by 10 ps (Release Notes, Grade
+  2, sections Register port repair and Open items).
 - The top's global route ends 42 tracks over the router's reserve, and the
   top does not use the reserved M6 tracks over the partitions (Release
   Notes, Grade 1, section 2.4).
