@@ -79,6 +79,17 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# Captures with long feedback delays after an earlier capture, beside the
+# locked testbench, which has none
+[[extra_bench]]
+top      = "dpd_schedule_tb"
+files    = ["model/dpd_model_pkg.sv", "tb/dpd_schedule_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ---------------------------------------------------------------------------
 # Hardened channel
 # ---------------------------------------------------------------------------
 

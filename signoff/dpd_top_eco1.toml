@@ -23,6 +23,17 @@ def   = "$top_views/dpd_top.def"
 gds   = "$top_views/dpd_top.gds"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# Captures with long feedback delays after an earlier capture, beside the
+# locked testbench, which has none
+[[extra_bench]]
+top      = "dpd_schedule_tb"
+files    = ["build/eco1/src/model/dpd_model_pkg.sv", "tb/dpd_schedule_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ---------------------------------------------------------------------------
 # Frozen 1.0 top
 # ---------------------------------------------------------------------------
 

@@ -24,6 +24,17 @@ def   = "$top_views/dpd_top.def"
 gds   = "$top_views/dpd_top.gds"
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# Captures with long feedback delays after an earlier capture, beside the
+# locked testbench, which has none
+[[extra_bench]]
+top      = "dpd_schedule_tb"
+files    = ["build/grade2/dpd_top_port/src/model/dpd_model_pkg.sv", "tb/dpd_schedule_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ---------------------------------------------------------------------------
 # Frozen grade 2 layout
 # ---------------------------------------------------------------------------
 
