@@ -42,6 +42,34 @@ bench-schedule-case:
 	$(MAKE) --no-print-directory bench-case BENCH_EDIT=tests/cases/bench_drop_after_status.sed \
 	  BENCH_TEST=corr_align BENCH_PERIOD_NS=0.6781
 
+# The schedule bench, seen to fail on a copy of the RTL edited by
+# tests/cases/rtl_fb_complete_kept.sed, whose feedback capture keeps its
+# completion flag over a new capture command. It must stop on the
+# correlation time and on wrong cross terms.
+BENCH_RTL_CASE        = tests/cases/rtl_fb_complete_kept.sed
+BENCH_RTL_CASE_FILE   = dpd_fb_capture.sv
+BENCH_RTL_CASE_TOP    = dpd_schedule_tb
+BENCH_RTL_CASE_EXPECT = below the schedule's
+BENCH_RTL_CASE_WRONG  = of 56 result words wrong
+BENCH_RTL_CASE_DIR    = $(SIM_DIR)/rtl_case/$(basename $(notdir $(BENCH_RTL_CASE)))
+BENCH_RTL_CASE_LOG    = $(BENCH_RTL_CASE_DIR)/$(BENCH_RTL_CASE_TOP).log
+
+.PHONY: bench-fb-complete-case
+bench-fb-complete-case:
+	rm -rf $(BENCH_RTL_CASE_DIR)
+	mkdir -p $(BENCH_RTL_CASE_DIR)/rtl
+	cp rtl/*.sv $(BENCH_RTL_CASE_DIR)/rtl/
+	$(call edit_netlist,rtl/$(BENCH_RTL_CASE_FILE),$(BENCH_RTL_CASE),$(BENCH_RTL_CASE_DIR)/rtl/$(BENCH_RTL_CASE_FILE))
+	$(call file_list,$(BENCH_RTL_CASE_DIR)/files.f,$(BENCH_RTL_CASE_DIR)/rtl/*.sv $(SIM_MACROS) \
+	  sim/cells/ICGx1_ASAP7_75t_R.v model/dpd_model_pkg.sv tb/$(BENCH_RTL_CASE_TOP).sv)
+	@if $(call sim_run,$(BENCH_RTL_CASE_DIR)/files.f,$(BENCH_RTL_CASE_TOP),1,$(BENCH_RTL_CASE_LOG),BENCH PASS,+seed=1 +period_ns=0.8138) > /dev/null; then \
+	  echo "BENCH CASE FAIL: $(BENCH_RTL_CASE_TOP) passed on $(BENCH_RTL_CASE)"; exit 1; \
+	fi
+	grep -m 3 "^ERROR .*$(BENCH_RTL_CASE_EXPECT)" $(BENCH_RTL_CASE_LOG)
+	grep -m 3 "^ERROR .*$(BENCH_RTL_CASE_WRONG)" $(BENCH_RTL_CASE_LOG)
+	grep -q '^BENCH FAIL$$' $(BENCH_RTL_CASE_LOG)
+	@echo "BENCH CASE PASS: $(BENCH_RTL_CASE_TOP) failed on $(BENCH_RTL_CASE)"
+
 # The bench of release 1.1 on the patched RTL
 bench-eco1: $(ECO1)/stamps/source.done
 	$(signoff_run) signoff/dpd_top_eco1.toml --only design,bench,coverage --out $(SIGNOFF_OUT)/ci_bench_top_eco1
@@ -89,7 +117,7 @@ endif
 # 2's steps build under build/grade2 and the derivative's under build/mb,
 # with the same NUM_CORES.
 EQUIV_TARGET ?= equiv
-CI_STEPS      = bench bench-eco1 bench-eco2 bench-schedule-case place $(EQUIV_TARGET) early-dpd_channel early-dpd_top \
+CI_STEPS      = bench bench-eco1 bench-eco2 bench-schedule-case bench-fb-complete-case place $(EQUIV_TARGET) early-dpd_channel early-dpd_top \
                 check-floorplan grade2-place grade2-$(EQUIV_TARGET) grade2-early-dpd_channel \
                 bench-mb mb-place mb-early-dpd_channel
 CI_SUMMARY    = $(BUILD_ROOT)/ci/summary.txt
