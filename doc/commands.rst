@@ -157,6 +157,10 @@ readings and the datasheet tables are listed below.
    * - ``make bench-case BENCH_EDIT=tests/cases/NAME.sed``
      - one testbench run on a copy of the bench edited by a bad input, which
        must fail
+   * - ``make bench-fb-complete-case``
+     - the schedule bench on a copy of the RTL whose feedback capture keeps
+       its completion flag over a new capture command, which must fail on
+       the correlation time and on the results
    * - ``make integration-tables``
      - the generated tables of the integration datasheet in ``doc/``
        (``pin-order``, ``grid-note``, ``clock-insertion``, ``scan-table``)

@@ -73,7 +73,9 @@ twelve pass.
      - medium
      - Counted from the capture command to the last results write. The Gram
        passes run during the feedback delay, so Dc up to 2,800 meets 4,200.
-     - ``+test=workload`` at Dc = 2,800 and Do = 3 (corr_cycles), passed on the RTL in the sign-off bench check
+     - ``+test=workload`` at Dc = 2,800 and Do = 3 (corr_cycles), passed on the RTL in the sign-off bench check;
+       the schedule bench at Dc = 2,800 and 4,095 after an earlier capture
+       (runs/tb-02)
    * - R-O6
      - The preceding sample of the first captured sample lies outside the
        capture, and a history register paired sample 0 with sample 1,023.

@@ -628,6 +628,35 @@ The bench and the project's own checks serve every part of grade 1. Their
 open items are below; the derivative's draws are in Release Notes,
 Multi-band Derivative.
 
+Schedule bench
+--------------
+
+The locked testbench runs its one capture at the largest delay (Dc =
+2,800) as the first capture after a reset, and every later capture at a
+delay of 511 clocks or less. It therefore passed a feedback capture that
+keeps its completion flag from the capture before. The cross passes of a
+later capture then start as soon as the Gram passes end, read feedback
+words before the capture writes them, and end before the schedule allows.
+
+The schedule bench (``tb/dpd_schedule_tb.sv``) runs four captures after one
+reset, at Dc = 100, 2,800, 4,095 (the largest that FB_DELAY takes) and
+2,700, with Do = 0 to 3, on random samples and feedback. Each capture is
+checked as follows:
+
+- corr_cycles at least the schedule's 3,844 + max(0, Dc + 1 - 2,560)
+  clocks, and at most 4,200 clocks (above Dc = 2,800, 4,200 + Dc - 2,800);
+- all 56 result words against the model;
+- STATUS after the correlation, and CMD_STAMP and DONE_STAMP against the
+  register transfers around them.
+
+The bench is an extra bench of every top configuration. The sign-off
+command runs it in its coverage and mutant checks, but not in its bench
+check, and it does not count at a release, where the locked testbench
+alone is judged. CI runs it in the bench steps of 1.0, ECO 1, ECO 2 and
+the derivative. ``make bench-fb-complete-case`` (CI) runs it on a copy of
+the RTL whose feedback capture keeps the flag, and it fails there on the
+correlation time and on wrong cross terms (runs/tb-02).
+
 Open items of the bench and own checks
 --------------------------------------
 

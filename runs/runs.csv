@@ -120,3 +120,4 @@ regport-02/mb,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,derivative's configuration
 release-1.8,all,signoff,,,,,0,,make signoff SIGNOFF_ARGS=--release in two queues from a clean clone of b5029f5 beside the locked limits (218.9 min: queues 137.7 and 196.6 min peaks 13.2 and 13.4 GiB; hand-off 22.3 min): SIGNOFF PASS at all thirteen configurations with the lock check in each run and every own check; every report.json equal to the working build's last run; 208 of 228 recorded figures equal (the tops of 1.0 ECO 1 and the derivative keep release 1.6 rows; record check passes); hand-off of all five parts
 release-1.8/revb-breakdown,dpd_top_revb,signoff,21.9,0.0,6.0,,0,2890,make breakdown on the release's top sign-off run: 601 hold cells 2849.6 um2 (-6.5%) 6.405 mW (-7.0%) as regport-02; partition 595 3732.7 um2 14.012 mW as revb-04
 release-1.8/mb-breakdown,dpd_top_mb,signoff,25.7,0.0,6.8,,0,2932,make breakdown on the release's derivative runs: top 473 hold cells 2888.6 um2 6.313 mW; partition 570 3729.3 um2 14.091 mW (as mb-02); against the hand-off's ECO 2 runs 601 2849.6 6.405 and 595 3732.7 14.013
+tb-02,dpd_top,bench,,,,,,,"schedule bench (tb/dpd_schedule_tb.sv) as an extra bench of every top: captures at Dc 100, 2800, 4095, 2700 after one reset; corr_cycles 3866, 4102, 5397, 4002 within the schedule; fails on a feedback capture that keeps fb_complete (22 errors; make bench-fb-complete-case); dpd_top mutants 29/30 and 19/20"

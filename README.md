@@ -166,6 +166,13 @@ release notes.
   configurations with the release bars and the lock check in each run,
   every own check passes, and the hand-off views of all five parts are
   written (runs/release-1.8).
+- The schedule bench runs captures with long feedback delays after an
+  earlier capture, which the locked testbench lacks, and checks their
+  correlation time against the schedule and their results against the
+  model. It fails on a feedback capture that keeps its completion flag
+  over a new capture command (`make bench-fb-complete-case`, runs/tb-02).
+  The sign-off command runs it in its coverage and mutant checks of every
+  top configuration, but not at a release.
 - The derivative's first pass, the floorplan check's reading of it, CI with
   its bench, and `make signoff` in two queues; its SRAM write data without
   hold cells, its feedback inputs' flat hold, its hand-off, the release
@@ -224,7 +231,7 @@ Each item below is given in full where it points.
 | `doc/` | specification, interface datasheet, integration datasheet with its generated pin, grid, clock and scan tables, design review table, release notes of grade 1, grade 2 and the multi-band derivative, and the commands by part |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model used by the bench |
-| `tb/` | top-level testbench, reset X-check and scan shift benches |
+| `tb/` | top-level testbench (locked), schedule bench, reset X-check and scan shift benches |
 | `sim/` | simulation models of the SRAM macros and of the clock gate |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, placement, clock tree, routing and view scripts of each level; `flow/grade2/` holds grade 2's settings, pins and the top's port-path ECO; `flow/revb/` grade 1 revision B's settings, spare cells, hold ECO and the top's recovery pass ahead of it; `flow/eco2/` the spare-cell ECO script and each level's gate list, with the top's list of release 1.6 (commit `9934422`) kept outside the build; `flow/mb/` the multi-band derivative's settings, memory placement and pins |
@@ -251,7 +258,7 @@ below; the others are listed by part in Commands, sections 2 to 6.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 13.6 min on a clean clone of commit `e3fab66` with an empty HOME |
+| `make ci` | the test command: bench, coverage and mutants with the schedule bench, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, the testbench's schedule case and the schedule bench's fault case, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 13.6 min on a clean clone of commit `e3fab66` with an empty HOME |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
 | `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), ECO 2 (`make signoff-eco2`) and grade 2 (`make signoff-grade2`). The hand-off views of all five parts (1.0 with ECO 1, grade 2, revision B, ECO 2 and the derivative) follow both queues. Each queue's log, wall time and peak memory go to `build/release/`, and the start, end and peak memory of each of its parts and sign-off runs to `build/release/QUEUE.steps`. It exits non-zero if any configuration or own check fails |
