@@ -694,6 +694,11 @@ The items below are open.
   The flag logic of release 1.1 has no survivor: top mutant 2, a stuck
   comparator of one lane, survived the first ECO bench and is caught since
   each lane of each channel is saturated alone (runs/eco1-01).
+- Weaknesses of the schedule bench: it binds in CI and in sign-off runs
+  without the release bars only, and runs one seed after one reset. Below
+  Dc = 4,095 a start of the cross passes a few clocks later than that of
+  the fault case would leave the results right and show in the correlation
+  time alone (runs/tb-02, section 4).
 - Weaknesses of the own checks: the BIST fault models change one cell and
   couple none. The chain clocks of the scan shift bench are traced from the
   netlist, the reset X-check holds ``reg_rdata`` and ``rb_rdata`` at 0, and

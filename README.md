@@ -218,6 +218,10 @@ Each item below is given in full where it points.
   bench's calibration of the top's forwarding delay, so a change of the
   top's register engine would show as a calibration mismatch (Release
   Notes, Grade 1, section 3.2).
+- The schedule bench binds in CI and in sign-off runs without the release
+  bars only, runs one seed after one reset, and below Dc = 4,095 would see
+  a slightly later start of the cross passes in the correlation time alone
+  (runs/tb-02, section 4).
 - The bench's surviving mutants (review M-1 to M-5, and the draws of
   revision B and ECO 2) and the own checks' BIST fault models, which change
   one cell and couple none (Release Notes, Grade 1, section 7.1).
@@ -258,7 +262,7 @@ below; the others are listed by part in Commands, sections 2 to 6.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants with the schedule bench, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, the testbench's schedule case and the schedule bench's fault case, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Fifteen steps, 13.6 min on a clean clone of commit `e3fab66` with an empty HOME |
+| `make ci` | the test command: bench, coverage and mutants with the schedule bench, the patched benches of release 1.1 and of grade 1's hand-off (ECO 2) with coverage, the testbench's schedule case and the schedule bench's fault case, partition flow through placement, equivalence, early sign-off of both levels, floorplan check; grade 2's partition flow through placement, its equivalence and its early sign-off; the multi-band derivative's top bench with coverage, its partition flow through placement and its early sign-off. Sixteen steps, 11.7 min on a clean clone of commit `115ffcb` with an empty HOME |
 | `make LEVEL=dpd_channel final channel-views` | partition to GDS and its views |
 | `make LEVEL=dpd_top final views` | top to GDS |
 | `make signoff` | the release in two queues side by side, with no two top sign-off runs at once. Queue A builds every level of 1.0 from a clean checkout, runs the sign-off command on each and the project's own checks, then ECO 1 and the same on both ECO configurations, then the multi-band derivative (`make signoff-mb`). Queue B runs revision B (`make signoff-revb`), ECO 2 (`make signoff-eco2`) and grade 2 (`make signoff-grade2`). The hand-off views of all five parts (1.0 with ECO 1, grade 2, revision B, ECO 2 and the derivative) follow both queues. Each queue's log, wall time and peak memory go to `build/release/`, and the start, end and peak memory of each of its parts and sign-off runs to `build/release/QUEUE.steps`. It exits non-zero if any configuration or own check fails |
