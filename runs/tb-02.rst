@@ -113,7 +113,8 @@ and ``--only design,bench,coverage`` runs of the other three tops).
    * - ``dpd_top`` (CI ``bench``)
      - lock, design, bench 16 of 16, coverage 787 of 787 lines and 317 of
        317 branches, mutants 29 of 30 and 19 of 20 caught, the survivors
-       top 14 and 100 as before; 240 s at 8 threads
+       top 14 and 100, which the Grade 1 release notes list; 240 s at 8
+       threads
    * - ``dpd_top_eco1``, ``dpd_top_eco2``, ``dpd_top_mb`` (CI)
      - design, bench and coverage pass, the schedule bench passes with the
        same corr_cycles
